@@ -1,0 +1,454 @@
+l1d interface
+=============
+
+This note specifies what is seen at the ports and registers of ``l1d``, fully enough to verify the
+block from. The function behind the ports is in ``doc/plan.rst``.
+
+Every output is driven by a flop and every input lands on a flop before any logic, except clocks,
+resets, ``scan_en`` and ``test_mode``. All flow-controlled links use credits, never a
+combinational ready.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 12.15 ns (func) or 40 ns (shift)
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - ring clock, 40 ns, asynchronous to clk_core
+   * - ``rst_ring_n``
+     - in
+     - 1
+     -
+     - ring reset, active low, asynchronous assertion
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable, test mode (both 0 in functional operation)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     -
+     - scan chains 0 to 6 on clk_core, chain 7 on clk_ring
+   * - ``eq_valid``
+     - in
+     - 1
+     - core
+     - a cell in this cycle, at most one in any nine consecutive cycles
+   * - ``eq_symbol_start``
+     - in
+     - 1
+     - core
+     - with valid, first cell (bin 0) of a symbol
+   * - ``eq_preamble``
+     - in
+     - 1
+     - core
+     - with valid, the symbol is a preamble symbol (constant over a symbol)
+   * - ``eq_bin``
+     - in
+     - 12
+     - core
+     - bin of the tuning window, 0 to 3,407, rising by one within a symbol
+   * - ``eq_re``, ``eq_im``
+     - in
+     - 12 each
+     - core
+     - two's complement cell components
+   * - ``eq_csi``
+     - in
+     - 8
+     - core
+     - channel state information, unsigned
+   * - ``eq_noise``
+     - in
+     - 1
+     - core
+     - ingress-noise flag, carried but ignored by the base revision
+   * - ``tdi_out_valid``
+     - out
+     - 1
+     - core
+     - a slice cell to the time de-interleaver
+   * - ``tdi_out_cell``
+     - out
+     - 32
+     - core
+     - {csi[7:0], im[11:0], re[11:0]}
+   * - ``tdi_out_symbol_start``
+     - out
+     - 1
+     - core
+     - with valid, first cell of a data symbol
+   * - ``tdi_out_frame_start``
+     - out
+     - 1
+     - core
+     - with valid, first cell of data symbol 0 of a C2 frame
+   * - ``tdi_out_set_start``
+     - out
+     - 1
+     - core
+     - with valid, first cell of the first symbol mapped under a new active set
+   * - ``tdi_out_bad``
+     - out
+     - 1
+     - core
+     - with valid, the cell's symbol is known bad
+   * - ``tdi_out_credit``
+     - in
+     - 1
+     - core
+     - one credit for tdi_out per cycle high
+   * - ``tdi_in_valid``, ``tdi_in_cell``
+     - in
+     - 1, 32
+     - core
+     - a cell of the slice after time de-interleaving, format as tdi_out_cell
+   * - ``tdi_in_frame_start``, ``tdi_in_set_start``
+     - in
+     - 1 each
+     - core
+     - with valid, the cell that left with the frame or set start mark
+   * - ``tdi_in_credit``
+     - out
+     - 1
+     - core
+     - one credit for tdi_in per cycle high
+   * - ``tdi_link_up``, ``tdi_peer_up``
+     - out, in
+     - 1 each
+     - core, async
+     - link state of both tdi links
+   * - ``fec_llr_valid``, ``fec_llr``
+     - out
+     - 1, 20
+     - core
+     - four LLRs: bit 4n in [4:0], 4n+1 in [9:5], 4n+2 in [14:10], 4n+3 in [19:15], each
+       two's complement in -15..15, positive for bit 0
+   * - ``fec_llr_last``
+     - out
+     - 1
+     - core
+     - with valid, beat 4,049
+   * - ``fec_llr_credit``
+     - in
+     - 1
+     - core
+     - one credit for fec_llr per cycle high
+   * - ``fec_bit_valid``, ``fec_bit``
+     - in
+     - 1, 8
+     - core
+     - a byte of decoded L1 part 2, bit 7 first
+   * - ``fec_bit_first``, ``fec_bit_last``
+     - in
+     - 1 each
+     - core
+     - with valid, first and last byte of a block
+   * - ``fec_bit_error``
+     - in
+     - 1
+     - core
+     - with the first byte, the block failed BCH
+   * - ``fec_link_up``, ``fec_peer_up``
+     - out, in
+     - 1 each
+     - core, async
+     - link state of the FEC links
+   * - ``dmp_valid``, ``dmp_cell``
+     - out
+     - 1, 32
+     - core
+     - a payload cell of the selected PLP, unchanged from tdi_in
+   * - ``dmp_frame_start``
+     - out
+     - 1
+     - core
+     - with valid, first payload cell of an FEC frame
+   * - ``dmp_mod``, ``dmp_cod``, ``dmp_fec_type``
+     - out
+     - 3, 3, 1
+     - core
+     - PLP_MOD, PLP_COD, PLP_FEC_TYPE of the frame, with every cell
+   * - ``dmp_credit``
+     - in
+     - 1
+     - core
+     - one credit for dmp per cycle high
+   * - ``dmp_link_up``, ``dmp_peer_up``
+     - out, in
+     - 1 each
+     - core, async
+     - link state of the demapper link
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ring
+     - ring bytes, frame high on the first byte of a packet
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ring
+     - repeated ring bytes
+
+Links and credits
+-----------------
+
+A link is up when its ``*_link_up`` output and the partner's ``*_peer_up`` input are both high.
+``*_link_up`` is low from the assertion of ``rst_core_n`` until the first clk_core edge after the
+synchronized release. ``*_peer_up`` passes a two-flop synchronizer, because the partner drops it
+asynchronously at its own reset.
+
+- The receiver of each link grants credits, one per cycle with the credit input high. The sender
+  spends one credit per transfer and sends only with a credit in hand.
+- Both sides clear their credit state while the link is down, and the sender drops the transfer in
+  flight. Credits are granted only while the link is up, so after a reset of either side the
+  receiver grants its full credit again.
+- ``l1d`` keeps at most 8 tdi_in credits outstanding. The partners' credits must not exceed 255.
+- A codeword cut on the FEC links by a reset or a link drop is abandoned by both sides. After a
+  reset the parser ignores ``fec_bit`` bytes until one with ``fec_bit_first``.
+- ``fec_bit_valid`` has no credit. The parser takes one byte per cycle.
+
+The tdi_in credits are coupled to the demapper's. A tdi_in credit for a payload cell of the
+selected PLP is issued only after one demapper credit is reserved for it. Header cells and the
+payload of other PLPs are credited freely. After the 32nd cell of an FEC-frame header no credit is
+issued until the header is decoded. When the tdi link drops, the reserved demapper credits return
+to the pool. When the demapper link drops, pool and reservations are cleared, and cells that
+arrive on older reservations are discarded without spending a demapper credit.
+
+Equalizer bus
+-------------
+
+A symbol is 3,408 cells, bins 0 to 3,407, the first with ``eq_symbol_start``. Cells are at least
+nine cycles apart and there is no flow control, so the block takes every cell it is given.
+
+Cell streams and their marks
+----------------------------
+
+``tdi_out`` carries each data symbol of the wanted slice in de-interleaved order. The count of a
+symbol is N_(l mod 4) of the active set, and the first cell carries ``tdi_out_symbol_start``. A
+symbol is read out only once it is complete, at most one cell per cycle.
+
+- ``tdi_out_frame_start`` marks the first cell of data symbol 0 of a C2 frame.
+- ``tdi_out_set_start`` marks the first cell of the first symbol mapped under a new active set.
+- ``tdi_out_bad`` is set on a cell whose symbol lost a cell to an overrun, or was mapped under an
+  active set that had been superseded by the time it was read. Such a symbol is sent with its full
+  count, as zero cells where the data is gone.
+
+The time de-interleaver returns the frame and set marks on ``tdi_in`` with the cell that carried
+them. The header tracker keeps the old active set until the set mark returns.
+
+``dmp`` carries the payload cells of every FEC frame of the selected PLP, in order, with the first
+marked by ``dmp_frame_start``. ``dmp_mod``, ``dmp_cod`` and ``dmp_fec_type`` come from the frame's
+header.
+
+Register ring
+-------------
+
+The ring moves one byte per clk_ring cycle. A packet is four bytes with ``ring_in_frame`` on the
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - op[7:6] (0 idle, 1 read, 2 write, 3 response), node[5:0]
+   * - 1
+     - register address
+   * - 2
+     - data: write data, or read data in a response
+   * - 3
+     - status in a response
+
+The node repeats every byte with a latency of exactly 8 clk_ring cycles. A read or write whose
+node field equals ``NODE_ID`` (parameter, default 1) leaves as a response: op 3, the same node and
+address, the read data or the written data, and a status. Other packets pass unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0x00
+     - done
+   * - 0x01
+     - refused, the core is in reset (no request raised)
+   * - 0x02
+     - busy, an earlier access is still completing (no request raised)
+   * - 0x03
+     - timeout, no acknowledge in time; the request stays raised and completes later, so a write
+       may still take effect
+
+An access reaches the core through a four-phase request and acknowledge handshake. The ring side
+loads its address and data hold registers, which have no reset, only while neither request nor
+acknowledge is high, and after either reset it raises a new request only once the acknowledge is
+low. The core performs the access in the cycle after it sees the request and holds read data until
+the request falls.
+
+Registers
+---------
+
+Registers are 8 bits wide and sit in the core domain. Unlisted addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 8 52
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0xC2
+     -
+   * - 0x01
+     - VERSION
+     - RO
+     - 0x01
+     -
+   * - 0x02
+     - CONTROL
+     - RW
+     - 0x00
+     - bit 0 RUN: 0 drops every equalizer cell
+   * - 0x03, 0x04
+     - WINDOW_START_LO, _HI
+     - RW
+     - 0x00
+     - absolute carrier number of bin 0, taken at the next symbol start
+   * - 0x05
+     - SEL_SLICE
+     - RW
+     - 0x00
+     - DSLICE_ID of the wanted slice, taken at the next good L1 block
+   * - 0x06
+     - SEL_PLP
+     - RW
+     - 0x00
+     - PLP_ID of the selected PLP, taken at the next good L1 block
+   * - 0x07
+     - STATUS
+     - W1C
+     - 0x00
+     - 0 L1_FEC_ERROR, 1 L1_UNSUPPORTED, 2 SLICE_OVERRUN, 3 HEADER_ERROR, 4 reserved (reads 0),
+       5 SET_MISSING, 6 SET_CHANGED, 7 reads 0
+   * - 0x08
+     - STATE
+     - RO
+     - 0x00
+     - 0 L1_VALID, 1 SET_VALID, 2 TRACKER_LOCKED, 3 tdi up, 4 fec up, 5 dmp up
+   * - 0x09
+     - L1_CHANGE_COUNTER
+     - RO
+     - 0x00
+     - from the last good block
+   * - 0x0A to 0x0C
+     - NUM_DSLICE, NUM_PLP, NUM_NOTCH
+     - RO
+     - 0x00
+     - table sizes of the last good block
+   * - 0x0D
+     - HEADER_COUNT
+     - RO
+     - 0x00
+     - FEC-frame headers decoded, modulo 256
+   * - 0x0E
+     - L1_COUNT
+     - RO
+     - 0x00
+     - good L1 blocks, modulo 256
+   * - 0x10
+     - TABLE_SELECT
+     - RW
+     - 0x00
+     - [7:6] table (0 slice, 1 PLP, 2 notch), [4:0] entry; a write copies the entry into
+       TABLE_DATA
+   * - 0x11 to 0x17
+     - TABLE_DATA0 to 6
+     - RO
+     - 0x00
+     - the copied entry, least significant byte first
+
+Table entries as copied into TABLE_DATA, from bit 0 up:
+
+- slice: id 8, start 16, end 16, num_plp 8,
+- PLP: id 8, start 14, fec_type 1, mod 3, cod 3, type 2, slice index 3,
+- notch: start 16, width 12.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - slice write and slice read on one macro pair in one cycle
+     - the write is done, the read retries in a later cycle
+   * - both decoder stores complete in one cycle
+     - the L1 store is decoded first
+   * - a store completes during a decode
+     - the decode finishes, then the earliest completed store goes next
+   * - STATUS write of 1 and a new event on the same bit in one cycle
+     - the bit stays set
+   * - TABLE_SELECT write and a table commit in one cycle
+     - the copy holds the old table's entry
+   * - ring read of a table while the parser works
+     - the copy holds the last committed block, never a mix
+   * - SEL_SLICE or SEL_PLP written during a block
+     - takes effect with the next good block
+   * - a new set offered while a symbol is mapped
+     - taken at the next data symbol start
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+*rst_core_n alone.* All core logic returns to its reset state: tables, active set, stores,
+counters and registers. The three link-up outputs fall at once, so partners clear their credits
+and abandon transfers. While the core is in reset the ring node answers core accesses with status
+0x01 and raises no request. After release the link-up outputs rise, the partners grant credit
+again, and the parser waits for a block with ``fec_bit_first``. The first data symbols are dropped
+until a new L1 block gives an active set.
+
+*rst_ring_n alone.* The ring node returns to reset and drives ``ring_out_frame`` low. Core state
+and registers are kept. An access cut by the ring reset may still complete in the core: only the
+addressed register can change, to its old or its new value. After release the node waits for the
+acknowledge to be low before it raises a new request.
+
+*A partner's reset.* Seen as its peer-up falling. The link's credits are cleared, the transfer in
+flight is dropped, and traffic resumes when the partner grants credit again.
+
+Throughput
+----------
+
+The workload run of the bench reports ``header_cycles``, the largest number of clk_core cycles
+from the cycle in which the 32nd cell of an FEC-frame header is accepted on tdi_in to the next
+cycle with ``tdi_in_credit`` high. The specification's limit is 2,048.

@@ -1,0 +1,411 @@
+l1d specification
+=================
+
+``l1d`` is the L1 signalling decoder and data slice extractor of a single-channel DVB-C2 cable
+demodulator. It takes equalized cells from the equalizer on the west side, decodes the L1
+signalling of every preamble through the chip's shared LDPC/BCH decoder on the north side,
+de-interleaves the wanted data slice in place and sends it east to the time de-interleaver. The
+cells that come back from the time de-interleaver are split into FEC frames, and the selected
+PLP's cells go north to the demapper, tagged with modulation and code rate. A register ring on
+the south side configures the block and reads its tables.
+
+It is one hardened level in sky130hd, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros and about
+35,000 standard cells, clocked at 82.3 MHz. Ports, registers and link protocols are in
+``doc/interface.rst``, the chip-level view in ``doc/integration.rst`` and the review of this plan
+in ``doc/design_review.rst``.
+
+The rules below follow the DVB-C2 standard, *Frame structure, channel coding and modulation for a
+second generation digital transmission system for cable systems*. That text was not available
+while this plan was written, so no value typed from it could be checked. Every such value is
+marked *(unchecked)*, and the reference model and the bench follow this document, not the
+standard. Where we simplified a rule of the standard, the simplification is stated.
+
+Rates
+-----
+
+The core clock runs at nine cycles per sample of the 8 MHz channel. The elementary period is
+7/64 us, so the clock is 82.29 MHz, which we hold to a 12.15 ns period.
+
+- A symbol is 4,096 samples plus a guard interval of 32 (GI 1/128) or 64 (GI 1/64), which is
+  37,152 or 37,440 cycles. We budget with 37,152.
+- The equalizer delivers the 3,408 carriers of the tuning window in bin order, at most one cell in
+  any nine consecutive cycles. Every per-cell operation therefore has nine cycles, and a symbol's
+  cells take at least 30,672 cycles.
+- An L1 block has 3,408 carriers, and every sixth is a preamble pilot, so a preamble symbol
+  carries 2,840 L1 cells: 32 for the L1 header and 2,808 for L1 part 2.
+- A header decode takes 32,768 / ``LANES`` cycles: 1,024 at 32 lanes and 2,048 at 16. At most
+  three FEC-frame headers arrive in a data symbol (the shortest frame is 1,350 cells, 16K at
+  4096-QAM), so even 16 lanes leave 30,672 + 3 x 2,048 = 36,816 cycles of 37,152 for the cells
+  of a symbol.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - clock
+   * - ``cell_mapper``
+     - numbers carriers, drops pilots and notched carriers, routes L1 cells and the wanted slice
+     - core
+   * - ``preamble_writer``, ``preamble_reader``
+     - store L1 part 2, undo the cyclic wrap and the interleaving, demap to LLRs, stream the
+       codeword to the FEC decoder
+     - core
+   * - ``l1_parser``
+     - parses the decoded L1 part 2 into tables and derives the active set
+     - core
+   * - ``slice_buffer``
+     - de-interleaves the wanted slice in place in seven macros and sends it east
+     - core
+   * - ``rm_decoder``
+     - soft RM(32,16) decoder for L1 and FEC-frame headers, two combine stores
+     - core
+   * - ``header_tracker``
+     - finds FEC-frame headers in the returned cells and forwards the selected PLP
+     - core
+   * - ``ring_node``, ``reg_bank``
+     - ring packets, request and acknowledge handshake, registers
+     - ring, core
+   * - wrappers
+     - ``sram_512x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - both
+
+Cell mapping
+------------
+
+Each carrier is numbered by its absolute carrier number k = (WINDOW_START + bin) mod 65,536 and
+by its position p = k mod 3,408 in the L1 block. The mapper computes the first p of a symbol over
+several cycles and increments it afterwards, because a divider does not fit in one cycle.
+
+*Preamble symbols.* Consecutive symbols flagged ``eq_preamble`` form the preamble, numbered s =
+0, 1 and so on. A carrier with p mod 6 = 0 is a preamble pilot and is dropped *(unchecked)*.
+Any other carrier is L1 cell j = p - floor(p/6) - 1. Cells j < 32 form the L1 header, which is
+sent to the decoder's L1 store from symbol 0 only. Cells j >= 32 are L1 part 2 slot j - 32, and
+only symbols 0 and 1 are stored. Because the window starts anywhere in the L1 block, the cells
+arrive cyclically wrapped, and the header can be split between the start and the end of the
+symbol.
+
+*Data symbols.* Data symbols are numbered l = 0, 1 and so on from the end of the preamble, and
+their scattered-pilot phase is l mod 4. Dx is 24 for GI 1/128 and 12 for GI 1/64 *(unchecked)*.
+A carrier is dropped when it is
+
+- a scattered pilot, (k mod 4 Dx) = Dx (l mod 4) *(unchecked)*,
+- a continual pilot, p in {96, 216, 306, 390, 450, 486, 780, 804, 924, 1026, 1224, 1422}
+  (a placeholder table: the standard's continual pilot positions are *unchecked* and not typed
+  in), or
+- notched, NOTCH_START <= k < NOTCH_START + NOTCH_WIDTH for a notch of the active set.
+
+Every other carrier with slice_start <= k < slice_end of the active set is a cell of the wanted
+slice and goes to the slice buffer, together with the ``eq_noise`` flag. With no valid active
+set, data symbols are dropped whole.
+
+Preamble store and LLR stream
+-----------------------------
+
+The store keeps each L1 part 2 cell unweighted, as 4-bit I and Q and a 2-bit CSI code, so that
+the amplitude bits can still be demapped:
+
+- i4 = sat4(re >>> 7), q4 = sat4(im >>> 7), saturated to -8..7,
+- csi2 = 0 for csi < 16, 1 for csi < 64, 2 for csi < 128, else 3.
+
+A 32-bit word holds three cells, lane n in bits 10n+9 to 10n. Store address a = 2,808 s + slot
+is kept when a < 4,608, so word a div 3 and lane a mod 3. Words 0 to 511 are macro 3T, 512 to
+1,023 macro 4T and 1,024 to 1,535 macro 5T. The writer writes whole words. The word that
+straddles the cyclic wrap gets its lanes at both ends of the symbol and is held in a register
+until it is complete.
+
+The L1 header message (decoded as described under *Header decoding*) gives
+L1_INFO_SIZE = m[13:0], which we take as K_sig, and L1_TI_MODE = m[15:14] *(field order
+unchecked)*. We support K_sig a multiple of 8 from 64 to 7,032, and TI modes 0 (none) and 1
+(over the preamble symbols). Other values set STATUS.L1_UNSUPPORTED and nothing is sent.
+
+The codeword is the 16K L1 part 2 code with K_bch = 7,032 and 9,168 parity bits. Shortening
+and puncturing are simplified to blocks at the end of the information and parity parts. The
+standard's permuted groups are *unchecked* and not implemented.
+
+- Shortened bits: K_bch - K_sig.
+- Punctured bits: N_punc = floor(6 (K_bch - K_sig) / 5).
+- Transmitted bits: N_L1 = K_sig + 9,168 - N_punc, in N_cells = ceil(N_L1 / 4) 16-QAM cells over
+  L_P = ceil(N_cells / 2,808) preamble symbols.
+
+Codeword bit n is transmitted bit t = n for n < K_sig, shortened (LLR +15) for K_sig <= n <
+K_bch, transmitted bit t = n - (K_bch - K_sig) up to 16,200 - N_punc, and punctured (LLR 0)
+above. Transmitted bit t is bit t mod 4 of cell c = t div 4, in the order I sign, Q sign, I
+amplitude, Q amplitude.
+
+Cell c lies in symbol s and position u: with TI mode 0, s = c div 2,808 and u = c mod 2,808;
+with TI mode 1, s = c mod L_P and u = c div L_P. The slot reverses the three low bits of u,
+which interleaves in frequency inside groups of eight carriers *(a simplification, unchecked)*.
+With TI mode 1, two preamble symbols and more than 3,600 cells, the store cannot hold the
+codeword, and the block is refused as unsupported.
+
+The demapper works on v = 2 x + 1 for x = i4 or q4, so v is odd in -15..15. The CSI weight w is
+0, 2, 3 or 4 for codes 0 to 3, so code 0 is an erasure. A sign bit uses y = v, an amplitude bit
+y = 9 - |v|, and the LLR is sign(y) min(15, (|y| w) >> 2), positive for bit 0. The reader sends
+the 16,200 LLRs as 4,050 beats of four, once the L1 header of preamble symbol 0 is decoded and
+the preamble has ended. A new preamble abandons a stream in progress.
+
+L1 part 2 parsing
+-----------------
+
+The decoder returns K_sig / 8 bytes, MSB first. We parse a reduced field list that keeps the
+standard's field names *(layout and widths unchecked)*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields (bits)
+   * - head, 8 bytes
+     - NETWORK_ID 16, C2_SYSTEM_ID 16, GUARD_INTERVAL 2, C2_FRAME_LENGTH 10,
+       L1_PART2_CHANGE_COUNTER 8, NUM_DSLICE 4, NUM_NOTCH 5, reserved 3
+   * - data slice, 6 bytes, NUM_DSLICE times
+     - DSLICE_ID 8, DSLICE_START 16, DSLICE_END 16 (absolute carriers, end exclusive),
+       DSLICE_NUM_PLP 8, then DSLICE_NUM_PLP PLP records
+   * - PLP, 4 bytes
+     - PLP_ID 8, PLP_START 14, PLP_FEC_TYPE 1, PLP_MOD 3, PLP_COD 3, PLP_TYPE 2, reserved 1
+   * - notch, 4 bytes, NUM_NOTCH times
+     - NOTCH_START 16, NOTCH_WIDTH 12, reserved 4
+
+Bytes after the last record are ignored. A block with NUM_DSLICE of 0 or above 8, NUM_NOTCH
+above 16, more than 32 PLPs, GUARD_INTERVAL above 1, or too few bytes for its records is refused
+as unsupported. A block that the FEC decoder marks failed is discarded whole. The parser builds
+the tables in a staging copy and commits a good block to the visible tables in one cycle, so the
+ring always reads a complete block.
+
+After a commit the parser derives the active set: the slice whose DSLICE_ID equals SEL_SLICE and
+the PLP whose PLP_ID equals SEL_PLP within it. It walks the slice's carriers once, with four
+counters in parallel, to count the cells of each scattered-pilot phase, and takes the frame
+length, GUARD_INTERVAL and all notches. A set equal to the current one changes nothing. A new set
+is taken by the cell mapper and the slice buffer together at the next data symbol start, and by
+the header tracker when the first cell mapped under it returns from the time de-interleaver.
+
+Slice de-interleaving
+---------------------
+
+The slice buffer holds up to 3,584 cells, one per word, in seven macros: cell address a is macro
+a div 512 in the order 1T, 2T, 1B, 2B, 3B, 4B, 5B, row a mod 512. A second buffer would need
+6,816 cells, so the slice is de-interleaved in place.
+
+The frequency interleaver's address order H_M is generated as in the second generation DVB
+standards *(unchecked)*. M is 1,024, 2,048 or 4,096, the smallest that holds the set's largest
+count, and r = log2(M) - 1. For i = 0 to M - 1 a register R' of r bits is 0 for i = 0 and 1, 1
+for i = 2, and then shifts right with a new top bit R'[0] xor R'[4] (r = 9), R'[0] xor R'[3]
+(r = 10) or R'[0] xor R'[2] (r = 11). R_i takes bit n from bit P_r[n] of R'_i with
+
+- P_9 = (8, 4, 5, 1, 7, 0, 2, 6, 3),
+- P_10 = (7, 9, 4, 8, 0, 3, 1, 6, 2, 5),
+- P_11 = (7, 10, 5, 8, 1, 2, 4, 9, 0, 3, 6),
+
+and H(i) = (i mod 2) 2^r + R_i. The linear order is 0 to M - 1. Both orders skip addresses at or
+above the count in use.
+
+A parity bit toggles with every data symbol and is even for the first symbol under a set. An even
+symbol is written in linear order and read in H order, an odd symbol written in H order and read
+in linear order, so every symbol is written in the order in which the previous one is read. The
+reader of symbol l walks that order filtered by its own count N_l, and the writer of symbol l+1
+walks it filtered by N_l+1 (review finding R1). The writer may write its i-th address when the
+reader has passed index i or when the address is at or above N_l. If not, the cell is written
+anyway, because the equalizer cannot wait. STATUS.SLICE_OVERRUN is then set and the rest of the
+symbol being read leaves marked bad.
+
+The reader starts a symbol once it is complete and sends at most one cell per cycle on the time
+de-interleaver's credit. A write to either macro of a facing pair makes a read of either retry
+(review case S5), and writes always win. When a new set is taken, the symbol waiting to be read
+leaves as zero cells marked bad, with its count kept, so the time de-interleaver stays in step.
+
+Header decoding
+---------------
+
+Both L1 and FEC-frame headers are 16 bits in a RM(32,16) codeword, sent twice in 32 QPSK cells
+*(bit order, shift and scrambling unchecked)*. With message m and i0 to i4 the bits of i, codeword
+bit i is
+
+    c_i = m0 xor m1 i0 xor m2 i1 xor m3 i2 xor m4 i3 xor m5 i4 xor (m6 to m15 times the products
+    i0 i1, i0 i2, i0 i3, i0 i4, i1 i2, i1 i3, i1 i4, i2 i3, i2 i4, i3 i4).
+
+Cell j carries c_j on I and c_(j+2) mod 32 xor PN[j] on Q, with PN = B31C8E57 (hex, bit j), and
+bit 0 is sent positive. The soft value of a component is sat8(x >>> 4), and the combined value of
+bit i adds the I of cell i and the Q of cell (i - 2) mod 32 with its scrambling sign removed.
+
+The decoder tests the 1,024 cosets of RM(1,5) inside RM(2,5). For each coset q (m[15:6]) it
+flips the 32 combined values by the coset's quadratic form and takes a 32-point Hadamard
+transform, whose output l gives m[5:1]. The largest magnitude wins, the first in the order of q
+then l on a tie, and m0 is 1 when that correlation is negative. ``LANES`` outputs are formed per
+cycle (16, 32 or 64, default 32).
+
+Each source has its own combine store. A started decode finishes, then the store that completed
+first goes next, the L1 store first on a tie (review finding R2). A decision therefore follows a
+completed store within 2 x 32,768 / ``LANES`` cycles.
+
+Header tracking
+---------------
+
+An FEC-frame header gives PLP_ID = m[7:0], PLP_FEC_TYPE = m[8], PLP_MOD = m[11:9], PLP_COD =
+m[14:12] and PLP_HEM = m[15] *(unchecked)*. PLP_MOD 0 to 4 stand for 16-, 64-, 256-, 1024- and
+4096-QAM, so 4 to 12 bits per cell, and a frame has 16,200 or 64,800 bits. PLP_HEM = 1 (the
+high-efficiency header) and PLP_MOD 5 to 7 are not supported and set STATUS.HEADER_ERROR.
+
+The tracker counts returned cells from the frame start mark. Unlocked, it waits for a frame start
+and takes a header at PLP_START. Locked, it expects the next header after each frame's payload,
+across frame starts. The payload of frames whose PLP_ID is the set's PLP goes to the demapper,
+and other payload is dropped.
+
+The tracker cannot hold the cells that arrive while a header is decoded, so it issues tdi_in
+credits only for cells whose class it knows: header cells up to the header's end, payload of the
+selected PLP against a reserved demapper credit, other payload freely. The held-back cells stay
+in the time de-interleaver's memory (review finding R3).
+
+Memories
+--------
+
+All ten macros use port 0 only, with port 1 tied off. Read data appears after the falling edge
+and is captured at the next rising edge by flops placed at the macro's pins. The two macros of a
+facing pair share address and write data, and their captured read data is merged in the channel,
+so about 80 wires leave a pair's channel instead of 140.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - word
+     - capacity
+     - need
+   * - preamble store
+     - 3T, 4T, 5T
+     - three 10-bit cells, 2 bits spare
+     - 4,608 cells
+     - 4,050 cells
+   * - slice buffer
+     - 1T, 2T, 1B, 2B, 3B, 4B, 5B
+     - one 32-bit cell (12-bit I, 12-bit Q, 8-bit CSI)
+     - 3,584 cells
+     - 3,408 cells
+
+The slice read path has exactly four cycles from the read address register to the tdi_out
+register: the macro latches the address, the capture flop takes the data, an AND-OR stage
+merges the banks, and the port register drives the pin.
+
+Floorplan
+---------
+
+We define utilization as the standard-cell area S of the globally placed design, after the scan
+swap and with taps but without clock tree, fill or decap, over the core area less the macros.
+The core is sized so that this is 48%, and the die is 1.4 times as wide as high.
+
+The ten macros are 683.1 by 416.54 um, 2.845 mm2 together. With S = 0.38 mm2 the core is
+0.38 / 0.48 + 2.845 = 3.637 mm2, or 2,257 by 1,612 um. The macros are rotated so that the 683 um
+pin edge is upright, in two rows of five about a horizontal spine. The arrangement fits when the
+core width is at least 5 x 416.54 = 2,082.7 um plus the channels and the height at least
+2 x 683.1 = 1,366.2 um plus the spine. At S = 0.38 mm2 that leaves 174 um for all channels and
+246 um for the spine. The floorplan script computes both from the measured S and fails when the
+outline is too small; channel traffic is then reduced, and the utilization is never lowered.
+
+- Columns 1 and 2, and columns 3 and 4, face each other across shared channels (ch12, ch34).
+  Column 5 faces east into a channel along the east edge. The backs of columns 2 and 3 (gap23)
+  and of columns 4 and 5 (gap45) are feedthroughs for north and south port wires.
+- The preamble store is 3T, 4T and 5T, beside the middle of the spine. The slice buffer is 1T,
+  2T, 1B, 2B, 3B, 4B and 5B. Facing macros always belong to one store.
+- Capture flops, the pair's read merge and the write data registers sit in the channel at the
+  pins. A script counts the nets that cross each channel mouth against its met2 and met4 tracks
+  and holds each channel at or below 75% of them.
+- Units are assigned to regions by area so that no region exceeds 65% density after the clock
+  tree and repair. The correlation array spans the middle of the spine beside the preamble
+  store. Mapper, parser and slice write stage take the west end, and header tracker, bank stage
+  and tdi registers the east end.
+- fec pins are on the north edge above gap23 and dmp pins above gap45. Ring, scan, clock and
+  reset pins are on the south edge below gap23. eq pins are on the west edge and tdi pins on the
+  east edge, both at the spine.
+
+The measured S, the outline and the channel counts of each run are in ``runs/``.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``clk_core``
+     - 12.15 ns
+     - 40 ns
+     - everything but the ring node
+   * - ``clk_ring``
+     - 40 ns
+     - 40 ns
+     - ring node, asynchronous to clk_core
+
+The clk_core tree starts at the south pin under gap23, rises to the spine centre and branches
+east and west along it. We aim at 3.0 ns of insertion delay at ss and 0.3 ns of skew, and balance
+each macro's clk0 against its capture flops within 0.15 ns. clk_ring stays local to the ring
+node. Clock gates (sdlclkp behind ``clock_gate``, scan_en on the test enable) switch off the
+decoder lanes between headers, the preamble reader while idle, and each parser table except
+at a commit.
+
+Both resets are asserted asynchronously and released through ``reset_sync`` in their own domain.
+In test mode each domain's reset comes straight from its port. The block has one level, so no
+timing across a hierarchy applies.
+
+Timing budgets
+--------------
+
+At ss, 1.60 V, 100 C a scan flop's clock to Q is about 0.65 ns and its setup 0.45 to 0.75 ns.
+With 0.365 ns of setup uncertainty, up to 0.3 ns of skew and the 5% derate on data and clock, a
+flop-to-flop path keeps about 9.6 ns for logic and wire, eight full-adder delays.
+
+The SRAM read path starts at the falling edge (6.08 ns) plus 0.58 ns clock to data (the typical
+view derated by 10%), which leaves about 4.3 ns to a capture flop within 100 um of the pins. The
+macros' 0.04 ns slew limit on address and mask pins is met by no cell, so it stands under
+``[[timing.macro_pin]]`` with the constraints' own limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - inside
+   * - eq (west), tdi (east)
+     - 4.9 ns
+     - 6.9 ns
+   * - fec, dmp (north)
+     - 6.1 ns
+     - 5.7 ns
+   * - ring, scan (south, 40 ns)
+     - 16 ns
+     - 23.6 ns
+
+Every input lands on a flop and every output leaves from one, so 5.7 ns covers a flop at the pin
+and a buffered wire of about 1 mm.
+
+Power
+-----
+
+The grid is met1 rails and met4 straps, and the block's supply pins are the met4 straps. The
+chip's met5 straps join them, and static IR drop is computed with the feed points where the
+chip's straps cross ours, at the pitch in ``doc/integration.rst``. Each macro is taken at its
+Liberty power plus 5 mW. Logic is expected at 20 to 40 mW and the macros at about 70 mW, so a
+rail carries about 60 mA. The limit of 3% is 54 mV at the typical corner.
+
+Test
+----
+
+Full scan with eight chains: seven on clk_core of about equal length and one on clk_ring. Chains
+are stitched by location after global placement, and no chain ends on a synchronizer's first
+stage. A scan shift simulation flushes a pattern through every chain of the netlist.
+
+ECO provisions
+--------------
+
+The next equalizer stepping drives an ingress-noise flag on ``eq_noise``. The base revision
+carries the flag with every cell to the slice write stage, in flops that synthesis keeps, and
+STATUS bit 4 is reserved and reads 0. The ECO will force the CSI to zero on the slice-buffer
+write of a flagged cell and count the flagged cells of the wanted slice per symbol, setting the
+sticky status bit above 64. It needs about 60 gates and eight flops beside the slice write stage
+at the west end of the spine, where the placement density is kept below the average.
