@@ -1,0 +1,34 @@
+# KIT AND THREADS
+TOOL_THREADS := 4
+KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SLOW_LIB := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB := $(KIT_SRAM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# SYNTHESIS
+# Called as $(SYNTH) OUT_DIR THREADS flat|units RTL_FILES..
+SYNTH := gatesyn tools/synth.tcl
+SYNTH_INPUTS := tools/synth.tcl
+
+# LINT
+# Called as $(LINT) RTL_FILES..; kit cells and macro models are read as trusted declarations.
+LINT_FLAGS := --rules chip --portable --empty-blackboxes \
+    --ours $(KIT_CELLS)/verilog/sky130_fd_sc_hd__blackbox.v
+LINT = gatesyn lint --top $(TOP) $(LINT_FLAGS) \
+    $(foreach model,$(MACRO_MODELS),--ours $(model) --blackbox $(basename $(notdir $(model))))
+
+# PLACE AND ROUTE
+# Called as $(PNR) SCRIPT.tcl; the flow's scripts keep to OpenROAD's commands.
+PNR := laypnr -no_splash -exit -threads $(TOOL_THREADS)
+
+# SIMULATION
+# Every run of the bench that design.json lists, each from a fresh elaboration.
+SIM := poppy sim
+SIM_FLAGS := --threads $(TOOL_THREADS) -D FUNCTIONAL -D UNIT_DELAY= \
+    -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
+SIM_BENCH = python3 tools/bench.py --sim "$(SIM) $(SIM_FLAGS)" --models $(MACRO_MODELS)
+
+# EQUIVALENCE
+# Called as $(EQUIV) NETLIST STAGES_DIR WORK_DIR RTL_FILES..
+EQUIV := bash tools/equiv.sh
+EQUIV_INPUTS := tools/equiv.sh tools/equiv.yaml
