@@ -1,0 +1,126 @@
+TOP := l1d
+BUILD := build
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+MACRO_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the digest of its inputs changes, so a file that is touched but not changed
+# rebuilds nothing downstream.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+STAMPS := $(BUILD)/stamps
+FORCE:
+
+$(STAMPS)/rtl.sha: design.json $(RTL_FILES) FORCE
+	$(digest)
+
+$(STAMPS)/synth.sha: $(STAMPS)/rtl.sha $(SYNTH_INPUTS) tools/tools.mk $(wildcard constraints/*.sdc) FORCE
+	$(digest)
+
+# MODEL AND SIMULATION
+.PHONY: model lint sim
+
+model:
+	python3 model/l1d_model.py
+
+lint:
+	$(LINT) $(RTL_FILES)
+
+sim:
+	$(SIM_BENCH) --out $(BUILD)/sim
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+.PHONY: synth synth-units
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_DIR) $(TOOL_THREADS) flat $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+synth-units: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)/units
+	$(SYNTH) $(SYNTH_DIR)/units $(TOOL_THREADS) units $(RTL_FILES) > $(SYNTH_DIR)/units/synth.log 2>&1
+	@grep -E '^(===|.* cells$$)' $(SYNTH_DIR)/units/units.txt
+
+# LAYOUT
+-include flow/stages.mk
+
+LAYOUT_DIR ?= $(BUILD)/layout
+PLACED_DEF ?= $(LAYOUT_DIR)/place.def
+PLACED_NETLIST ?= $(LAYOUT_DIR)/place.v
+FINAL_DEF ?= $(LAYOUT_DIR)/final.def
+FINAL_GDS ?= $(LAYOUT_DIR)/final.gds
+FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
+SRAM_LEF ?= $(LAYOUT_DIR)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+.PHONY: place early check-floorplan
+
+place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+early: $(PLACED_DEF) $(SRAM_LEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(TOOL_THREADS)
+
+check-floorplan: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK)
+
+# EQUIVALENCE
+EQUIV_DIR := $(BUILD)/equiv
+.PHONY: equiv equiv-synth
+
+$(EQUIV_DIR)/place.pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(STAMPS)/rtl.sha $(EQUIV_INPUTS)
+	$(EQUIV) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/place $(RTL_FILES)
+	@touch $@
+
+$(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST) $(STAMPS)/rtl.sha $(EQUIV_INPUTS)
+	$(EQUIV) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth $(RTL_FILES)
+	@touch $@
+
+equiv: $(EQUIV_DIR)/place.pass
+
+equiv-synth: $(EQUIV_DIR)/synth.pass
+
+# SIGN-OFF
+# SIGNOFF_SCRIPTS lists the project's own checks that the sign-off command does not make. ECO_TARGETS names what
+# the ECO revision builds, and its configuration runs when it exists.
+SIGNOFF_SCRIPTS ?=
+ECO_TARGETS ?=
+ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
+.PHONY: signoff power-sources ci
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF) $(ECO_TARGETS)
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) || status=1; \
+	$(if $(ECO_CONFIG),signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) || status=1;) \
+	for script in $(SIGNOFF_SCRIPTS); do $$script || status=1; done; \
+	exit $$status
+
+# Feed points for the IR-drop check, where the chip's met5 straps cross the block's met4 straps.
+power-sources: $(FINAL_DEF)
+	python3 signoff/power_sources.py $(FINAL_DEF) signoff/$(TOP)_power.toml
+
+ci:
+	bash .ci/run
+
+# HAND-OFF VIEWS
+# The layout stages provide the routed views in HANDOFF_VIEWS. The constraints go out by mode.
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: views
+
+views: $(HANDOFF_VIEWS)
+	@test -n "$(HANDOFF_VIEWS)" || { echo "the layout stages define no HANDOFF_VIEWS"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/constraints
+	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/

@@ -1,0 +1,89 @@
+include = "signoff/l1d.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/l1d.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# The locked budgets cover each interface in one mode. The partners' timing does not change with the mode, so the
+# functional budgets hold in shift too, and the test ports keep their 40% share of the core period in func.
+[[timing.port]]
+name = ["eq_*", "tdi_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = ["fec_*", "dmp_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.1]
+output_ns = [0.0, 6.1]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# MACROS
+# The layout is made with a run-time copy of the kit's LEF that gives every input pin an antenna gate area.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/layout/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "The SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit meets. The SDC holds these pins to 0.5 ns, the limit that the same view gives its other inputs, and their setup and hold tables do not depend on slew."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and stitched after global placement. The RTL ties scan_out low."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["tdi_peer_up", "fec_peer_up", "dmp_peer_up"]
+reason = "Link partners drive peer_up from their own clock and reset, and each goes through sync_2ff on clk_core."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "Asserted asynchronously and released through reset_sync in each domain that reads it."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "In test mode the bypass in reset_sync hands each port reset straight to its domain, so that the tester controls it."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_reg_bank.ack"]
+reason = "Four-phase handshake between the ring node and the register bank. Each side passes the other's level through sync_2ff."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_addr", "u_ring_node.hold_wdata", "u_ring_node.hold_write", "u_reg_bank.rdata"]
+reason = "Held words, loaded only while their own side of the handshake is idle and read only after the synchronized req (core side) or ack (ring side) has risen."
