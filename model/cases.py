@@ -1,0 +1,272 @@
+import random
+
+import l1_code
+import l1_tables
+from l1_tables import Plp, Slice, Tables
+from transmitter import Frame, TdiBuilder, Transmitter
+
+
+class Case:
+    def __init__(self, name, seed, window_start, sel_slice, sel_plp):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.window_start = window_start
+        self.sel_slice = sel_slice
+        self.sel_plp = sel_plp
+        self.frames = []
+        self.tdi = TdiBuilder(self.rng)
+        self.checkpoint_entries = {}     # block number: [(table, entry)] or "all"
+        self.final_entries = "all"
+        self.register_writes = {}        # block number: {register name: value}
+        self.transmitter_options = {}
+        self.checks = []
+        self.payload_sent_whole = True   # every selected frame reaches dmp
+
+    def transmitter(self):
+        return Transmitter(self.rng, self.window_start, self.sel_slice, self.sel_plp,
+                           **self.transmitter_options)
+
+    def padding(self, tables, info_bytes):
+        """Random filler after the records, up to a block of info_bytes."""
+        return bytes(self.rng.getrandbits(8) for _ in range(info_bytes - len(l1_tables.build_block(tables))))
+
+
+def changed(tables, **fields):
+    return Tables(**{**tables.__dict__, **fields})
+
+
+# BASE
+
+def base():
+    case = Case("base", 11, 18000, 5, 9)
+    tables = Tables(guard_interval=0, frame_length=80, change_counter=0x21)
+    tables.slices = [
+        Slice(4, 16440, 18240, [Plp(12, 0, 0, 4, 1, 0)]),
+        Slice(5, 18240, 19800, [Plp(8, 0, 0, 2, 2, 0), Plp(9, 2057, 0, 4, 5, 1)]),
+    ]
+    tables.notches = [(25000, 24)]
+    padding = case.padding(tables, 96)
+    case.frames = [Frame(tables, 2, padding=padding), Frame(tables, 2, padding=padding)]
+    case.transmitter_options = {"cycle_data_csi": True}
+
+    other = ("frame", 8, 0, 2, 2)
+    wanted = ("frame", 9, 0, 4, 5)
+    case.tdi.segment([other, wanted, wanted, other, wanted, wanted], set_start=True)
+    case.tdi.segment([other, wanted, wanted])
+    return case
+
+
+# WORKLOAD
+
+def workload():
+    case = Case("workload", 101, 11112, 1, 20)
+    tables = Tables(guard_interval=0, frame_length=448, change_counter=5)
+    tables.slices = [
+        Slice(1, 11112, 14520, [Plp(10, 0, 0, 3, 2, 1), Plp(20, 1652, 0, 4, 5, 0)]),
+        Slice(2, 14520, 17928, [Plp(30, 0, 1, 2, 3, 0)]),
+    ]
+    tables.notches = [(21000, 48)]
+    case.frames = [Frame(tables, 10, padding=case.padding(tables, 300))]
+    case.transmitter_options = {"noise_flag_rate": 0.03}
+
+    # Three headers for every data symbol, 13 of the 30 frames selected to
+    # keep the dmp stream short. The first frame sits before PLP_START.
+    other = ("frame", 10, 0, 4, 2)
+    wanted = ("frame", 20, 0, 4, 5)
+    items = [("frame", 10, 0, 3, 2)]
+    for group in range(10):
+        items += [wanted, wanted, other] if group in (0, 3, 6) else [wanted, other, other]
+    case.tdi.segment(items, set_start=True)
+    return case
+
+
+# SLICE ONE DX NARROWER THAN THE WINDOW
+
+def slice_narrow():
+    case = Case("slice_narrow", 202, 24000, 7, 3)
+    tables = Tables(guard_interval=0, frame_length=120, change_counter=9)
+    tables.slices = [
+        Slice(7, 24024, 24024 + 141 * 24, [Plp(3, 0, 1, 4, 3, 0), Plp(4, 5432, 0, 1, 1, 2)]),
+        Slice(8, 27408, 30000, [Plp(5, 0, 0, 0, 0, 0)]),
+    ]
+    padding = case.padding(tables, 100)
+    case.frames = [Frame(tables, 4, padding=padding), Frame(tables, 4, padding=padding)]
+
+    case.tdi.segment([("frame", 3, 1, 4, 3), ("frame", 4, 0, 1, 1)], set_start=True)
+    case.tdi.segment([("frame", 3, 0, 2, 6)])
+    return case
+
+
+# SLICE WITH NOTCHES
+
+def slice_notch():
+    case = Case("slice_notch", 303, 36000, 0x21, 6)
+    tables = Tables(guard_interval=1, frame_length=200, change_counter=0x80)
+    tables.slices = [
+        Slice(0x21, 36012, 36012 + 283 * 12, [Plp(5, 0, 0, 2, 1, 0), Plp(6, 2057, 0, 0, 4, 3)]),
+        Slice(0x22, 39408, 42000, [Plp(7, 100, 1, 3, 7, 0)]),
+    ]
+    tables.notches = [(37000, 60), (50000, 200), (38500, 13)]
+    padding = case.padding(tables, 160)
+    case.frames = [Frame(tables, 4, padding=padding), Frame(tables, 4, padding=padding)]
+    case.transmitter_options = {"noise_flag_rate": 0.05}
+
+    case.tdi.segment([("frame", 5, 0, 2, 1), ("frame", 6, 0, 0, 4), ("frame", 6, 0, 0, 4)], set_start=True)
+    return case
+
+
+# LARGEST TABLES
+
+def tables_max():
+    case = Case("tables_max", 404, 48000, 0x13, 0x99)
+    bounds = [45600, 46560, 48480, 49440, 51408, 52800, 54000, 60000, 65520]
+    tables = Tables(network_id=0xFFFF, system_id=0x8001, guard_interval=0, frame_length=1023,
+                    change_counter=0xFE)
+    for index in range(8):
+        plps = []
+        for j in range(4):
+            plp_id = (index * 37 + j * 11 + 1) & 0xFF
+            start = ((index * 4 + j) * 509) % 16384
+            plps.append(Plp(plp_id, start, (index + j) % 2, (index + j) % 5, (index * 3 + j) % 8,
+                            (index + 2 * j) % 4))
+        tables.slices.append(Slice(0x11 + index, bounds[index], bounds[index + 1], plps))
+    tables.slices[2].plps[1] = Plp(0x99, 0x3FFF, 1, 4, 7, 3)
+    tables.notches = [(48700, 24), (49400, 100), (20000, 0xFFF), (65300, 400)]
+    tables.notches += [(1000 * t + 100, 12 * t + 1) for t in range(12)]
+
+    second = changed(tables, change_counter=0xFF)
+    # One data symbol a frame: the first set is taken at data symbol 0 of the
+    # second frame.
+    case.frames = [Frame(tables, 1, ti_mode=1, padding=case.padding(tables, 700)),
+                   Frame(second, 1, ti_mode=0, padding=case.padding(second, 700))]
+    case.checkpoint_entries = {1: "all"}
+    case.final_entries = [(0, 0), (0, 7), (1, 0), (1, 9), (1, 31), (2, 0), (2, 15)]
+    return case
+
+
+# L1 CHANGES
+
+def l1_change():
+    case = Case("l1_change", 505, 12000, 3, 2)
+    first = Tables(guard_interval=0, frame_length=64, change_counter=0)
+    first.slices = [
+        Slice(3, 12240, 14160, [Plp(1, 0, 0, 4, 2, 0), Plp(2, 1382, 0, 3, 3, 1)]),
+        Slice(4, 14160, 15408, [Plp(9, 0, 0, 1, 0, 0)]),
+    ]
+    first.notches = [(30000, 36)]
+    moved = changed(first, change_counter=1, slices=[
+        Slice(3, 12480, 14400, first.slices[0].plps), Slice(4, 14400, 15408, first.slices[1].plps)])
+    notched = changed(moved, change_counter=2, notches=[(30000, 36), (13000, 36)])
+    lost = changed(first, change_counter=3)
+
+    # One data symbol a frame, so every new set is taken at data symbol 0 of
+    # the next frame, and each frame is sent with the layout of the block
+    # before it. The last block fails and its frame keeps the notched set.
+    case.frames = [Frame(first, 1, padding=case.padding(first, 120)),
+                   Frame(moved, 1, padding=case.padding(moved, 120), data_tables=first),
+                   Frame(notched, 1, padding=case.padding(notched, 120), data_tables=moved),
+                   Frame(lost, 1, padding=case.padding(lost, 120), fec_error=True, data_tables=notched)]
+    case.checkpoint_entries = {2: [(0, 0), (0, 1)], 3: [(2, 0), (2, 1)], 4: [(2, 1)]}
+
+    other = ("frame", 1, 0, 4, 2)
+    wanted = ("frame", 2, 0, 3, 3)
+    case.tdi.segment([other, wanted, wanted], set_start=True)
+    case.tdi.segment([other, wanted], set_start=True)
+    case.tdi.segment([other, wanted, ("frame", 2, 0, 3, 5)], set_start=True)
+    return case
+
+
+# CSI CODES
+
+BOUNDARY_CSI = (0, 15, 16, 63, 64, 127, 128, 255)
+
+
+# Bin 816 holds block position 0 at this window start, and the L1 part 2
+# cells of both symbols end near position 2000, so every region lies in it.
+
+def _csi_profile(bin_index, preamble, rng):
+    if not preamble:
+        return None
+    if 916 <= bin_index < 1116:
+        return BOUNDARY_CSI[bin_index % len(BOUNDARY_CSI)]
+    if 1116 <= bin_index < 1276:
+        return rng.randrange(0, 16)
+    if 1400 <= bin_index < 1800:
+        return rng.randrange(16, 64)
+    if 1800 <= bin_index < 2200:
+        return rng.randrange(64, 128)
+    return None
+
+
+def _gain_profile(bin_index):
+    return 3.0 if 2300 <= bin_index < 2500 else 1.0
+
+
+def _unweighted_check(receiver):
+    """Outer levels with low CSI and inner levels with high CSI must give
+    amplitude bits of opposite sign, and every CSI code and both saturation
+    limits must reach the stream."""
+    message = receiver.header_messages[0]
+    info_size, ti_mode = l1_code.header_fields(message)
+    code = l1_code.CodeParameters(info_size)
+    kinds = set()
+    codes = set()
+    for cell in range(code.cells):
+        stored = receiver.store[l1_code.store_address(cell, ti_mode, code.symbols)]
+        i4, q4, csi2 = stored
+        codes.add(csi2)
+        amplitude_llr = l1_code.demap(stored)[2]
+        if abs(2 * i4 + 1) == 13 and csi2 == 1 and amplitude_llr < 0:
+            kinds.add("outer_low")
+        if abs(2 * i4 + 1) == 5 and csi2 == 3 and amplitude_llr > 0:
+            kinds.add("inner_high")
+        if 7 in (i4, q4):
+            kinds.add("top")
+        if -8 in (i4, q4):
+            kinds.add("bottom")
+    if kinds != {"outer_low", "inner_high", "top", "bottom"} or codes != {0, 1, 2, 3} or code.symbols != 2:
+        raise ValueError("csi case misses a CSI code or a saturation limit")
+
+
+def csi():
+    case = Case("csi", 606, 6000, 9, 0x31)
+    tables = Tables(guard_interval=1, frame_length=32, change_counter=3)
+    tables.slices = [Slice(9, 8400, 9240, [Plp(0x31, 0, 0, 0, 0, 0)])]
+    tables.notches = [(6400, 160)]
+    case.frames = [Frame(tables, 1, ti_mode=1, padding=case.padding(tables, 700))]
+    case.transmitter_options = {"csi_profile": _csi_profile, "gain_profile": _gain_profile}
+    case.checks = [_unweighted_check]
+    return case
+
+
+# ERRORS
+
+def errors():
+    case = Case("errors", 707, 30000, 0x40, 41)
+    tables = Tables(guard_interval=0, frame_length=300, change_counter=0x10)
+    tables.slices = [Slice(0x40, 30240, 32160, [Plp(40, 0, 0, 1, 0, 0), Plp(41, 2732, 0, 4, 5, 0),
+                                                Plp(42, 4114, 1, 4, 1, 0)])]
+    good = l1_tables.build_block(tables, padding=case.rng.randbytes(40))
+    no_slices = l1_tables.build_block(changed(tables, change_counter=0x11, slices=[]), padding=case.rng.randbytes(40))
+
+    # The set of the second frame is taken at data symbol 0 of the third. The
+    # fourth frame's block then finds the selected slice missing, so its
+    # second data symbol is dropped.
+    case.frames = [
+        Frame(tables, 1, block=good, header=l1_code.header_message(100, 0)),
+        Frame(tables, 1, block=good),
+        Frame(tables, 1, block=no_slices),
+        Frame(tables, 2, block=good),
+    ]
+    case.register_writes = {1: {"sel_slice": 0x77}}
+    case.payload_sent_whole = False
+
+    other = ("frame", 40, 0, 1, 0)
+    wanted = ("frame", 41, 0, 4, 5)
+    case.tdi.segment([other, wanted, other, ("bad_header", 41, 0, 6, 5, 0), ("junk", 500)], set_start=True)
+    case.tdi.segment([other, wanted, wanted, ("bad_header", 41, 0, 4, 5, 1), ("junk", 300)])
+    case.tdi.segment([other, ("frame", 42, 1, 4, 1), wanted])
+    return case
+
+
+ALL = [base, workload, slice_narrow, slice_notch, tables_max, l1_change, csi, errors]

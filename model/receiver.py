@@ -1,0 +1,414 @@
+from dataclasses import dataclass
+
+import l1_code
+import l1_tables
+import orders
+import reed_muller
+
+EQ_CELL_CYCLES = 9
+READ_MARGIN = 64
+
+# status bits
+L1_FEC_ERROR = 0x01
+L1_UNSUPPORTED = 0x02
+HEADER_ERROR = 0x08
+SET_MISSING = 0x20
+SET_CHANGED = 0x40
+SET_STATUS_BITS = SET_MISSING | SET_CHANGED
+CHECKPOINT_CLEAR = L1_FEC_ERROR | L1_UNSUPPORTED
+
+BITS_PER_CELL = {0: 4, 1: 6, 2: 8, 3: 10, 4: 12}
+
+
+def signed12(value):
+    value &= 0xFFF
+    return value - 0x1000 if value & 0x800 else value
+
+
+def cell_word(re, im, csi):
+    return ((csi & 0xFF) << 24) | ((im & 0xFFF) << 12) | (re & 0xFFF)
+
+
+@dataclass
+class EqCell:
+    bin: int
+    re: int
+    im: int
+    csi: int
+    preamble: int
+    symbol_start: int
+    noise: int = 0
+
+    def word(self):
+        return ((self.noise << 46) | (self.preamble << 45) | (self.symbol_start << 44)
+                | (self.bin << 32) | cell_word(self.re, self.im, self.csi))
+
+
+@dataclass
+class TdoCell:
+    cell: int
+    symbol_start: int = 0
+    frame_start: int = 0
+    set_start: int = 0
+    bad: int = 0
+
+    def word(self):
+        return ((self.bad << 35) | (self.set_start << 34) | (self.frame_start << 33)
+                | (self.symbol_start << 32) | self.cell)
+
+
+@dataclass
+class TdiCell:
+    cell: int
+    frame_start: int = 0
+    set_start: int = 0
+    header_last: int = 0
+
+    def word(self):
+        return (self.header_last << 34) | (self.set_start << 33) | (self.frame_start << 32) | self.cell
+
+
+@dataclass
+class DmpCell:
+    cell: int
+    frame_start: int
+    mod: int
+    cod: int
+    fec_type: int
+
+    def word(self):
+        return ((self.fec_type << 39) | (self.cod << 36) | (self.mod << 33)
+                | (self.frame_start << 32) | self.cell)
+
+
+@dataclass
+class FecBlock:
+    data: bytes
+    error: int = 0
+
+
+@dataclass
+class Registers:
+    window_start: int = 0
+    sel_slice: int = 0
+    sel_plp: int = 0
+    run: int = 0
+
+
+@dataclass
+class Snapshot:
+    """Register view of the L1 side after one returned FEC block."""
+    status: int
+    l1_valid: int
+    l1_valid_known: int
+    change_counter: int
+    num_slices: int
+    num_plps: int
+    num_notches: int
+    l1_count: int
+    entries: dict
+
+
+def symbols_of(cells):
+    symbol = []
+    for cell in cells:
+        if cell.symbol_start and symbol:
+            yield symbol
+            symbol = []
+        symbol.append(cell)
+    if symbol:
+        yield symbol
+
+
+class Receiver:
+    def __init__(self, registers):
+        self.registers = registers
+
+        # preamble side
+        self.store = [None] * l1_code.STORE_CELLS
+        self.header_cells = {}
+        self.header_message = None
+        self.preamble_index = -1
+        self.frame_number = -1
+        self.streamed = True
+        self.llr_streams = []
+        self.header_messages = []
+
+        # parser side
+        self.tables = None
+        self.l1_valid = 0
+        self.l1_count = 0
+        self.status = 0
+        self.offered = None         # (set or None) waiting for the next data symbol
+        self.derived = None
+        self.snapshots = []
+
+        # mapper and slice buffer
+        self.active = None
+        self.set_takeovers = []
+        self.data_index = -1
+        self.parity = 0
+        self.first_under_set = False
+        self.previous_data = None   # (count, last bin with a slice cell)
+        self.tdo = []
+        self.symbol_log = []        # (frame, data index, set, parity, output) of every mapped symbol
+
+        # tracker
+        self.tracker_set = None
+        self.tracker_locked = False
+        self.header_count = 0
+        self.dmp = []
+        self.frame_headers = []
+        self.header_ends = []       # tdi_in cell index of every decoded header's last cell
+
+    # EQ STREAM
+
+    def run_eq(self, cells, fec_blocks, register_writes=None):
+        self.register_writes = register_writes or {}
+        self.fec_blocks = list(fec_blocks)
+        self.blocks_used = 0
+        previous_preamble = False
+        for symbol in symbols_of(cells):
+            preamble = symbol[0].preamble
+            if preamble:
+                self.previous_data = None
+                if not previous_preamble:
+                    self._preamble_start()
+                else:
+                    self.preamble_index += 1
+                self._preamble_symbol(symbol)
+            else:
+                self.data_index = 0 if previous_preamble else self.data_index + 1
+                self._data_symbol(symbol, previous_preamble)
+            previous_preamble = preamble
+        if self.blocks_used != len(self.fec_blocks):
+            raise ValueError("%d FEC blocks given, %d codewords sent" % (len(self.fec_blocks), self.blocks_used))
+
+    def _carrier(self, bin_index):
+        return (self.registers.window_start + bin_index) & 0xFFFF
+
+    # PREAMBLE
+
+    def _preamble_start(self):
+        self.frame_number += 1
+        self.preamble_index = 0
+        self.header_cells = {}
+        self.header_message = None
+        self.streamed = False
+
+    def _preamble_symbol(self, symbol):
+        s = self.preamble_index
+        for cell in symbol:
+            p = self._carrier(cell.bin) % l1_tables.BLOCK_CARRIERS
+            if p % 6 == 0:
+                continue
+            j = p - p // 6 - 1
+            if j < 32:
+                if s == 0:
+                    self.header_cells[j] = (cell.re, cell.im)
+                continue
+            address = s * l1_code.SLOTS + j - 32
+            if address < l1_code.STORE_CELLS:
+                self.store[address] = l1_code.store_cell(cell.re, cell.im, cell.csi)
+
+        if s == 0 and len(self.header_cells) == 32 and self.header_message is None:
+            re = [self.header_cells[j][0] for j in range(32)]
+            im = [self.header_cells[j][1] for j in range(32)]
+            self.header_message = reed_muller.decode_cells(re, im)
+            self.header_messages.append(self.header_message)
+            if not l1_code.header_supported(self.header_message):
+                self.status |= L1_UNSUPPORTED
+
+    def _preamble_done(self):
+        if self.streamed or self.header_message is None:
+            return
+        self.streamed = True
+        if not l1_code.header_supported(self.header_message):
+            return
+        llrs = l1_code.llr_stream(self.header_message, self.store)
+        self.llr_streams.append(l1_code.beats(llrs))
+        if self.blocks_used >= len(self.fec_blocks):
+            raise ValueError("no FEC block for codeword %d" % self.blocks_used)
+        block = self.fec_blocks[self.blocks_used]
+        self.blocks_used += 1
+        self._parse(block)
+
+    # PARSER
+
+    def _parse(self, block):
+        if block.error:
+            self.status |= L1_FEC_ERROR
+        else:
+            tables = l1_tables.parse_block(block.data)
+            if tables is None:
+                self.status |= L1_UNSUPPORTED
+                if l1_tables.head_supported(block.data):
+                    # records were already written over the single table copy
+                    self.tables = l1_tables.Tables(change_counter=self.tables.change_counter if self.tables else 0)
+                    self.l1_valid = 0
+            else:
+                self.tables = tables
+                self.l1_valid = 1
+                self.l1_count = (self.l1_count + 1) & 0xFF
+                derived = l1_tables.derive_set(tables, self.registers.sel_slice, self.registers.sel_plp)
+                current = self.offered[0] if self.offered else self.active
+                if derived is None:
+                    # no offer: the set is only invalidated, from the next data symbol on
+                    self.status |= SET_MISSING
+                    if current is not None:
+                        self.offered = (None,)
+                elif derived != current:
+                    self.offered = (derived,)
+                    self.status |= SET_CHANGED
+                self.derived = derived
+        self.snapshots.append(self._snapshot(block))
+        self.status &= ~CHECKPOINT_CLEAR
+        for name, value in self.register_writes.get(len(self.snapshots), {}).items():
+            setattr(self.registers, name, value)
+
+    def _snapshot(self, block):
+        tables = self.tables or l1_tables.Tables(change_counter=0)
+        # After a block refused in its head the contract leaves L1_VALID open.
+        known = block.error or l1_tables.head_supported(block.data)
+        return Snapshot(self.status, self.l1_valid, int(bool(known)), tables.change_counter,
+                        len(tables.slices), l1_tables.total_plps(tables), len(tables.notches),
+                        self.l1_count, l1_tables.table_entries(tables))
+
+    # DATA SYMBOLS
+
+    def _data_symbol(self, symbol, after_preamble):
+        if self.offered is not None:
+            self._check_buffer_empty()
+            self.active = self.offered[0]
+            self.offered = None
+            self.parity = 0
+            self.first_under_set = True
+            if self.active is not None:
+                self.set_takeovers.append(self.active)
+
+        # The codeword leaves at this symbol start, so its set waits for the next one.
+        if after_preamble:
+            self._preamble_done()
+
+        active = self.active
+        if active is None:
+            self.previous_data = None
+            return
+
+        phase = self.data_index % 4
+        slice_cells = []
+        last_bin = None
+        for cell in symbol:
+            k = self._carrier(cell.bin)
+            if l1_tables.is_slice_cell(k, active, phase):
+                slice_cells.append(cell_word(cell.re, cell.im, cell.csi))
+                last_bin = cell.bin
+        count = active.counts[phase]
+        if len(slice_cells) != count:
+            raise ValueError("slice outside the window: %d cells for a count of %d" % (len(slice_cells), count))
+
+        size = orders.mode_for(max(active.counts))
+        output = orders.deinterleave(slice_cells, size, self.parity)
+        for index, word in enumerate(output):
+            first = index == 0
+            self.tdo.append(TdoCell(word, symbol_start=int(first),
+                                    frame_start=int(first and self.data_index == 0),
+                                    set_start=int(first and self.first_under_set)))
+        self.symbol_log.append((self.frame_number, self.data_index, active, self.parity, output))
+        self.first_under_set = False
+        self.parity ^= 1
+        self.previous_data = (count, last_bin)
+
+    def _check_buffer_empty(self):
+        """A set change drops unread cells of the old set, which depends on timing,
+        so every case must leave the reader enough time to finish first."""
+        if self.previous_data is None:
+            return
+        count, last_bin = self.previous_data
+        cycles = (l1_tables.BLOCK_CARRIERS - 1 - last_bin) * EQ_CELL_CYCLES
+        if cycles < 2 * (count + READ_MARGIN):
+            raise ValueError("set change while the previous symbol may still be read out")
+
+    # TRACKER
+
+    def run_tdi(self, cells):
+        takeovers = iter(self.set_takeovers)
+        skip = 0
+        header = []
+        payload_left = 0
+        frame = None
+        for position, cell in enumerate(cells):
+            if cell.set_start:
+                self.tracker_set = next(takeovers, None)
+                if self.tracker_set is None:
+                    raise ValueError("tdi_in set start %d has no set taken by the mapper" % position)
+                self.tracker_locked = False
+            if not self.tracker_locked:
+                if not cell.frame_start or self.tracker_set is None:
+                    continue
+                self.tracker_locked = True
+                skip = self.tracker_set.plp_start
+                header = []
+                payload_left = 0
+            if skip:
+                skip -= 1
+                continue
+            if payload_left:
+                if frame["selected"]:
+                    self.dmp.append(DmpCell(cell.cell, int(frame["first"]), frame["mod"],
+                                            frame["cod"], frame["fec_type"]))
+                    frame["first"] = False
+                payload_left -= 1
+                continue
+
+            header.append(cell.cell)
+            if len(header) < 32:
+                continue
+            re = [signed12(word) for word in header]
+            im = [signed12(word >> 12) for word in header]
+            header = []
+            self.header_ends.append(position)
+            message = reed_muller.decode_cells(re, im)
+            self.header_count = (self.header_count + 1) & 0xFF
+            self.frame_headers.append(message)
+            plp_id = message & 0xFF
+            fec_type = (message >> 8) & 1
+            mod = (message >> 9) & 7
+            cod = (message >> 12) & 7
+            hem = message >> 15
+            if hem or mod not in BITS_PER_CELL:
+                self.status |= HEADER_ERROR
+                self.tracker_locked = False
+                continue
+            payload_left = (64800 if fec_type else 16200) // BITS_PER_CELL[mod]
+            frame = {"selected": plp_id == self.tracker_set.plp_id, "first": True,
+                     "mod": mod, "cod": cod, "fec_type": fec_type}
+
+    # FINAL REGISTER VIEW
+
+    def final_registers(self):
+        tables = self.tables
+        state = 0x38 | self.l1_valid
+        if self.derived is not None:
+            state |= 2
+        if self.tracker_locked:
+            state |= 4
+        values = {
+            0x00: 0xC2,
+            0x01: 0x01,
+            0x02: self.registers.run,
+            0x03: self.registers.window_start & 0xFF,
+            0x04: self.registers.window_start >> 8,
+            0x05: self.registers.sel_slice,
+            0x06: self.registers.sel_plp,
+            0x07: self.status,
+            0x08: state,
+            0x09: tables.change_counter if tables else 0,
+            0x0A: len(tables.slices) if tables else 0,
+            0x0B: l1_tables.total_plps(tables) if tables else 0,
+            0x0C: len(tables.notches) if tables else 0,
+            0x0D: self.header_count,
+            0x0E: self.l1_count,
+        }
+        entries = l1_tables.table_entries(tables) if tables else {}
+        return values, entries
