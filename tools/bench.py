@@ -60,7 +60,9 @@ def main():
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         seconds = time.monotonic() - start
         log.write_text(result.stdout)
-        lines = [line.strip() for line in result.stdout.splitlines() if line.strip()]
+        # The simulator closes with its own summary of repeated warnings, after the bench's last line.
+        lines = [line.strip() for line in result.stdout.splitlines()
+                 if line.strip() and not line.startswith("poppy: warning")]
         good = result.returncode == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
         passed, failed = passed + good, failed + (not good)
         print(f"{'PASS' if good else 'FAIL'}  {name}  {seconds:.1f} s  {log}")

@@ -26,6 +26,8 @@ PNR := laypnr -no_splash -exit -threads $(TOOL_THREADS)
 SIM := poppy sim
 SIM_FLAGS := --threads $(TOOL_THREADS) -D FUNCTIONAL -D UNIT_DELAY= \
     -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
+SIM_UNIT = $(SIM) $(SIM_FLAGS) --timescale 1ns/1ps
+SIM_PARAM := -G
 SIM_BENCH = python3 tools/bench.py --sim "$(SIM) $(SIM_FLAGS)" --models $(MACRO_MODELS)
 
 # EQUIVALENCE
