@@ -39,6 +39,34 @@ lint:
 sim:
 	$(SIM_BENCH) --out $(BUILD)/sim
 
+# UNIT BENCHES
+# The decoder runs at every accepted lane count, which the top-level bench cannot set.
+UNIT_DIR := $(BUILD)/unit
+RM_FILES := rtl/clock_gate.v rtl/rm_header_store.v rtl/rm_fht_stage.v rtl/rm_fht_unit.v rtl/rm_peak_search.v rtl/rm_decoder.v
+RM_LANES := 16 32 64
+VERILATOR_UNIT = verilator --binary --timing -j $(TOOL_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+    -Wno-fatal -Wno-lint -Wno-style -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
+.PHONY: rm-bench rm-bench-verilator xcheck
+
+rm-bench:
+	@mkdir -p $(UNIT_DIR)
+	@for lanes in $(RM_LANES); do log=$(UNIT_DIR)/rm_decoder_$$lanes.log; \
+	  $(SIM_UNIT) --top rm_decoder_tb $(SIM_PARAM) LANES=$$lanes $(RM_FILES) tests/rm_decoder_tb.sv > $$log 2>&1; \
+	  grep -h '^latency' $$log; grep -qx 'BENCH PASS' $$log || { echo "FAIL  rm_decoder_tb LANES $$lanes, see $$log"; exit 1; }; done
+
+rm-bench-verilator:
+	@mkdir -p $(UNIT_DIR)
+	@for lanes in $(RM_LANES); do work=$(UNIT_DIR)/verilator_$$lanes; \
+	  $(VERILATOR_UNIT) --Mdir $$work --top-module rm_decoder_tb -GLANES=$$lanes $(RM_FILES) tests/rm_decoder_tb.sv \
+	    > $$work.build.log 2>&1 || { echo "FAIL  build LANES $$lanes"; exit 1; }; \
+	  $$work/Vrm_decoder_tb > $$work.log 2>&1; grep -h '^latency' $$work.log; \
+	  grep -qx 'BENCH PASS' $$work.log || { echo "FAIL  rm_decoder_tb LANES $$lanes"; exit 1; }; done
+
+xcheck:
+	@mkdir -p $(UNIT_DIR)
+	@$(SIM_UNIT) --top xcheck_tb $(RTL_FILES) $(MACRO_MODELS) tests/xcheck_tb.sv > $(UNIT_DIR)/xcheck.log 2>&1; \
+	grep -v 'warning' $(UNIT_DIR)/xcheck.log; grep -qx 'BENCH PASS' $(UNIT_DIR)/xcheck.log
+
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
