@@ -65,7 +65,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=slice_narrow",
+      "+test=slice_notch",
+      "+test=tables_max",
+      "+test=l1_change",
+      "+test=fec_stalls",
+      "+test=reset_core",
+      "+test=reset_partners",
+      "+test=ring_resets",
+      "+test=conflict",
+      "+test=csi",
+      "+test=errors"
     ]
   },
   "spec": "doc/plan.rst",

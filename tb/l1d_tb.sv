@@ -1,0 +1,965 @@
+`timescale 1ns/1ps
+module l1d_tb;
+  import l1d_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real         period_ns;                 // clk_core
+  localparam real RING_PERIOD_NS = 40.0;
+  logic        clk_core;
+  logic        clk_ring;
+  logic        rst_core_n;
+  logic        rst_ring_n;
+
+  initial begin
+    period_ns = 12.15;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 1'b0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    #(7.3);
+    forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
+  end
+
+  always @(posedge clk_core) cycle++;
+
+  // DUT
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        eq_valid;
+  logic        eq_symbol_start;
+  logic        eq_preamble;
+  logic [11:0] eq_bin;
+  logic [11:0] eq_re;
+  logic [11:0] eq_im;
+  logic [7:0]  eq_csi;
+  logic        eq_noise;
+  logic        tdi_out_valid;
+  logic [31:0] tdi_out_cell;
+  logic        tdi_out_symbol_start;
+  logic        tdi_out_frame_start;
+  logic        tdi_out_set_start;
+  logic        tdi_out_bad;
+  logic        tdi_out_credit;
+  logic        tdi_in_valid;
+  logic [31:0] tdi_in_cell;
+  logic        tdi_in_frame_start;
+  logic        tdi_in_set_start;
+  logic        tdi_in_credit;
+  logic        tdi_link_up;
+  logic        tdi_peer_up;
+  logic        fec_llr_valid;
+  logic [19:0] fec_llr;
+  logic        fec_llr_last;
+  logic        fec_llr_credit;
+  logic        fec_bit_valid;
+  logic [7:0]  fec_bit;
+  logic        fec_bit_first;
+  logic        fec_bit_last;
+  logic        fec_bit_error;
+  logic        fec_link_up;
+  logic        fec_peer_up;
+  logic        dmp_valid;
+  logic [31:0] dmp_cell;
+  logic        dmp_frame_start;
+  logic [2:0]  dmp_mod;
+  logic [2:0]  dmp_cod;
+  logic        dmp_fec_type;
+  logic        dmp_credit;
+  logic        dmp_link_up;
+  logic        dmp_peer_up;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  int          fec_quiet;
+
+  assign scan_en   = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in   = 8'h00;
+
+  l1d dut (
+    .clk_core             (clk_core),
+    .rst_core_n           (rst_core_n),
+    .clk_ring             (clk_ring),
+    .rst_ring_n           (rst_ring_n),
+    .scan_en              (scan_en),
+    .test_mode            (test_mode),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .eq_valid             (eq_valid),
+    .eq_symbol_start      (eq_symbol_start),
+    .eq_preamble          (eq_preamble),
+    .eq_bin               (eq_bin),
+    .eq_re                (eq_re),
+    .eq_im                (eq_im),
+    .eq_csi               (eq_csi),
+    .eq_noise             (eq_noise),
+    .tdi_out_valid        (tdi_out_valid),
+    .tdi_out_cell         (tdi_out_cell),
+    .tdi_out_symbol_start (tdi_out_symbol_start),
+    .tdi_out_frame_start  (tdi_out_frame_start),
+    .tdi_out_set_start    (tdi_out_set_start),
+    .tdi_out_bad          (tdi_out_bad),
+    .tdi_out_credit       (tdi_out_credit),
+    .tdi_in_valid         (tdi_in_valid),
+    .tdi_in_cell          (tdi_in_cell),
+    .tdi_in_frame_start   (tdi_in_frame_start),
+    .tdi_in_set_start     (tdi_in_set_start),
+    .tdi_in_credit        (tdi_in_credit),
+    .tdi_link_up          (tdi_link_up),
+    .tdi_peer_up          (tdi_peer_up),
+    .fec_llr_valid        (fec_llr_valid),
+    .fec_llr              (fec_llr),
+    .fec_llr_last         (fec_llr_last),
+    .fec_llr_credit       (fec_llr_credit),
+    .fec_bit_valid        (fec_bit_valid),
+    .fec_bit              (fec_bit),
+    .fec_bit_first        (fec_bit_first),
+    .fec_bit_last         (fec_bit_last),
+    .fec_bit_error        (fec_bit_error),
+    .fec_link_up          (fec_link_up),
+    .fec_peer_up          (fec_peer_up),
+    .dmp_valid            (dmp_valid),
+    .dmp_cell             (dmp_cell),
+    .dmp_frame_start      (dmp_frame_start),
+    .dmp_mod              (dmp_mod),
+    .dmp_cod              (dmp_cod),
+    .dmp_fec_type         (dmp_fec_type),
+    .dmp_credit           (dmp_credit),
+    .dmp_link_up          (dmp_link_up),
+    .dmp_peer_up          (dmp_peer_up),
+    .ring_in_data         (ring_in_data),
+    .ring_in_frame        (ring_in_frame),
+    .ring_out_data        (ring_out_data),
+    .ring_out_frame       (ring_out_frame)
+  );
+
+  // PARTNERS
+  eq_source eq (
+    .clk             (clk_core),
+    .fec_quiet       (fec_quiet),
+    .eq_valid        (eq_valid),
+    .eq_symbol_start (eq_symbol_start),
+    .eq_preamble     (eq_preamble),
+    .eq_bin          (eq_bin),
+    .eq_re           (eq_re),
+    .eq_im           (eq_im),
+    .eq_csi          (eq_csi),
+    .eq_noise        (eq_noise)
+  );
+
+  tdi_partner tdi (
+    .clk                  (clk_core),
+    .tdi_out_valid        (tdi_out_valid),
+    .tdi_out_cell         (tdi_out_cell),
+    .tdi_out_symbol_start (tdi_out_symbol_start),
+    .tdi_out_frame_start  (tdi_out_frame_start),
+    .tdi_out_set_start    (tdi_out_set_start),
+    .tdi_out_bad          (tdi_out_bad),
+    .tdi_out_credit       (tdi_out_credit),
+    .tdi_in_valid         (tdi_in_valid),
+    .tdi_in_cell          (tdi_in_cell),
+    .tdi_in_frame_start   (tdi_in_frame_start),
+    .tdi_in_set_start     (tdi_in_set_start),
+    .tdi_in_credit        (tdi_in_credit),
+    .tdi_link_up          (tdi_link_up),
+    .tdi_peer_up          (tdi_peer_up)
+  );
+
+  fec_partner fec (
+    .clk            (clk_core),
+    .fec_llr_valid  (fec_llr_valid),
+    .fec_llr        (fec_llr),
+    .fec_llr_last   (fec_llr_last),
+    .fec_llr_credit (fec_llr_credit),
+    .fec_bit_valid  (fec_bit_valid),
+    .fec_bit        (fec_bit),
+    .fec_bit_first  (fec_bit_first),
+    .fec_bit_last   (fec_bit_last),
+    .fec_bit_error  (fec_bit_error),
+    .fec_link_up    (fec_link_up),
+    .fec_peer_up    (fec_peer_up),
+    .quiet          (fec_quiet)
+  );
+
+  dmp_partner dmp (
+    .clk             (clk_core),
+    .dmp_valid       (dmp_valid),
+    .dmp_cell        (dmp_cell),
+    .dmp_frame_start (dmp_frame_start),
+    .dmp_mod         (dmp_mod),
+    .dmp_cod         (dmp_cod),
+    .dmp_fec_type    (dmp_fec_type),
+    .dmp_credit      (dmp_credit),
+    .dmp_link_up     (dmp_link_up),
+    .dmp_peer_up     (dmp_peer_up)
+  );
+
+  ring_master ring (
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  // REGISTER MAP
+  localparam logic [7:0] REG_ID           = 8'h00;
+  localparam logic [7:0] REG_VERSION      = 8'h01;
+  localparam logic [7:0] REG_CONTROL      = 8'h02;
+  localparam logic [7:0] REG_WINDOW_LO    = 8'h03;
+  localparam logic [7:0] REG_WINDOW_HI    = 8'h04;
+  localparam logic [7:0] REG_SEL_SLICE    = 8'h05;
+  localparam logic [7:0] REG_SEL_PLP      = 8'h06;
+  localparam logic [7:0] REG_STATUS       = 8'h07;
+  localparam logic [7:0] REG_STATE        = 8'h08;
+  localparam logic [7:0] REG_TABLE_SELECT = 8'h10;
+  localparam logic [7:0] STATUS_OVERRUN   = 8'h04;
+
+  logic [7:0] writable [0:5];
+  logic [7:0] implemented [0:5];          // bits that hold a field
+  initial begin
+    writable = '{REG_CONTROL, REG_WINDOW_LO, REG_WINDOW_HI, REG_SEL_SLICE, REG_SEL_PLP, REG_TABLE_SELECT};
+    implemented = '{8'h01, 8'hff, 8'hff, 8'hff, 8'hff, 8'hdf};
+  end
+
+  // RUN STATE
+  string       test_name;
+  longint      cycle_limit;
+  int          idle_limit;
+  int          idle_cycles;
+  logic        ending;
+  logic        final_reached;
+  int unsigned seed;
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    cycle = 0;
+    errors = 0;
+    checks = 0;
+    cycle_limit = 900_000;
+    idle_limit = 100_000;
+    idle_cycles = 0;
+    ending = 1'b0;
+    final_reached = 1'b0;
+    seed = 32'h5eed_0001;
+  end
+
+  function automatic real draw_ns(real low, real high);
+    seed = next_random(seed);
+    return low + (high - low) * real'(seed % 1000) / 1000.0;
+  endfunction
+
+  // WATCHDOGS
+  always @(posedge clk_core) begin
+    if (eq_valid || tdi_out_valid || tdi_in_valid || fec_llr_valid || fec_bit_valid || dmp_valid)
+      idle_cycles <= 0;
+    else
+      idle_cycles <= idle_cycles + 1;
+    if (!ending && idle_cycles > idle_limit) begin
+      fail($sformatf("watchdog: no traffic on any port for %0d cycles", idle_cycles));
+      end_run();
+    end
+    if (!ending && cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      end_run();
+    end
+    if (!ending && errors >= 100) begin
+      info("too many errors, stopping");
+      end_run();
+    end
+  end
+
+  task automatic end_run();
+    ending = 1'b1;
+    info($sformatf("tdi_out %0d cells in %0d symbols (%0d superseded in %0d symbols, %0d overrun)",
+                   tdi.cells_seen, tdi.symbols_seen, tdi.superseded_cells, tdi.superseded_symbols, tdi.overrun_cells));
+    info($sformatf("tdi_in %0d cells, most tdi_in credits out %0d", tdi.in_sent, tdi.max_in_credits));
+    info($sformatf("fec %0d beats, %0d blocks returned, %0d lost; dmp %0d cells, %0d frames",
+                   fec.beats_total, fec.returned, fec.lost, dmp.cells_seen, dmp.frames_seen));
+    info($sformatf("ring %0d accesses, %0d bytes passed through", ring.requests, ring.passed_bytes));
+    info($sformatf("data symbols held %0d cycles for the FEC partner", eq.hold_cycles));
+    $display("RESULT test=%s checks=%0d errors=%0d cycles=%0d", test_name, checks, errors, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // A condition never reached fails the run
+  task automatic give_up(string what);
+    fail({"condition never reached: ", what});
+    end_run();
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_access(input logic write, input logic [7:0] addr, input logic [7:0] data,
+                            output logic [7:0] value);
+    logic [7:0] status;
+    int attempt;
+    attempt = 0;
+    do begin
+      ring.access(write, addr, data, value, status);
+      attempt++;
+    end while (status == 8'h02 && attempt < 40);
+    if (status != 8'h00)
+      fail($sformatf("ring: %s of 0x%02h ended with status 0x%02h", write ? "write" : "read", addr, status));
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [7:0] data);
+    logic [7:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [7:0] value);
+    reg_access(1'b0, addr, 8'h00, value);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [7:0] want, input logic [7:0] mask = 8'hff);
+    logic [7:0] value;
+    reg_read(addr, value);
+    checks++;
+    if ((value & mask) !== (want & mask))
+      fail($sformatf("register 0x%02h reads 0x%02h, expected 0x%02h under mask 0x%02h", addr, value, want, mask));
+  endtask
+
+  // Read after a disturbance: busy, timeout and refusal are retried for a while.
+  task automatic reg_read_settled(input logic [7:0] addr, output logic [7:0] value);
+    logic [7:0] status;
+    int attempt;
+    attempt = 0;
+    do begin
+      ring.access(1'b0, addr, 8'h00, value, status);
+      attempt++;
+      if (status != 8'h00) repeat (4) @(posedge clk_ring);
+    end while (status != 8'h00 && attempt < 30);
+    if (status != 8'h00) fail($sformatf("ring: read of 0x%02h still answers status 0x%02h", addr, status));
+  endtask
+
+  // CASE SCRIPT
+  localparam int TRIGGER_DELAY = 100;     // cycles from a returned block to its checkpoint reads
+
+  task automatic wait_trigger(int trigger);
+    longint done_at;
+    if (trigger == 0) return;
+    if (trigger == 255) begin
+      if (!final_reached) begin
+        wait_complete();
+        wait_cycles(2000);
+        final_reached = 1'b1;
+      end
+      return;
+    end
+    while (fec.block_done[trigger - 1] < 0) @(posedge clk_core);
+    done_at = fec.block_done[trigger - 1];
+    while (cycle < done_at + TRIGGER_DELAY) @(posedge clk_core);
+  endtask
+
+  task automatic script_op(int index);
+    logic [35:0] word;
+    logic [7:0] value;
+    word = ring_vec[index];
+    if (word[27:24] == 4'd1) begin
+      reg_write(word[23:16], word[15:8]);
+    end else if (word[27:24] == 4'd2) begin
+      reg_read(word[23:16], value);
+      checks++;
+      if ((value & word[7:0]) !== (word[15:8] & word[7:0]))
+        fail($sformatf("ring.hex op %0d (trigger %0d): register 0x%02h reads 0x%02h, expected 0x%02h under mask 0x%02h",
+                       index, word[35:28], word[23:16], value, word[15:8], word[7:0]));
+    end else begin
+      fail($sformatf("ring.hex op %0d has unknown kind %0d", index, word[27:24]));
+    end
+  endtask
+
+  task automatic run_setup_ops();
+    for (int i = 1; i <= ring_count && ring_vec[i][35:28] == 8'd0; i++) script_op(i);
+  endtask
+
+  task automatic run_later_ops();
+    for (int i = 1; i <= ring_count; i++) begin
+      if (ring_vec[i][35:28] == 8'd0) continue;
+      wait_trigger(int'(ring_vec[i][35:28]));
+      script_op(i);
+    end
+    wait_trigger(255);
+  endtask
+
+  function automatic logic complete();
+    return eq.finished() && tdi.done() && dmp.done() && fec.done();
+  endfunction
+
+  task automatic wait_complete();
+    while (!complete()) @(posedge clk_core);
+  endtask
+
+  task automatic restart_partners();
+    eq.stop();
+    tdi.restart();
+    fec.restart();
+    dmp.restart();
+    final_reached = 1'b0;
+  endtask
+
+  // The setup operations program the window, the selection and RUN.
+  task automatic start_case();
+    restart_partners();
+    run_setup_ops();
+    eq.start();
+  endtask
+
+  // A case that cannot be read ends the run at once.
+  task automatic open_case(string name);
+    logic loaded;
+    load_case(name, loaded);
+    if (!loaded) end_run();
+  endtask
+
+  task automatic play_case(string name);
+    open_case(name);
+    start_case();
+    run_later_ops();
+    check_links_up();
+  endtask
+
+  task automatic check_links_up();
+    checks++;
+    if (!(tdi_link_up && fec_link_up && dmp_link_up))
+      fail($sformatf("links up tdi %b fec %b dmp %b", tdi_link_up, fec_link_up, dmp_link_up));
+    reg_expect(REG_STATE, 8'h38, 8'h38);
+  endtask
+
+  // POWER ON
+  task automatic power_on();
+    real tdi_delay;
+    real fec_delay;
+    real dmp_delay;
+    wait_cycles(4);
+    checks++;
+    if (tdi_link_up !== 1'b0 || fec_link_up !== 1'b0 || dmp_link_up !== 1'b0)
+      fail("a link is up while the core is in reset");
+    tdi_delay = draw_ns(0.5, 20.0);
+    fec_delay = draw_ns(0.5, 20.0);
+    dmp_delay = draw_ns(0.5, 20.0);
+    #(draw_ns(1.0, 30.0));
+    rst_ring_n = 1'b1;
+    fork
+      begin #(tdi_delay); tdi.set_up(1'b1); end
+      begin #(fec_delay); fec.set_up(1'b1); end
+      begin #(dmp_delay); dmp.set_up(1'b1); end
+    join
+    wait_cycles(3);
+    #(draw_ns(0.5, period_ns - 0.5));
+    rst_core_n = 1'b1;
+    check_link_rise();
+    repeat (12) @(posedge clk_ring);
+  endtask
+
+  task automatic check_link_rise();
+    int waited;
+    waited = 0;
+    while (!(tdi_link_up && fec_link_up && dmp_link_up) && waited < 8) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    checks++;
+    if (!(tdi_link_up && fec_link_up && dmp_link_up))
+      fail("links not up 8 cycles after the core reset was released");
+  endtask
+
+  // CORE RESET
+  // The partners offer a transfer in the first cycle after the release:
+  // credits on every link, an eq cell and a stray fec_bit beat without
+  // fec_bit_first, all of which l1d must ignore.
+  task automatic core_reset(int hold_cycles);
+    @(posedge clk_core);
+    #(draw_ns(0.3, period_ns - 0.3));
+    rst_core_n = 1'b0;
+    #(0.2);
+    checks++;
+    if (tdi_link_up !== 1'b0 || fec_link_up !== 1'b0 || dmp_link_up !== 1'b0)
+      fail("a link stays up after the core reset was asserted");
+    eq.stop();
+    wait_cycles(hold_cycles);
+    restart_partners();
+    eq.stray = 1'b1;
+    fec.stray_beat = 1'b1;
+    tdi.stray_credit = 1'b1;
+    fec.stray_credit = 1'b1;
+    dmp.stray_credit = 1'b1;
+    @(posedge clk_core);
+    #(draw_ns(0.3, period_ns - 0.3));
+    rst_core_n = 1'b1;
+    check_link_rise();
+  endtask
+
+  // TDI_OUT CREDIT HOLD AROUND SET CHANGES
+  // From the start of a frame's first data symbol until just after the next
+  // data symbol starts no tdi_out credit is granted, so the set taken at that
+  // symbol finds cells of the earlier symbol still unread.
+  task automatic hold_around_set_changes();
+    int preambles;
+    int data_symbols;
+    forever begin
+      preambles = eq.preambles_started;
+      while (eq.preambles_started == preambles) @(posedge clk_core);
+      data_symbols = eq.data_symbols_started;
+      while (eq.data_symbols_started == data_symbols) @(posedge clk_core);
+      tdi.hold = 1'b1;
+      data_symbols = eq.data_symbols_started;
+      while (eq.data_symbols_started == data_symbols && eq.running) @(posedge clk_core);
+      wait_cycles(40);
+      tdi.hold = 1'b0;
+    end
+  endtask
+
+  // Word index of the start of the n-th data symbol from the end of eq.hex.
+  function automatic int data_symbol_from_end(int n);
+    int seen;
+    seen = 0;
+    for (int w = eq_count; w >= 1; w--) begin
+      if (eq_vec[w][44] && !eq_vec[w][45]) begin
+        seen++;
+        if (seen == n) return w;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Poll a condition every cycle and fail the run past the limit
+  `define WAIT_FOR(condition, limit, what) \
+    waited = 0; \
+    while (!(condition)) begin \
+      @(posedge clk_core); \
+      if (++waited > (limit)) give_up(what); \
+    end
+
+  // RUNS AND THE FINDINGS THEY COVER
+  //   workload        R2 header_cycles, R3 demapper pace
+  //   slice_narrow    R1, interleaver mode 1024
+  //   slice_notch     R1, notches, Dx 12, interleaver mode 4096
+  //   tables_max      largest tables over the ring
+  //   l1_change       R7 superseded symbols and failed block, S3 set marks
+  //   fec_stalls      R4
+  //   reset_core      R5 core reset
+  //   reset_partners  R5 partner resets, S2
+  //   ring_resets     R6, S4
+  //   conflict        S5, slice overrun
+  //   csi             S1
+  //   errors          refused headers and blocks, header errors, register map
+
+  task automatic run_workload();
+    play_case("workload");
+    checks++;
+    if (tdi.headers_timed == 0) fail("workload: no FEC-frame header was timed");
+    $display("FIGURE header_cycles %0d", tdi.header_cycles);
+    if (tdi.header_cycles > 2048) fail($sformatf("header_cycles %0d above 2048", tdi.header_cycles));
+  endtask
+
+  task automatic run_slice_narrow();
+    play_case("slice_narrow");
+  endtask
+
+  task automatic run_slice_notch();
+    play_case("slice_notch");
+  endtask
+
+  task automatic run_tables_max();
+    play_case("tables_max");
+  endtask
+
+  task automatic run_l1_change();
+    fork
+      hold_around_set_changes();
+    join_none
+    play_case("l1_change");
+    checks++;
+    if (tdi.superseded_symbols == 0) fail("l1_change: no symbol was superseded by a set change");
+  endtask
+
+  task automatic run_fec_stalls();
+    play_case("base");
+  endtask
+
+  task automatic run_reset_core();
+    int waited;
+    open_case("base");
+
+    // mid-codeword
+    start_case();
+    `WAIT_FOR(fec.beat_count > 1500, 200_000, "codeword in progress")
+    core_reset(7);
+
+    // mid-bit-return
+    start_case();
+    `WAIT_FOR(fec.returning && fec.return_byte >= 3, 200_000, "block being returned")
+    core_reset(12);
+
+    // mid-traffic on every link
+    start_case();
+    `WAIT_FOR(tdi.cells_seen > 400 && dmp.cells_seen > 50 && tdi_out_valid && tdi_in_valid, 400_000,
+              "cells moving on every link")
+    core_reset(3);
+    `WAIT_FOR(tdi.in_credit_pulses > 0, 2000, "tdi_in credit after the release")
+
+    start_case();
+    run_later_ops();
+    check_links_up();
+  endtask
+
+  task automatic run_conflict();
+    int start_word;
+    int cells_before;
+    play_case("base");
+
+    // overrun: replay the last data symbols with no tdi_out credit
+    tdi.allow_overrun = 1'b1;
+    tdi.hold = 1'b1;
+    tdi.credit_limit = 255;
+    start_word = data_symbol_from_end(2);
+    eq.start_at(start_word);
+    while (!eq.finished()) @(posedge clk_core);
+    reg_expect(REG_STATUS, STATUS_OVERRUN, STATUS_OVERRUN);
+    cells_before = tdi.cells_seen;
+    tdi.hold = 1'b0;
+    wait_cycles(30_000);
+    checks++;
+    if (tdi.cells_seen == cells_before) fail("conflict: no tdi_out cell after credits returned");
+    checks++;
+    if (tdi.extra_bad == 0) fail("conflict: no cell marked bad after the overrun");
+    reg_write(REG_STATUS, STATUS_OVERRUN);
+    reg_expect(REG_STATUS, 8'h00, STATUS_OVERRUN);
+  endtask
+
+  task automatic run_csi();
+    play_case("csi");
+  endtask
+
+  task automatic run_errors();
+    logic [7:0] value;
+
+    // reset values and the writable registers before the case programs them
+    reg_expect(REG_ID, 8'hc2);
+    reg_expect(REG_VERSION, 8'h01);
+    for (int a = 8'h02; a <= 8'h17; a++) begin
+      if (a == REG_STATE) reg_expect(8'(a), 8'h38);
+      else reg_expect(8'(a), 8'h00);
+    end
+    foreach (writable[i]) begin
+      reg_write(writable[i], 8'h5a);
+      reg_expect(writable[i], 8'h5a, implemented[i]);
+      reg_write(writable[i], 8'ha5);
+      reg_expect(writable[i], 8'ha5, implemented[i]);
+      reg_write(writable[i], 8'h00);
+    end
+    for (int a = 8'h08; a <= 8'h0e; a++) begin
+      reg_write(8'(a), 8'hff);
+      reg_expect(8'(a), (a == REG_STATE) ? 8'h38 : 8'h00);
+    end
+    reg_write(REG_STATUS, 8'hff);
+    reg_expect(REG_STATUS, 8'h00);
+    reg_read(8'h20, value);
+    expect_equal("unlisted register 0x20", value, 0);
+
+    play_case("errors");
+  endtask
+
+  // PARTNER RESETS
+  task automatic tdi_reset(int hold_cycles, real offset_ns);
+    fork
+      tdi.own_reset(hold_cycles, offset_ns);
+      begin
+        wait (!tdi_peer_up);
+        dmp.loose = 1'b1;
+      end
+    join
+  endtask
+
+  // Each partner goes through its own resets as soon as its traffic allows,
+  // side by side with the others.
+  task automatic run_reset_partners();
+    int waited;
+    open_case("base");
+    start_case();
+    fork
+      begin
+        int waited;
+        `WAIT_FOR(dmp.cells_seen > 100 && dmp_valid && !dmp_frame_start, 400_000, "dmp moving")
+        dmp.own_reset(25, 3.7);
+        `WAIT_FOR(dmp.up_count > 300 && dmp.outstanding == dmp.depth && dmp.buffered == 0 && dmp.quiet > 100,
+                  400_000, "dmp idle with every credit held")
+        dmp.own_reset(25, 8.2);
+        `WAIT_FOR(dmp.frames_after_reset > 0, 400_000, "a dmp frame after the demapper resets")
+      end
+      begin
+        int waited;
+        `WAIT_FOR(tdi_out_valid && !tdi_out_symbol_start && tdi.outstanding < tdi.credit_limit, 400_000,
+                  "tdi_out moving")
+        tdi_reset(30, 1.9);
+        `WAIT_FOR(tdi.up_count > 800 && tdi.outstanding == tdi.credit_limit && tdi.quiet_out > 500, 400_000,
+                  "tdi_out idle with every credit held")
+        tdi_reset(45, 10.4);
+      end
+      begin
+        int waited;
+        `WAIT_FOR(fec.next_stream == 1 && fec.beat_count > 1000, 600_000, "second codeword in progress")
+        fec.own_reset(20, 5.5);
+        `WAIT_FOR(fec.up_count > 600 && fec.outstanding == fec.credit_limit && fec_quiet > 300, 400_000,
+                  "FEC idle with every credit held")
+        fec.own_reset(20, 0.6);
+      end
+    join
+
+    // Frames lost to the resets leave the demapper short of its stream, so
+    // the run ends once everything else is through and the demapper is quiet.
+    `WAIT_FOR(eq.finished() && tdi.done() && fec.done() && (dmp.done() || dmp.quiet > 40_000), 1_000_000,
+              "every stream through after the partner resets")
+    wait_cycles(2000);
+    check_links_up();
+    checks++;
+    if (fec.lost != 1) fail($sformatf("reset_partners: %0d L1 blocks lost, expected the one cut", fec.lost));
+  endtask
+
+  `undef WAIT_FOR
+
+  // RING RESETS
+  task automatic write_all(logic [7:0] base);
+    foreach (writable[i]) reg_write(writable[i], base + 8'(i));
+  endtask
+
+  task automatic expect_all(logic [7:0] base, string when);
+    logic [7:0] value;
+    foreach (writable[i]) begin
+      reg_read_settled(writable[i], value);
+      checks++;
+      if ((value & implemented[i]) !== ((base + 8'(i)) & implemented[i]))
+        fail($sformatf("%s: register 0x%02h reads 0x%02h, expected 0x%02h under mask 0x%02h", when, writable[i],
+                       value, base + 8'(i), implemented[i]));
+    end
+  endtask
+
+  // Registers after a disturbed write to one of them: that one holds its old
+  // or its new value, every other one its old value.
+  task automatic expect_old_or_new(logic [7:0] base, int target, logic [7:0] new_value, string when,
+                                   output logic landed);
+    logic [7:0] value;
+    landed = 1'b0;
+    foreach (writable[i]) begin
+      reg_read_settled(writable[i], value);
+      checks++;
+      value &= implemented[i];
+      if (i == target && value === (new_value & implemented[i]) && value !== ((base + 8'(i)) & implemented[i]))
+        landed = 1'b1;
+      else if (value !== ((base + 8'(i)) & implemented[i]))
+        fail($sformatf("%s: register 0x%02h reads 0x%02h under mask 0x%02h, expected 0x%02h%s", when, writable[i],
+                       value, implemented[i], (base + 8'(i)) & implemented[i],
+                       (i == target) ? $sformatf(" or 0x%02h", new_value & implemented[i]) : ""));
+    end
+  endtask
+
+  task automatic run_ring_resets();
+    logic [7:0] value;
+    logic [7:0] status;
+    logic landed;
+    int landed_count;
+    int byte_mark;
+
+    // accesses while the core is held in reset
+    write_all(8'h10);
+    expect_all(8'h10, "before the core reset");
+    @(posedge clk_core);
+    #(3.1);
+    rst_core_n = 1'b0;
+    repeat (8) @(posedge clk_ring);
+    foreach (writable[i]) begin
+      ring.access(1'b1, writable[i], 8'hc0 + 8'(i), value, status);
+      expect_equal($sformatf("status of a write to 0x%02h in core reset", writable[i]), status, 8'h01);
+    end
+    ring.access(1'b0, REG_ID, 8'h00, value, status);
+    expect_equal("status of a read in core reset", status, 8'h01);
+
+    // an access in the first ring cycle after the core reset ends
+    ring.foreign_percent = 0;
+    while (ring.tx_head != ring.tx_tail) @(posedge clk_ring);
+    fork
+      ring.access(1'b1, REG_SEL_PLP, 8'h77, value, status);
+      begin
+        @(posedge clk_ring);
+        #(1.0);
+        rst_core_n = 1'b1;
+      end
+    join
+    checks++;
+    if (status != 8'h00 && status != 8'h01) fail($sformatf("first access after the core reset: status 0x%02h", status));
+    ring.foreign_percent = 3;
+    reg_read_settled(REG_ID, value);
+    expect_equal("ID after the core reset", value, 8'hc2);
+    foreach (writable[i]) begin
+      reg_read_settled(writable[i], value);
+      expect_equal($sformatf("register 0x%02h after refused writes", writable[i]), value,
+                   (writable[i] == REG_SEL_PLP && status == 8'h00) ? 8'h77 : 8'h00);
+    end
+
+    // ring reset in each of the first core cycles after a write request
+    landed_count = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      int target;
+      target = offset % 6;
+      write_all(8'h20);
+      ring.foreign_percent = 0;
+      while (ring.tx_head != ring.tx_tail) @(posedge clk_ring);
+      byte_mark = ring.data_byte_seen;
+      fork
+        ring.access(1'b1, writable[target], 8'he0 + 8'(offset), value, status);
+        begin
+          do begin
+            @(posedge clk_ring);
+            #(0.1);
+          end while (ring.data_byte_seen == byte_mark);
+          repeat (offset) @(posedge clk_core);
+          #(0.7);
+          rst_ring_n = 1'b0;
+          repeat (3) @(posedge clk_ring);
+        end
+      join
+      // an access in the first ring cycle after the ring reset ends
+      fork
+        ring.access(1'b0, REG_ID, 8'h00, value, status);
+        begin
+          @(posedge clk_ring);
+          #(draw_ns(1.0, 30.0));
+          rst_ring_n = 1'b1;
+        end
+      join
+      checks++;
+      if (status == 8'h00 && value != 8'hc2) fail($sformatf("first read after a ring reset gives 0x%02h", value));
+      ring.foreign_percent = 3;
+      repeat (6) @(posedge clk_ring);
+      expect_old_or_new(8'h20, target, 8'he0 + 8'(offset), $sformatf("ring reset %0d core cycles after a write", offset), landed);
+      if (landed) landed_count++;
+    end
+    info($sformatf("ring reset after a write: new value landed %0d times of 16", landed_count));
+
+    // core reset falling near clk_ring edges around an access
+    for (int point = 0; point < 6; point++) begin
+      for (int step = 0; step < 7; step++) begin
+        real offsets [0:6];
+        int target;
+        offsets = '{-1.5, -0.4, -0.05, 0.0, 0.05, 0.4, 1.5};
+        target = (point + step) % 6;
+        write_all(8'h30);
+        while (ring.tx_head != ring.tx_tail) @(posedge clk_ring);
+        byte_mark = ring.data_byte_seen;
+        fork
+          ring.access(1'b1, writable[target], 8'h90 + 8'(step), value, status);
+          begin
+            do begin
+              @(posedge clk_ring);
+              #(0.1);
+            end while (ring.data_byte_seen == byte_mark);
+            repeat (point) @(posedge clk_ring);
+            #(RING_PERIOD_NS - 0.1 + offsets[step]);
+            rst_core_n = 1'b0;
+            repeat (6) @(posedge clk_core);
+            #(draw_ns(0.3, period_ns - 0.3));
+            rst_core_n = 1'b1;
+          end
+        join
+        checks++;
+        if (status > 8'h03) fail($sformatf("access with a core reset near a ring edge: status 0x%02h", status));
+        reg_read_settled(REG_ID, value);
+        expect_equal("ID after a core reset near a ring edge", value, 8'hc2);
+        foreach (writable[i]) begin
+          reg_read_settled(writable[i], value);
+          checks++;
+          value &= implemented[i];
+          if (!(value === 8'h00 || (i == target && status != 8'h01 && value === ((8'h90 + 8'(step)) & implemented[i]))))
+            fail($sformatf("core reset at ring edge %0d, %.2f ns: register 0x%02h reads 0x%02h after status 0x%02h",
+                           point, offsets[step], writable[i], value, status));
+        end
+      end
+    end
+    wait_cycles(20);
+    check_links_up();
+  endtask
+
+  // PARTNER SETTINGS
+  // Set before power-on, because partners grant their credit as soon as the
+  // links come up.
+  task automatic configure();
+    case (test_name)
+      "workload": dmp.stall_percent = 5;
+      "slice_narrow": begin
+        eq.jitter = 1;
+        eq.gap_max = 200;
+        dmp.stall_percent = 40;
+        tdi.send_percent = 60;
+      end
+      "slice_notch": tdi.credit_percent = 70;
+      "l1_change": tdi.credit_limit = 48;
+      "fec_stalls": begin
+        fec.stalls = 1'b1;
+        fec.credit_limit = 7;
+        fec.delay_max = 1000;
+      end
+      "reset_partners": begin
+        tdi.credit_percent = 50;
+        tdi.resync = 1'b1;
+        tdi.allow_overrun = 1'b1;
+        fec.resync = 1'b1;
+        dmp.resync = 1'b1;
+      end
+      "conflict": begin
+        tdi.credit_percent = 35;
+        tdi.credit_limit = 3;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // RUN DISPATCH
+  // Settings wait for every module's own initial values to be in place.
+  initial begin
+    #(1.0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    if ($value$plusargs("seed=%d", seed)) begin
+      eq.seed = seed ^ 32'h1;
+      tdi.seed = seed ^ 32'h2;
+      tdi.seed_in = seed ^ 32'h3;
+      fec.seed = seed ^ 32'h4;
+      dmp.seed = seed ^ 32'h5;
+      ring.seed = seed ^ 32'h6;
+    end
+    info($sformatf("test %s, clk_core period %.3f ns", test_name, period_ns));
+    configure();
+    power_on();
+    case (test_name)
+      "workload":       run_workload();
+      "slice_narrow":   run_slice_narrow();
+      "slice_notch":    run_slice_notch();
+      "tables_max":     run_tables_max();
+      "l1_change":      run_l1_change();
+      "fec_stalls":     run_fec_stalls();
+      "reset_core":     run_reset_core();
+      "reset_partners": run_reset_partners();
+      "ring_resets":    run_ring_resets();
+      "conflict":       run_conflict();
+      "csi":            run_csi();
+      "errors":         run_errors();
+      default:          fail({"unknown test ", test_name});
+    endcase
+    end_run();
+  end
+
+endmodule
