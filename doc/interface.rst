@@ -436,7 +436,9 @@ counters and registers. The three link-up outputs fall at once, so partners clea
 and abandon transfers. While the core is in reset the ring node answers core accesses with status
 0x01 and raises no request. After release the link-up outputs rise, the partners grant credit
 again, and the parser waits for a block with ``fec_bit_first``. The first data symbols are dropped
-until a new L1 block gives an active set.
+until a new L1 block gives an active set. A ring request that was raised before the core
+reset began stays raised and completes after the release, so such an access can still change
+its register (its response carried status 0x03).
 
 *rst_ring_n alone.* The ring node returns to reset and drives ``ring_out_frame`` low. Core state
 and registers are kept. An access cut by the ring reset may still complete in the core: only the
