@@ -18,7 +18,12 @@ read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 read_lef $kit/sky130_sram_macros/lef/$sram.lef
 
 # DESIGN
-read_rtl -top l1d {*}$sources
+# LANES may be set from the environment for the trial that chose it.
+if {[info exists ::env(LANES)]} {
+    read_rtl -top l1d -parameter LANES=$::env(LANES) {*}$sources
+} else {
+    read_rtl -top l1d {*}$sources
+}
 if {$form eq "units"} {
     set_keep_hierarchy -all
 }

@@ -20,6 +20,10 @@ LINT = gatesyn lint --top $(TOP) $(LINT_FLAGS) \
 # PLACE AND ROUTE
 # Called as $(PNR) SCRIPT.tcl; the flow's scripts keep to OpenROAD's commands.
 PNR := laypnr -no_splash -exit -threads $(TOOL_THREADS)
+# Options of the layout tool's own that the flow passes to its setup repair. Without -few_cells the
+# repair resizes cells along every path for slack and area, which upsized 15,000 cells (11% more
+# cell area) to mend one failing endpoint.
+REPAIR_TIMING_ARGS := -few_cells
 
 # SIMULATION
 # Every run of the bench that design.json lists, each from a fresh elaboration.
