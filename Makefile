@@ -70,13 +70,19 @@ xcheck:
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-.PHONY: synth synth-units
+.PHONY: synth synth-units synth-lanes
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(SYNTH_DIR) $(TOOL_THREADS) flat $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_NETLIST)
+
+# The decoder's lane count was chosen by this trial, which synthesizes the block at each accepted count.
+synth-lanes: $(STAMPS)/synth.sha
+	@for lanes in 16 32 64; do mkdir -p $(SYNTH_DIR)/lanes$$lanes; \
+	  LANES=$$lanes $(SYNTH) $(SYNTH_DIR)/lanes$$lanes $(TOOL_THREADS) units $(RTL_FILES) > $(SYNTH_DIR)/lanes$$lanes/synth.log 2>&1; \
+	  echo "LANES $$lanes: $$(grep -E '^ *[0-9]+ +[0-9.]+ cells$$' $(SYNTH_DIR)/lanes$$lanes/units.txt | tail -1)"; done
 
 synth-units: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)/units

@@ -482,8 +482,8 @@ module slice_buffer (
 
     // READ PIPELINE
     // Stage 0 sits beside the bank registers, the macro latches at edge 1,
-    // the wrapper captures at edge 2, the AND-OR stage loads at edge 3 and
-    // the output registers at edge 4.
+    // the wrapper captures at edge 2, each pair's AND-OR register loads at
+    // edge 3 in its channel and the output registers OR the four at edge 4.
     reg  [3:0]       pipe_valid;
     reg  [3:0]       pipe_first;
     reg  [3:0]       pipe_frame_start;
@@ -491,7 +491,10 @@ module slice_buffer (
     reg  [3:0]       pipe_bad;
     reg  [6:0]       select_1;
     reg  [6:0]       select_2;
-    reg  [31:0]      merged;
+    reg  [31:0]      merged_1t2t;     // each pair merges in its own channel
+    reg  [31:0]      merged_1b2b;
+    reg  [31:0]      merged_3b4b;
+    reg  [31:0]      merged_5b;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -502,7 +505,10 @@ module slice_buffer (
             pipe_bad         <= 4'd0;
             select_1         <= 7'd0;
             select_2         <= 7'd0;
-            merged           <= 32'd0;
+            merged_1t2t      <= 32'd0;
+            merged_1b2b      <= 32'd0;
+            merged_3b4b      <= 32'd0;
+            merged_5b        <= 32'd0;
         end else begin
             pipe_valid       <= {pipe_valid[2:0], read_fire};
             pipe_first       <= {pipe_first[2:0], read_first};
@@ -511,10 +517,10 @@ module slice_buffer (
             pipe_bad         <= {pipe_bad[2:0], read_bad | (overrun_write & reader_clash)};
             select_1         <= read_select;
             select_2         <= select_1;
-            merged           <= ({32{select_2[0]}} & rdata_1t) | ({32{select_2[1]}} & rdata_2t) |
-                                ({32{select_2[2]}} & rdata_1b) | ({32{select_2[3]}} & rdata_2b) |
-                                ({32{select_2[4]}} & rdata_3b) | ({32{select_2[5]}} & rdata_4b) |
-                                ({32{select_2[6]}} & rdata_5b);
+            merged_1t2t      <= ({32{select_2[0]}} & rdata_1t) | ({32{select_2[1]}} & rdata_2t);
+            merged_1b2b      <= ({32{select_2[2]}} & rdata_1b) | ({32{select_2[3]}} & rdata_2b);
+            merged_3b4b      <= ({32{select_2[4]}} & rdata_3b) | ({32{select_2[5]}} & rdata_4b);
+            merged_5b        <= {32{select_2[6]}} & rdata_5b;
         end
     end
 
@@ -532,7 +538,7 @@ module slice_buffer (
             tdi_out_valid    <= pipe_valid[3] & tdi_up;
             st_slice_overrun <= overrun;
             if (pipe_valid[3]) begin
-                tdi_out_cell         <= merged;
+                tdi_out_cell         <= merged_1t2t | merged_1b2b | merged_3b4b | merged_5b;
                 tdi_out_symbol_start <= pipe_first[3];
                 tdi_out_frame_start  <= pipe_frame_start[3];
                 tdi_out_set_start    <= pipe_set_start[3];

@@ -65,12 +65,6 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         port0_data   <= din0;
     end
 
-    // Read data is unknown from each rising edge until the falling edge, as in the macro. The model has no
-    // delays, because they double the simulator's work per cycle and a capture at the next rising edge sees the same.
-    always @(posedge clk0) begin
-        port0_dout <= {DATA_WIDTH{1'bx}};
-    end
-
     // PORT 0 WRITE AND READ
     always @(negedge clk0) begin
         if (port0_select && port0_write) begin
@@ -82,8 +76,12 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         end
     end
 
-    always @(negedge clk0) begin
-        if (port0_select && !port0_write) begin
+    // Read data is unknown from each rising edge until the falling edge, as in the macro. The model has no
+    // delays, because they double the simulator's work per cycle and a capture at the next rising edge sees the same.
+    always @(posedge clk0 or negedge clk0) begin
+        if (clk0) begin
+            port0_dout <= {DATA_WIDTH{1'bx}};
+        end else if (port0_select && !port0_write) begin
             port0_dout <= mem[port0_addr];
         end
     end
@@ -94,12 +92,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         port1_addr   <= addr1;
     end
 
-    always @(posedge clk1) begin
-        port1_dout <= {DATA_WIDTH{1'bx}};
-    end
-
-    always @(negedge clk1) begin
-        if (port1_select) begin
+    always @(posedge clk1 or negedge clk1) begin
+        if (clk1) begin
+            port1_dout <= {DATA_WIDTH{1'bx}};
+        end else if (port1_select) begin
             port1_dout <= mem[port1_addr];
         end
     end
