@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 6_stitch
+
+# DETAILED PLACEMENT
+# A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side.
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+save_stage 7_detail
+write_def $results_dir/place.def
+write_verilog -remove_cells $tap_master $results_dir/place.v

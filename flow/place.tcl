@@ -1,0 +1,428 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 4_scan
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set spine [spine_box]
+lassign $spine spine_x1 spine_y1 spine_x2 spine_y2
+set srams [sram_instances]
+set channels [channel_boxes]
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    return [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+
+# Row area inside a box in microns.
+proc row_area {box} {
+    lassign $box x1 y1 x2 y2
+    set area 0.0
+    foreach row [[ord::get_db_block] getRows] {
+        set row_box [$row getBBox]
+        set dx [expr {min($x2, [to_um [$row_box xMax]]) - max($x1, [to_um [$row_box xMin]])}]
+        set dy [expr {min($y2, [to_um [$row_box yMax]]) - max($y1, [to_um [$row_box yMin]])}]
+        if {$dx > 0 && $dy > 0} {
+            set area [expr {$area + $dx * $dy}]
+        }
+    }
+    return $area
+}
+
+proc add_region {name boxes members} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box {um $value}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+}
+
+# Tie nets are split per load later, so they join no cells to a channel.
+proc tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::tie_master} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# TAPS
+# Taps already stand in the rows and take their share of every region.
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        set tap_area [expr {$tap_area + [cell_area $inst]}]
+    }
+}
+set tap_density [expr {$tap_area / [row_area [list [to_um [$core xMin]] [to_um [$core yMin]] [to_um [$core xMax]] [to_um [$core yMax]]]]}]
+# Placed cell area that a box of rows may take, with the tree and repair still to come.
+set fill_share [expr {($region_density_aim - $tap_density) / $region_growth}]
+
+# CHANNEL GROUPS
+# The cells that share a net with a macro's pin-edge pins (capture flops, write data registers)
+# and the gates that take at least half their inputs from them (the read merge) are kept in the
+# channel beside the pins. Nets of the control pins on the short edge at the spine stay out, and
+# so do gates fed from the pins of another channel or driving a port, which belong to the spine.
+# Clock, reset and scan enable nets are too wide to count.
+proc pin_edge_nets {inst facing} {
+    set box [$inst getBBox]
+    set pin_edge [expr {$facing eq "east" ? [$box xMax] : [$box xMin]}]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64 || [tie_net $net]} {
+            continue
+        }
+        if {[[$iterm getBBox] xMin] == $pin_edge || [[$iterm getBBox] xMax] == $pin_edge} {
+            lappend nets $net [$iterm getBBox]
+        }
+    }
+    return $nets
+}
+
+proc sequential {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" || [$inst findITerm CLK_N] ne "NULL" || [$inst findITerm GATE] ne "NULL"}]
+}
+
+proc drives_port {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set grouped {}
+set group_members {}
+set pin_span {}
+dict for {name box} $channels {
+    if {$name in $feedthrough_channels} {
+        continue
+    }
+    foreach row {top bottom} {
+        set members {}
+        set low [um [lindex $box 3]]
+        set high [um [lindex $box 1]]
+        dict for {slot inst} $srams {
+            lassign [dict get $sram_slots $slot] slot_row column facing
+            set index [expr {$facing eq "east" ? $column : $column - 1}]
+            if {$slot_row ne $row || [lindex $channel_order [expr {$index - 1}]] ne $name} {
+                continue
+            }
+            foreach {net pin_box} [pin_edge_nets $inst $facing] {
+                set low [expr {min($low, [$pin_box yMin])}]
+                set high [expr {max($high, [$pin_box yMax])}]
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {![[$cell getMaster] isBlock] && ![dict exists $grouped $cell]} {
+                        dict set grouped $cell ${name}_$row
+                        lappend members $cell
+                    }
+                }
+            }
+        }
+        dict set group_members ${name}_$row $members
+        dict set pin_span ${name}_$row [list $low $high]
+    }
+}
+
+# Nets driven by each group's pin cells.
+set driven_by {}
+dict for {group members} $group_members {
+    foreach cell $members {
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set driven_by [$iterm getNet] $group
+            }
+        }
+    }
+}
+dict for {net group} $driven_by {
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[dict exists $grouped $cell] || [[$cell getMaster] isBlock] || ![$iterm isInputSignal] || [sequential $cell] || [drives_port $cell]} {
+            continue
+        }
+        set inputs 0
+        set fed {}
+        foreach input [$cell getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                incr inputs
+                if {[dict exists $driven_by [$input getNet]]} {
+                    dict incr fed [dict get $driven_by [$input getNet]]
+                }
+            }
+        }
+        if {[dict size $fed] == 1 && 2 * [lindex [dict values $fed] 0] >= $inputs} {
+            dict set grouped $cell $group
+            dict lappend group_members $group $cell
+        }
+    }
+}
+
+set channel_free {}
+dict for {name box} $channels {
+    if {$name in $feedthrough_channels} {
+        continue
+    }
+    lassign $box x1 y1 x2 y2
+    foreach row {top bottom} {
+        set members [dict get $group_members ${name}_$row]
+        lassign [dict get $pin_span ${name}_$row] low high
+        set half_box [expr {$row eq "top" ? [list $x1 $spine_y2 $x2 $y2] : [list $x1 $y1 $x2 $spine_y1]}]
+        if {$members eq ""} {
+            dict set channel_free ${name}_$row [list $half_box]
+            continue
+        }
+
+        # The group's region lies against the pins, centred on them. What is left of the channel
+        # half, towards the spine and towards the core edge, is free for a unit region.
+        set area 0.0
+        foreach cell $members {
+            set area [expr {$area + [cell_area $cell]}]
+        }
+        lassign $half_box - half_low - half_high
+        set rows_per_micron [expr {[row_area $half_box] / ($half_high - $half_low)}]
+        set length [expr {min([to_um [expr {$high - $low}]], $area / $fill_share / $rows_per_micron / $group_packing)}]
+        set centre [to_um [expr {($low + $high) / 2}]]
+        set group_low [expr {$centre - $length / 2.0}]
+        set group_high [expr {$centre + $length / 2.0}]
+        add_region "${name}_$row" [list [list $x1 $group_low $x2 $group_high]] $members
+        dict set channel_free ${name}_$row [list [list $x1 $half_low $x2 $group_low] [list $x1 $group_high $x2 $half_high]]
+        puts [format "Region %-14s %6d cells, %8.0f um2, y %.1f to %.1f um" "${name}_$row" [llength $members] $area $group_low $group_high]
+    }
+}
+
+# UNIT MEMBERS
+# Registers join a unit by name. Synthesis leaves the logic between registers unnamed, so each
+# such cell joins the unit of the nearest register that it feeds, found by a search back from the
+# registers' data inputs that stops at registers, clock gates, macros and ports.
+set region_of {}
+foreach inst [$block getInsts] {
+    if {[dict exists $grouped $inst] || [$inst findITerm CLK] eq "NULL" && [$inst findITerm CLK_N] eq "NULL"} {
+        continue
+    }
+    set inst_name [string map {/ .} [$inst getName]]
+    foreach {name patterns place spare} $place_regions {
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                dict set region_of $inst $name
+                break
+            }
+        }
+        if {[dict exists $region_of $inst]} {
+            break
+        }
+    }
+}
+
+set frontier [dict keys $region_of]
+while {$frontier ne ""} {
+    set next {}
+    foreach cell $frontier {
+        set name [dict get $region_of $cell]
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK CLK_N RESET_B SET_B SCD SCE GATE}} {
+                continue
+            }
+            foreach source [$net getITerms] {
+                set driver [$source getInst]
+                if {![$source isOutputSignal] || [dict exists $region_of $driver] || [dict exists $grouped $driver]} {
+                    continue
+                }
+                if {[[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL" || [$driver findITerm CLK_N] ne "NULL"} {
+                    continue
+                }
+                dict set region_of $driver $name
+                lappend next $driver
+            }
+        }
+    }
+    set frontier $next
+}
+
+# UNIT REGIONS
+# A unit first fills the channel halves named for it, then takes the length of spine that the
+# rest needs. The west and east units hold the ends of the spine, and a unit under given columns
+# is centred on them and slid along the spine, if it must, to clear the ends.
+set spine_rows [list $spine_x1 [expr {$spine_y1 + $row_halo_y}] $spine_x2 [expr {$spine_y2 - $row_halo_y}]]
+set spine_height [expr {[lindex $spine_rows 3] - [lindex $spine_rows 1]}]
+set lengths {}
+set unit_boxes {}
+set unit_members {}
+foreach {name patterns place spare} $place_regions {
+    set members {}
+    set area 0.0
+    dict for {inst unit} $region_of {
+        if {$unit eq $name} {
+            lappend members $inst
+            set area [expr {$area + [cell_area $inst]}]
+        }
+    }
+    if {$members eq ""} {
+        puts "Region $name: no instance matches $patterns, left out"
+        continue
+    }
+    set boxes {}
+    set rest $area
+    foreach half $spare {
+        foreach box [dict get $channel_free $half] {
+            lappend boxes $box
+            set rest [expr {$rest - [row_area $box] * $fill_share}]
+        }
+        dict unset channel_free $half
+    }
+    dict set lengths $name [expr {max(0.0, $rest / $fill_share / $spine_height)}]
+    dict set unit_boxes $name $boxes
+    dict set unit_members $name $members
+    puts [format "Region %-14s %6d cells, %8.0f um2, %.1f um of spine" $name [llength $members] $area [dict get $lengths $name]]
+}
+
+set west_end $spine_x1
+set east_end $spine_x2
+foreach {name patterns place spare} $place_regions {
+    if {[dict exists $lengths $name] && $place eq "west"} {
+        set west_end [expr {$spine_x1 + [dict get $lengths $name]}]
+    } elseif {[dict exists $lengths $name] && $place eq "east"} {
+        set east_end [expr {$spine_x2 - [dict get $lengths $name]}]
+    }
+}
+foreach {name patterns place spare} $place_regions {
+    if {![dict exists $lengths $name]} {
+        continue
+    }
+    set length [dict get $lengths $name]
+    switch [lindex $place 0] {
+        west {set x1 $spine_x1}
+        east {set x1 $east_end}
+        columns {
+            set column_boxes [lmap column [lrange $place 1 end] {
+                [dict get $srams [lindex [dict keys [dict filter $sram_slots script {slot entry} {expr {[lindex $entry 1] == $column}}]] 0]] getBBox
+            }]
+            set centre [to_um [expr {([[lindex $column_boxes 0] xMin] + [[lindex $column_boxes end] xMax]) / 2}]]
+            set x1 [expr {min(max($centre - $length / 2.0, $west_end), $east_end - $length)}]
+            if {$x1 < $west_end - 0.001} {
+                error "the spine is [format %.0f [expr {$west_end - $x1}]] um too short for the regions"
+            }
+        }
+    }
+    set boxes [dict get $unit_boxes $name]
+    if {$length > 0.0} {
+        lappend boxes [list $x1 [lindex $spine_rows 1] [expr {$x1 + $length}] [lindex $spine_rows 3]]
+        puts [format "Region %-14s spine x %.1f to %.1f um" $name $x1 [expr {$x1 + $length}]]
+    }
+    add_region $name $boxes [dict get $unit_members $name]
+}
+
+# CHANNEL BLOCKAGES
+# What no region takes of a channel gets a soft blockage, so that global placement keeps other
+# logic out and the mouths carry only the macros' own wires.
+dict for {half boxes} $channel_free {
+    foreach box $boxes {
+        create_blockage -region $box -soft
+    }
+}
+
+# SPINE REGION
+# The soft blockages leak: gates of the slice read merge, fed from several channels, were placed
+# at the far end of a channel and took the read data of other channels along the die edge. Every
+# cell that no group takes is therefore held in a region over the spine rows during global
+# placement. The region is removed afterwards, since repair adds cells that belong to no region.
+if {$place_regions eq ""} {
+    set members {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $grouped $inst] && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+            lappend members $inst
+        }
+    }
+    add_region spine [list [list $spine_x1 $spine_y1 $spine_x2 $spine_y2]] $members
+}
+
+# GLOBAL PLACEMENT
+# Nets are weighted by timing but the netlist is left as synthesis wrote it, so that the measured
+# cell area holds the scan flops and taps and nothing that repair adds later.
+set timing [info exists ::env(FLOW_SDC)]
+if {$timing} {
+    source $platform_dir/setRC.tcl
+    global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
+} else {
+    global_placement -density $place_density
+}
+set spine_region [$block findRegion spine]
+if {$spine_region ne "NULL"} {
+    odb::dbGroup_destroy [$block findGroup spine]
+    odb::dbRegion_destroy $spine_region
+}
+
+# REPORT
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set cell_area [expr {$cell_area + [cell_area $inst]}]
+    }
+}
+set macro_area 0.0
+dict for {slot inst} $srams {
+    set macro_area [expr {$macro_area + [cell_area $inst]}]
+}
+set free_area [expr {[to_um [$core dx]] * [to_um [$core dy]] - $macro_area}]
+puts [format "Placed cell area S %.0f um2, utilization %.2f %% of the core less the macros" $cell_area [expr {100.0 * $cell_area / $free_area}]]
+
+# Density of every region: all cells whose centre lies in its boxes, over their rows.
+foreach region [$block getRegions] {
+    set inside 0.0
+    set rows 0.0
+    foreach box [$region getBoundaries] {
+        set rows [expr {$rows + [row_area [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]]}]
+        foreach inst [$block getInsts] {
+            set bbox [$inst getBBox]
+            set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+            set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+            if {![[$inst getMaster] isBlock] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set inside [expr {$inside + [cell_area $inst]}]
+            }
+        }
+    }
+    set density [expr {$inside / $rows}]
+    set flag [expr {$density * $region_growth > $region_density_max ? ", above the limit" : ""}]
+    puts [format "Region %-14s density %5.1f %%, %5.1f %% with tree and repair%s" [$region getName] [expr {100.0 * $density}] [expr {100.0 * $density * $region_growth}] $flag]
+}
+
+# Density of the spine in windows of its own height, the unit regions' place when there are none.
+set window [expr {$spine_y2 - $spine_y1}]
+set window_area {}
+foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    set x [to_um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
+    set y [to_um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+    if {![[$inst getMaster] isBlock] && $y >= $spine_y1 && $y < $spine_y2} {
+        set index [expr {int(($x - $spine_x1) / $window)}]
+        if {![dict exists $window_area $index]} {
+            dict set window_area $index 0.0
+        }
+        dict set window_area $index [expr {[dict get $window_area $index] + [cell_area $inst]}]
+    }
+}
+set densest 0.0
+dict for {index area} $window_area {
+    set x1 [expr {$spine_x1 + $index * $window}]
+    set rows [row_area [list $x1 $spine_y1 [expr {min($spine_x2, $x1 + $window)}] $spine_y2]]
+    if {$rows > 0} {
+        set densest [expr {max($densest, $area / $rows)}]
+    }
+}
+set flag [expr {$densest * $region_growth > $region_density_max ? ", above the limit" : ""}]
+puts [format "Spine densest window %5.1f %%, %5.1f %% with tree and repair%s" [expr {100.0 * $densest}] [expr {100.0 * $densest * $region_growth}] $flag]
+
+if {$timing} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    report_tns
+}
+
+save_stage 5_global

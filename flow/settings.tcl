@@ -1,0 +1,117 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lib $kit_dir/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
+set site_name unithd
+set tie_master sky130_fd_sc_hd__conb_1
+set threads 4
+set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+
+# FLOORPLAN
+set utilization 0.48
+set die_aspect 1.4
+set core_margin_x 4.6                  ;# die edge to core, ten sites
+set core_margin_y 5.44                 ;# two rows
+set spine_min 200.0                    ;# least spine height that the fit check accepts
+set row_halo_x 3.0                     ;# rows kept from the long macro sides
+set row_halo_y 6.0                     ;# and from the spine side, clear of the power bars
+set row_min_width 14.0                 ;# narrower pieces would get no tap
+set channel_order {ch12 gap23 ch34 gap45 east}
+set feedthrough_channels {gap23 gap45} ;# no rows, wires only
+
+# Macro slots: row, column and the side that the pin edge faces.
+set sram_slots {
+    u_slice_buffer.u_sram_1t    {top 1 east}
+    u_slice_buffer.u_sram_2t    {top 2 west}
+    u_preamble_reader.u_sram_3t {top 3 east}
+    u_preamble_reader.u_sram_4t {top 4 west}
+    u_preamble_reader.u_sram_5t {top 5 east}
+    u_slice_buffer.u_sram_1b    {bottom 1 east}
+    u_slice_buffer.u_sram_2b    {bottom 2 west}
+    u_slice_buffer.u_sram_3b    {bottom 3 east}
+    u_slice_buffer.u_sram_4b    {bottom 4 west}
+    u_slice_buffer.u_sram_5b    {bottom 5 east}
+}
+set sram_data_pin {dout0[0]}           ;# marks the pin edge
+set sram_control_pin clk0              ;# marks the short edge that must face the spine
+
+# PINS
+# Ports of each group are placed in this order, bus bits from 0 up, west to east or south to north,
+# centred on the group's anchor.
+set pin_groups {
+    west  spine {eq_valid eq_symbol_start eq_preamble eq_bin eq_re eq_im eq_csi eq_noise}
+    east  spine {tdi_out_valid tdi_out_cell tdi_out_symbol_start tdi_out_frame_start tdi_out_set_start
+                 tdi_out_bad tdi_out_credit tdi_in_valid tdi_in_cell tdi_in_frame_start tdi_in_set_start
+                 tdi_in_credit tdi_link_up tdi_peer_up}
+    north gap23 {fec_llr_valid fec_llr fec_llr_last fec_llr_credit fec_bit_valid fec_bit fec_bit_first
+                 fec_bit_last fec_bit_error fec_link_up fec_peer_up}
+    north gap45 {dmp_valid dmp_cell dmp_frame_start dmp_mod dmp_cod dmp_fec_type dmp_credit dmp_link_up
+                 dmp_peer_up}
+    south gap23 {clk_core rst_core_n clk_ring rst_ring_n scan_en test_mode scan_in scan_out ring_in_data
+                 ring_in_frame ring_out_data ring_out_frame}
+}
+set pin_layer_horizontal met3          ;# west and east edges
+set pin_layer_vertical met2            ;# north and south edges
+set pin_spacing_tracks 2               ;# one track where a group would not fit its anchor
+
+# GRID
+set power_net VPWR
+set ground_net VGND
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14                    ;# the kit's rule is 15 um from any cell
+set rail_width 0.48
+set strap_layer met4
+set strap_width 1.6
+set strap_pitch 27.2
+set strap_offset 13.6
+set strap_halo_side 3.0                ;# straps end this far from the long macro sides
+set strap_halo_spine 1.0               ;# and from the spine side, so that they cross the power bar
+set power_bar_layer met3
+set power_bar_gap 2.26                 ;# from the macro edge to the bar
+set power_bar_width 1.74               ;# as the ring sides
+set control_pin_clearance 4.0          ;# bars and ground straps keep off the control pins
+
+# SCAN
+set scan_enable_port scan_en
+set scan_core_clock clk_core
+set scan_ring_clock clk_ring
+set scan_core_chains 7                 ;# scan_in[0..6], the ring chain is the last
+set scan_no_end {*stage1_reg*}         ;# synchronizer first stages
+
+# PLACEMENT
+set place_density 0.58
+set region_growth 1.10                 ;# clock tree and repair on top of the placed cells
+set region_density_max 0.65            ;# limit, with the tree and repair
+set region_density_aim 0.62            ;# what the regions are sized for
+set group_packing 0.95                 ;# channel groups pack above the aim, so get 5% more length
+# Unit regions: instance patterns of the unit's registers, where it lies along the spine (west
+# end, east end or centred under columns) and the channel halves that it fills first, as in
+#     west {u_cell_mapper.* u_l1_parser.*} {west} {ch12_top ch12_bottom}
+# The trial global route overflowed far more with the data-flow regions than without them, so
+# none are set.
+set place_regions {}
+
+# REPAIR
+set tie_ports {HI LO}
+set max_fanout 20                      ;# flow limit, builds the reset and scan enable trees
+set max_wire_length 1000               ;# um, slew limits cut most wires well before this
+set setup_margin 0.0
+set report_slack_setup 2.0             ;# ns, endpoints listed by unit in the timing reports
+set report_slack_hold 0.2
+set report_path_count 40
+set report_full_paths 2
+
+# ROUTING
+set min_routing_layer met1
+set max_routing_layer met4
+set route_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
+set channel_max_use 0.75
+
+# MEASURED
+source [file join [file dirname [info script]] area.tcl]
+source [file join [file dirname [info script]] channels.tcl]

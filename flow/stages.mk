@@ -1,0 +1,111 @@
+# LAYOUT STAGES
+# Each stage reads the previous stage's database and writes its own. A stage reruns when the digest of its
+# inputs changes: its script, its own sections of the settings, the measured figures and the previous database.
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_STAMPS := $(STAMPS)/layout
+PLACED_DEF := $(LAYOUT_DIR)/place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/place.v
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py $(LAYOUT_DIR)
+LAYOUT_PICTURE := doc/layout.png
+
+SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEF := $(LAYOUT_DIR)/sram/$(SRAM_NAME).lef
+SRAM_TIMING := $(LAYOUT_DIR)/sram/$(SRAM_NAME)_TT_1p8V_25C.lib
+FLOW_SDC := constraints/flow.sdc
+LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_TIMING) \
+    FLOW_SDC=$(FLOW_SDC) REPAIR_TIMING_ARGS="$(REPAIR_TIMING_ARGS)"
+
+$(SRAM_LEF): scripts/sram_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_lef.py $(KIT_SRAM)/lef/$(SRAM_NAME).lef $(KIT_SRAM)/gds/$(SRAM_NAME).gds $@
+
+# The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so repair would
+# buffer those nets over and over. The flow reads a copy without that limit, and the constraints
+# hold these pins to 0.5 ns as sign-off does.
+$(SRAM_TIMING): $(KIT_SRAM)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+	@test $$(grep -c 'max_transition' $@) -eq 1 || { echo "unexpected slew limits left in $@"; rm $@; exit 1; }
+
+# SETTINGS BY SECTION
+# Each section of flow/settings.tcl (from one capitalized comment to the next) is copied out and kept only when
+# its text changes, so that a changed setting reruns its own stage and those after it.
+SETTINGS_DIR := $(LAYOUT_DIR)/settings
+settings = $(foreach section,$(1),$(SETTINGS_DIR)/$(section).tcl)
+
+$(SETTINGS_DIR)/%.tcl: flow/settings.tcl FORCE
+	@mkdir -p $(@D)
+	@awk -v name='$*' '/^# [A-Z][A-Z ]*$$/ {keep = ($$0 == "# " name)} keep' flow/settings.tcl > $@.new
+	@test -s $@.new || { echo "flow/settings.tcl has no section $*"; rm $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FLOW_COMMON := flow/common.tcl $(call settings,PLATFORM) $(SRAM_TIMING)
+
+# stage database, script, further inputs
+define layout_stage
+$(LAYOUT_STAMPS)/$(1).sha: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+	$$(digest)
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_STAMPS)/$(1).sha
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) $(PNR) flow/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(call settings,FLOORPLAN) flow/area.tcl flow/channels.tcl \
+    $(SYNTH_NETLIST) $(SRAM_LEF)))
+$(eval $(call layout_stage,2_pins,pins,$(call settings,PINS) $(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_grid,grid,$(call settings,GRID) $(LAYOUT_DIR)/2_pins.odb))
+$(eval $(call layout_stage,4_scan,scan,$(call settings,SCAN) $(LAYOUT_DIR)/3_grid.odb))
+$(eval $(call layout_stage,5_global,place,$(call settings,PLACEMENT) $(LAYOUT_DIR)/4_scan.odb $(wildcard constraints/*.sdc)))
+$(eval $(call layout_stage,6_stitch,stitch,$(call settings,SCAN) $(LAYOUT_DIR)/5_global.odb))
+$(eval $(call layout_stage,7_detail,detail,$(call settings,PLACEMENT) $(LAYOUT_DIR)/6_stitch.odb))
+$(eval $(call layout_stage,8_repair,repair,$(call settings,REPAIR) $(LAYOUT_DIR)/7_detail.odb $(FLOW_SDC) \
+    tools/tools.mk))
+$(eval $(call layout_stage,9_groute,groute,$(call settings,ROUTING) $(LAYOUT_DIR)/8_repair.odb))
+
+# The detailed placement stage writes the DEF and netlist beside its database.
+$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/7_detail.odb ;
+
+# MEASURED FIGURES
+# Run by hand when the netlist changes, then commit the regenerated files and run the flow again.
+# RUN_NAME names the run in the header of flow/area.tcl.
+RUN_NAME ?=
+.PHONY: measure-area measure-channels check-channels net-traffic repair groute timing layout-picture
+
+measure-area: $(LAYOUT_DIR)/5_global.odb
+	RUN_NAME=$(RUN_NAME) $(LAYOUT_ENV) $(PNR) scripts/measure_area.tcl
+
+measure-channels: $(SYNTH_NETLIST)
+	python3 scripts/channels.py --netlist $(SYNTH_NETLIST) --write flow/channels.tcl
+
+check-channels: $(PLACED_DEF)
+	python3 scripts/channels.py --def $(PLACED_DEF)
+
+# Which units the nets across each mouth and along the spine join.
+net-traffic: $(PLACED_DEF)
+	python3 scripts/net_traffic.py $(PLACED_DEF)
+
+repair: $(LAYOUT_DIR)/8_repair.odb
+
+groute: $(LAYOUT_DIR)/9_groute.odb
+
+# PLACED TIMING
+# Each mode's constraints in a session of their own, setup at the slow corner and hold at the fast one.
+TIMING_DIR := $(LAYOUT_DIR)/timing
+TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(TIMING_DIR)/$(mode)_$(corner).rpt))
+
+$(TIMING_DIR)/%.rpt: $(LAYOUT_DIR)/8_repair.odb scripts/timing_report.tcl $(call settings,PLATFORM REPAIR) \
+    $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STAGE=8_repair LAYOUT_DIR=$(LAYOUT_DIR) \
+	    $(PNR) scripts/timing_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	sed -n '/^Stage /,$$p' $@.log > $@
+	@grep -E '^(Stage|worst slack|tns)' $@
+
+timing: $(TIMING_REPORTS)
+
+# PICTURE
+$(LAYOUT_PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) SRAM_LEF=$(SRAM_LEF) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+layout-picture: $(LAYOUT_PICTURE)
