@@ -60,8 +60,8 @@ reg        beat_valid;
 reg        beat_last;
 reg        spare_valid;
 reg        spare_last;
-reg  [2:0] pipe_valid;
-reg  [2:0] pipe_last;
+reg  [3:0] pipe_valid;
+reg  [3:0] pipe_last;
 reg        credit_pulse;
 reg        spent;
 reg  [7:0] credit_count;
@@ -105,8 +105,8 @@ reg        spare_short;
 // READ PIPELINE
 reg [1:0] t1_lane, t2_lane, t3_lane;
 reg [1:0] t1_macro, t2_macro, t3_macro;
-reg [3:0] t1_mask, t2_mask, t3_mask;
-reg       t1_short, t2_short, t3_short;
+reg [3:0] t1_mask, t2_mask, t3_mask, t4_mask;
+reg       t1_short, t2_short, t3_short, t4_short;
 
 // STORE PORTS
 reg         write_valid;
@@ -451,6 +451,8 @@ always @(posedge gclk or negedge rst_n) begin
         t3_macro <= 2'd0;
         t3_mask <= 4'd0;
         t3_short <= 1'b0;
+        t4_mask <= 4'd0;
+        t4_short <= 1'b0;
     end else begin
         if (load_beat) begin
             spare_word <= gen_word;
@@ -478,19 +480,21 @@ always @(posedge gclk or negedge rst_n) begin
         t3_macro <= t2_macro;
         t3_mask <= t2_mask;
         t3_short <= t2_short;
+        t4_mask <= t3_mask;
+        t4_short <= t3_short;
     end
 end
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        pipe_valid <= 3'd0;
-        pipe_last <= 3'd0;
+        pipe_valid <= 4'd0;
+        pipe_last <= 4'd0;
     end else if (!fec_up) begin
-        pipe_valid <= 3'd0;
-        pipe_last <= 3'd0;
+        pipe_valid <= 4'd0;
+        pipe_last <= 4'd0;
     end else begin
-        pipe_valid <= {pipe_valid[1:0], issue};
-        pipe_last <= {pipe_last[1:0], issue && beat_last};
+        pipe_valid <= {pipe_valid[2:0], issue};
+        pipe_last <= {pipe_last[2:0], issue && beat_last};
     end
 end
 
@@ -544,21 +548,39 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // DEMAP
-reg  [29:0] read_word;
-reg  [9:0]  read_cell;
+// Each channel selects its own 10-bit cell into a register beside its macros, so that only the
+// chosen cell leaves ch34 (3T, 4T) and the east channel (5T); the two are ORed at the next edge.
+reg  [9:0]  cell_3t4t;
+reg  [9:0]  cell_5t;
+reg  [29:0] pair_word;
+reg  [9:0]  pair_cell;
+reg  [9:0]  single_cell;
 
 always @(*) begin
-    case (t3_macro)
-        2'd0:    read_word = rdata_3t[29:0];
-        2'd1:    read_word = rdata_4t[29:0];
-        default: read_word = rdata_5t[29:0];
+    pair_word = t3_macro[0] ? rdata_4t[29:0] : rdata_3t[29:0];
+    case (t3_lane)
+        2'd0:    pair_cell = pair_word[9:0];
+        2'd1:    pair_cell = pair_word[19:10];
+        default: pair_cell = pair_word[29:20];
     endcase
     case (t3_lane)
-        2'd0:    read_cell = read_word[9:0];
-        2'd1:    read_cell = read_word[19:10];
-        default: read_cell = read_word[29:20];
+        2'd0:    single_cell = rdata_5t[9:0];
+        2'd1:    single_cell = rdata_5t[19:10];
+        default: single_cell = rdata_5t[29:20];
     endcase
 end
+
+always @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+        cell_3t4t <= 10'd0;
+        cell_5t <= 10'd0;
+    end else begin
+        cell_3t4t <= t3_macro[1] ? 10'd0 : pair_cell;
+        cell_5t <= t3_macro[1] ? single_cell : 10'd0;
+    end
+end
+
+wire [9:0] read_cell = cell_3t4t | cell_5t;
 
 /* verilator lint_off UNUSEDSIGNAL */
 // Sign bit LLR of the odd level v = 2*x+1. No clamp is needed because |v|*w/4 stays within 15 for w <= 4.
@@ -612,16 +634,16 @@ wire [19:0] cell_llr = {
     sign_llr(read_cell[3:0], read_cell[9:8])
 };
 
-wire [19:0] fixed_llr = t3_short ? {4{5'd15}} : 20'd0;
+wire [19:0] fixed_llr = t4_short ? {4{5'd15}} : 20'd0;
 
 always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
         fec_llr <= 20'd0;
-    end else if (pipe_valid[2]) begin
-        fec_llr[4:0] <= t3_mask[0] ? cell_llr[4:0] : fixed_llr[4:0];
-        fec_llr[9:5] <= t3_mask[1] ? cell_llr[9:5] : fixed_llr[9:5];
-        fec_llr[14:10] <= t3_mask[2] ? cell_llr[14:10] : fixed_llr[14:10];
-        fec_llr[19:15] <= t3_mask[3] ? cell_llr[19:15] : fixed_llr[19:15];
+    end else if (pipe_valid[3]) begin
+        fec_llr[4:0] <= t4_mask[0] ? cell_llr[4:0] : fixed_llr[4:0];
+        fec_llr[9:5] <= t4_mask[1] ? cell_llr[9:5] : fixed_llr[9:5];
+        fec_llr[14:10] <= t4_mask[2] ? cell_llr[14:10] : fixed_llr[14:10];
+        fec_llr[19:15] <= t4_mask[3] ? cell_llr[19:15] : fixed_llr[19:15];
     end
 end
 
@@ -630,8 +652,8 @@ always @(posedge clk or negedge rst_n) begin
         fec_llr_valid <= 1'b0;
         fec_llr_last <= 1'b0;
     end else begin
-        fec_llr_valid <= pipe_valid[2] && fec_up;
-        fec_llr_last <= pipe_last[2] && fec_up;
+        fec_llr_valid <= pipe_valid[3] && fec_up;
+        fec_llr_last <= pipe_last[3] && fec_up;
     end
 end
 
