@@ -62,9 +62,9 @@ set tap_density [expr {$tap_area / [row_area [list [to_um [$core xMin]] [to_um [
 set fill_share [expr {($region_density_aim - $tap_density) / $region_growth}]
 
 # CHANNEL GROUPS
-# The cells that share a net with a macro's pin-edge pins (capture flops, write data registers)
-# and the gates that take at least half their inputs from them (the read merge) are kept in the
-# channel beside the pins. Nets of the control pins on the short edge at the spine stay out, and
+# The cells that share a net with a macro's pin-edge pins (capture flops, write data registers),
+# the gates that take at least half their inputs from them (the read select) and the registers
+# named in the settings are kept in the channel beside the pins. Nets of the control pins on the short edge at the spine stay out, and
 # so do gates fed from the pins of another channel or driving a port, which belong to the spine.
 # Clock, reset and scan enable nets are too wide to count.
 proc pin_edge_nets {inst facing} {
@@ -141,25 +141,54 @@ dict for {group members} $group_members {
         }
     }
 }
-dict for {net group} $driven_by {
-    foreach iterm [$net getITerms] {
-        set cell [$iterm getInst]
-        if {[dict exists $grouped $cell] || [[$cell getMaster] isBlock] || ![$iterm isInputSignal] || [sequential $cell] || [drives_port $cell]} {
-            continue
-        }
-        set inputs 0
-        set fed {}
-        foreach input [$cell getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                incr inputs
-                if {[dict exists $driven_by [$input getNet]]} {
-                    dict incr fed [dict get $driven_by [$input getNet]]
+# A gate that joins passes its outputs on, so that a select tree of several levels between the
+# capture flops and a named register stays whole in the channel.
+set frontier $driven_by
+while {[dict size $frontier] > 0} {
+    set next {}
+    dict for {net group} $frontier {
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {[dict exists $grouped $cell] || [[$cell getMaster] isBlock] || ![$iterm isInputSignal] || [sequential $cell] || [drives_port $cell]} {
+                continue
+            }
+            set inputs 0
+            set fed {}
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    incr inputs
+                    if {[dict exists $driven_by [$input getNet]]} {
+                        dict incr fed [dict get $driven_by [$input getNet]]
+                    }
+                }
+            }
+            if {[dict size $fed] == 1 && 2 * [lindex [dict values $fed] 0] >= $inputs} {
+                set joined [lindex [dict keys $fed] 0]
+                dict set grouped $cell $joined
+                dict lappend group_members $joined $cell
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        dict set driven_by [$output getNet] $joined
+                        dict set next [$output getNet] $joined
+                    }
                 }
             }
         }
-        if {[dict size $fed] == 1 && 2 * [lindex [dict values $fed] 0] >= $inputs} {
-            dict set grouped $cell $group
-            dict lappend group_members $group $cell
+    }
+    set frontier $next
+}
+
+# Named registers join their group last, so that they pull no further gates in.
+foreach inst [$block getInsts] {
+    if {[dict exists $grouped $inst] || ![sequential $inst]} {
+        continue
+    }
+    set inst_name [string map {/ .} [$inst getName]]
+    foreach {group pattern} $group_registers {
+        if {[string match $pattern $inst_name]} {
+            dict set grouped $inst $group
+            dict lappend group_members $group $inst
+            break
         }
     }
 }

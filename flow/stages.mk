@@ -68,7 +68,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/7_detail.odb ;
 
 # MEASURED FIGURES
 # Run by hand when the netlist changes, then commit the regenerated files and run the flow again.
-# RUN_NAME names the run in the header of flow/area.tcl.
+# RUN_NAME names the run in the headers of flow/area.tcl and flow/channels.tcl.
 RUN_NAME ?=
 .PHONY: measure-area measure-channels check-channels net-traffic repair groute timing layout-picture
 
@@ -76,7 +76,7 @@ measure-area: $(LAYOUT_DIR)/5_global.odb
 	RUN_NAME=$(RUN_NAME) $(LAYOUT_ENV) $(PNR) scripts/measure_area.tcl
 
 measure-channels: $(SYNTH_NETLIST)
-	python3 scripts/channels.py --netlist $(SYNTH_NETLIST) --write flow/channels.tcl
+	python3 scripts/channels.py --netlist $(SYNTH_NETLIST) --run "$(RUN_NAME)" --write flow/channels.tcl
 
 check-channels: $(PLACED_DEF)
 	python3 scripts/channels.py --def $(PLACED_DEF)

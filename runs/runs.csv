@@ -14,3 +14,7 @@ r11,f3fee0214c4bb899,2342.78 x 1672.80,,,floorplan (fit failed),496251,,,,,,,,,,
 r12,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.3,72.9,543764,0.310,0.000,1.881,0.120,19088,5451,ch34 top,72.0,not run,r10 repeated with the repair options moved to the tool layer; same result
 r13,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.3,72.9,543762,0.328,0.000,1.826,0.121,19043,5661,ch34 top,72.0,not run,final scripts on the previous outline; ties split before the buffer trees
 r14,f3fee0214c4bb899,2342.78 x 1672.80,,,floorplan (fit failed),496251,,,,,,,,,,,,,not run,final scripts on the netlist's own outline; same fit failure as r08
+r15,018e0bb1b379cfd5,2342.78 x 1672.80,293.38,ch12 59.56 / gap23 23.68 / ch34 81.18 / gap45 25.98 / east 60.48,detailed placement,495939,48.02,72.3,79.5,,,,,,,,east top,74.1,not run,merge registers of each slice pair in its channel group; channel widths from the new netlist on the outline of the r07 S; measured S for flow/area.tcl
+r16,018e0bb1b379cfd5,2342.32 x 1672.80,293.38,ch12 59.56 / gap23 23.68 / ch34 81.18 / gap45 25.98 / east 60.02,trial global route,495939,48.05,72.3,79.5,542644,0.265,0.000,1.207,0.009,22133,8162,east top,75.04,not run,the netlist's own outline from a clean build; east top one net over its limit
+r17,21af2ab60bbc70ee,2342.32 x 1672.80,293.38,ch12 65.08 / gap23 26.44 / ch34 67.38 / gap45 28.74 / east 62.78,detailed placement,497386,48.19,72.3,79.5,,,,,,,,gap45 top,67.5,not run,preamble read select registers in their channel groups; gates join through gates already taken; channel widths from the new netlist on the outline of the r15 S; measured S for flow/area.tcl
+r18,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,trial global route,497386,48.12,72.4,79.7,542395,0.338,0.000,1.398,0.033,18574,6963,gap45 top,66.0,not run,the netlist's own outline from a clean build; every mouth passes

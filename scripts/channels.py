@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import hashlib
 import sys
 from pathlib import Path
@@ -20,9 +21,10 @@ def channel_of(row, column, facing, order):
 
 # COUNT FROM A NETLIST
 # Before placement, the cells that share a net with a macro's pin-edge pins are taken to sit at
-# the pins, with every gate that takes at least half its inputs from them and none from another
-# channel's (the read merge), as the placement script groups them. Every other net of these
-# cells, and of the channel's port pins, crosses the mouth.
+# the pins, with every gate that takes at least half its inputs from them or from gates already
+# taken and none from another channel's (the read select), and the registers that the settings
+# name for the group, as the placement script groups them. Every other net of these cells, and of
+# the channel's port pins, crosses the mouth.
 def pin_edge_pins(macro, data_pin):
     """Pins of a macro on the same edge as data_pin, in master coordinates."""
     width, height = macro["width"], macro["height"]
@@ -87,13 +89,28 @@ def count_netlist(path, config, lef):
             for net in outputs(name):
                 driven_by[net] = key
     grouped = set().union(*groups.values()) if groups else set()
+    joined = True
+    while joined:
+        joined = False
+        for name in instances:
+            fed = inputs(name)
+            if name in grouped or not fed or sequential(name) or outputs(name) & port_bits:
+                continue
+            sources = [driven_by[net] for net in fed if net in driven_by]
+            if sources and len(set(sources)) == 1 and 2 * len(sources) >= len(fed):
+                groups[sources[0]].add(name)
+                grouped.add(name)
+                for net in outputs(name):
+                    driven_by[net] = sources[0]
+                joined = True
+    named = tcl_dict(config.get("group_registers", ""))
     for name in instances:
-        fed = inputs(name)
-        if name in grouped or not fed or sequential(name) or outputs(name) & port_bits:
+        if name in grouped or not sequential(name):
             continue
-        sources = [driven_by[net] for net in fed if net in driven_by]
-        if sources and len(set(sources)) == 1 and 2 * len(sources) >= len(fed):
-            groups[sources[0]].add(name)
+        for key, pattern in named.items():
+            if fnmatch.fnmatchcase(name.replace("/", "."), pattern):
+                groups.setdefault(tuple(key.rsplit("_", 1)), set()).add(name)
+                break
 
     counts = {}
     for channel in order:
@@ -236,6 +253,7 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed design; counts by cell position")
     parser.add_argument("--netlist", help="synthesized netlist; counts when no placement is given")
     parser.add_argument("--write", help="writes the least channel widths to this Tcl file")
+    parser.add_argument("--run", default="", help="names the run in the header of the written file")
     args = parser.parse_args()
     if not args.def_path and not args.netlist:
         parser.error("give --def or --netlist")
@@ -260,7 +278,8 @@ def main():
     else:
         counts = count_netlist(args.netlist, config, lef)
         digest = hashlib.sha256(Path(args.netlist).read_bytes()).hexdigest()
-        source = f"the netlist {Path(args.netlist).name} (sha256 {digest[:16]})"
+        run = f"run {args.run}, " if args.run else ""
+        source = f"{run}the netlist {Path(args.netlist).name} (sha256 {digest[:16]})"
 
     print(f"{'channel':8} {'half':7} {'nets':>6} {'width um':>9} {'use':>7} {'least um':>9}")
     least = {}
