@@ -24,6 +24,8 @@ PNR := laypnr -no_splash -exit -threads $(TOOL_THREADS)
 # repair resizes cells along every path for slack and area, which upsized 15,000 cells (11% more
 # cell area) to mend one failing endpoint.
 REPAIR_TIMING_ARGS := -few_cells
+# Options of the layout tool's own for its tree builder. Without a skew limit it spends skew on timing.
+CLOCK_TREE_ARGS := -max_skew 0.3
 
 # SIMULATION
 # Every run of the bench that design.json lists, each from a fresh elaboration.
@@ -31,6 +33,10 @@ SIM := poppy sim
 SIM_FLAGS := --threads $(TOOL_THREADS) -D FUNCTIONAL -D UNIT_DELAY= \
     -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
 SIM_UNIT = $(SIM) $(SIM_FLAGS) --timescale 1ns/1ps
+# Netlists with clock gates or a clock tree. Every flop gets a clock-to-Q delay of 1 ns, so that a flop
+# behind a gate or buffer never samples its neighbour's new value at the same edge.
+SIM_GATE := $(SIM) --threads $(TOOL_THREADS) --timescale 1ns/1ps -D FUNCTIONAL -D UNIT_DELAY=\#1 \
+    -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
 SIM_PARAM := -G
 SIM_BENCH = python3 tools/bench.py --sim "$(SIM) $(SIM_FLAGS)" --models $(MACRO_MODELS)
 
