@@ -110,6 +110,18 @@ early: $(PLACED_DEF) $(SRAM_LEF)
 check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
+# SCAN CHAINS
+# Sign-off does not trace the chains, so this flush test shifts a pattern through each of them.
+# SCAN_NETLIST and SCAN_CHAINS may name a later netlist and the report that its chains follow.
+SCAN_DIR := $(BUILD)/scan
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.tsv
+.PHONY: scan-check
+
+scan-check: $(SCAN_NETLIST)
+	python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(MACRO_MODELS) \
+	    --sim "$(SIM_GATE)" --out $(SCAN_DIR)
+
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equiv
 .PHONY: equiv equiv-synth

@@ -287,8 +287,12 @@ so about 80 wires leave a pair's channel instead of 140.
      - 3,408 cells
 
 The slice read path has exactly four cycles from the read address register to the tdi_out
-register: the macro latches the address, the capture flop takes the data, an AND-OR stage
-merges the banks, and the port register drives the pin.
+register: the macro latches the address, the capture flop takes the data, each pair's AND-OR
+register in its channel merges the pair, and the port register ORs the four pairs. The preamble
+reader likewise selects its 10-bit cell in a register per channel (3T and 4T in ch34, 5T in the
+east channel), so only the chosen cell leaves each channel. Trial placements showed that a
+single merge of all banks left two to three times as many read wires crossing the channel
+mouths.
 
 Floorplan
 ---------
