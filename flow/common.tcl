@@ -11,9 +11,18 @@ if {[info exists ::env(SRAM_LIB)]} {
 }
 set_thread_count $threads
 
-proc read_timing_libraries {} {
-    read_liberty $::slow_lib
-    read_liberty $::sram_lib
+# With corners named (slow, fast), each reads its own cell library and the SRAM's typical view.
+proc read_timing_libraries {{corners {}}} {
+    if {![llength $corners]} {
+        read_liberty $::slow_lib
+        read_liberty $::sram_lib
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner [set ::${corner}_lib]
+        read_liberty -corner $corner $::sram_lib
+    }
 }
 
 proc read_libraries {} {
@@ -24,9 +33,9 @@ proc read_libraries {} {
 }
 
 # The database holds its own technology and cell abstracts.
-proc open_stage {name} {
+proc open_stage {name {corners {}}} {
     read_db $::results_dir/$name.odb
-    read_timing_libraries
+    read_timing_libraries $corners
     if {[info exists ::env(FLOW_SDC)]} {
         read_sdc $::env(FLOW_SDC)
     }

@@ -1,13 +1,14 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 8_repair
+set ::clock_tree_built 1
+open_stage 10_cts_repair
 
 # TRIAL GLOBAL ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer share} $route_adjustment {
     set_global_routing_layer_adjustment $layer $share
 }
-set congestion_file $results_dir/9_groute_congestion.rpt
+set congestion_file $results_dir/11_groute_congestion.rpt
 file delete $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file
 
@@ -59,12 +60,12 @@ if {[file exists $congestion_file]} {
     close $report
 }
 
-set out [open $results_dir/9_groute_channels.txt w]
+set out [open $results_dir/11_groute_channels.txt w]
 puts $out [format "%-14s %12s %12s %10s %10s" area horizontal vertical gcells worst]
 dict for {name total} $totals {
     puts $out [format "%-14s %12d %12d %10d %10d" $name {*}$total]
 }
 close $out
-puts [exec cat $results_dir/9_groute_channels.txt]
+puts [exec cat $results_dir/11_groute_channels.txt]
 
-save_stage 9_groute
+save_stage 11_groute

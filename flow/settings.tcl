@@ -5,12 +5,14 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lib $kit_dir/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
 set site_name unithd
 set tie_master sky130_fd_sc_hd__conb_1
 set threads 4
-set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+# The clock_gate wrapper holds sdlclkp_1 or _2, so the tree builder may not size a gate beyond that.
+set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdlclkp_4}
 
 # FLOORPLAN
 set utilization 0.48
@@ -115,6 +117,13 @@ set report_slack_setup 2.0             ;# ns, endpoints listed by unit in the ti
 set report_slack_hold 0.2
 set report_path_count 40
 set report_full_paths 2
+
+# CTS
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_*
+set leaf_buffer sky130_fd_sc_hd__clkbuf_4 ;# for a clock net that the tree builder leaves bare
+set repair_corners {slow fast}
+set tree_setup_margin 0.2              ;# ns, for the routes and extraction to come
+set hold_margin 0.1
 
 # ROUTING
 set min_routing_layer met1

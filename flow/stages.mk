@@ -13,7 +13,7 @@ SRAM_LEF := $(LAYOUT_DIR)/sram/$(SRAM_NAME).lef
 SRAM_TIMING := $(LAYOUT_DIR)/sram/$(SRAM_NAME)_TT_1p8V_25C.lib
 FLOW_SDC := constraints/flow.sdc
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_TIMING) \
-    FLOW_SDC=$(FLOW_SDC) REPAIR_TIMING_ARGS="$(REPAIR_TIMING_ARGS)"
+    FLOW_SDC=$(FLOW_SDC) REPAIR_TIMING_ARGS="$(REPAIR_TIMING_ARGS)" CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)"
 
 $(SRAM_LEF): scripts/sram_lef.py
 	@mkdir -p $(@D)
@@ -61,7 +61,10 @@ $(eval $(call layout_stage,6_stitch,stitch,$(call settings,SCAN) $(LAYOUT_DIR)/5
 $(eval $(call layout_stage,7_detail,detail,$(call settings,PLACEMENT) $(LAYOUT_DIR)/6_stitch.odb))
 $(eval $(call layout_stage,8_repair,repair,$(call settings,REPAIR) $(LAYOUT_DIR)/7_detail.odb $(FLOW_SDC) \
     tools/tools.mk))
-$(eval $(call layout_stage,9_groute,groute,$(call settings,ROUTING) $(LAYOUT_DIR)/8_repair.odb))
+$(eval $(call layout_stage,9_cts,cts,$(call settings,CTS) $(LAYOUT_DIR)/8_repair.odb tools/tools.mk))
+$(eval $(call layout_stage,10_cts_repair,cts_repair,$(call settings,REPAIR CTS) $(LAYOUT_DIR)/9_cts.odb \
+    $(wildcard constraints/*.sdc) tools/tools.mk))
+$(eval $(call layout_stage,11_groute,groute,$(call settings,ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb))
 
 # The detailed placement stage writes the DEF and netlist beside its database.
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/7_detail.odb ;
@@ -70,7 +73,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/7_detail.odb ;
 # Run by hand when the netlist changes, then commit the regenerated files and run the flow again.
 # RUN_NAME names the run in the headers of flow/area.tcl and flow/channels.tcl.
 RUN_NAME ?=
-.PHONY: measure-area measure-channels check-channels net-traffic repair groute timing layout-picture
+.PHONY: measure-area measure-channels check-channels net-traffic repair cts groute timing clocks layout-picture
 
 measure-area: $(LAYOUT_DIR)/5_global.odb
 	RUN_NAME=$(RUN_NAME) $(LAYOUT_ENV) $(PNR) scripts/measure_area.tcl
@@ -87,22 +90,37 @@ net-traffic: $(PLACED_DEF)
 
 repair: $(LAYOUT_DIR)/8_repair.odb
 
-groute: $(LAYOUT_DIR)/9_groute.odb
+cts: $(LAYOUT_DIR)/10_cts_repair.odb
 
-# PLACED TIMING
-# Each mode's constraints in a session of their own, setup at the slow corner and hold at the fast one.
+groute: $(LAYOUT_DIR)/11_groute.odb
+
+# TIMING AFTER THE TREE
+# Each mode's constraints in a session of their own, setup at the slow corner and hold at the fast one. The clock
+# reports give insertion and skew at the slow and typical corners.
+TIMING_STAGE := 10_cts_repair
 TIMING_DIR := $(LAYOUT_DIR)/timing
 TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(TIMING_DIR)/$(mode)_$(corner).rpt))
+CLOCK_REPORTS := $(foreach corner,slow typical,$(TIMING_DIR)/clocks_$(corner).rpt)
 
-$(TIMING_DIR)/%.rpt: $(LAYOUT_DIR)/8_repair.odb scripts/timing_report.tcl $(call settings,PLATFORM REPAIR) \
+$(TIMING_DIR)/%.rpt: $(LAYOUT_DIR)/$(TIMING_STAGE).odb scripts/timing_report.tcl $(call settings,PLATFORM REPAIR) \
     $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STAGE=8_repair LAYOUT_DIR=$(LAYOUT_DIR) \
-	    $(PNR) scripts/timing_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STAGE=$(TIMING_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) \
+	    SRAM_LIB=$(SRAM_TIMING) CLOCK_TREE=1 $(PNR) scripts/timing_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	sed -n '/^Stage /,$$p' $@.log > $@
 	@grep -E '^(Stage|worst slack|tns)' $@
 
+$(TIMING_DIR)/clocks_%.rpt: $(LAYOUT_DIR)/$(TIMING_STAGE).odb scripts/clock_report.tcl $(call settings,PLATFORM) \
+    $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	CORNER=$* STAGE=$(TIMING_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) SRAM_LIB=$(SRAM_TIMING) \
+	    $(PNR) scripts/clock_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	sed -n '/^Stage /,$$p' $@.log > $@
+	@cat $@
+
 timing: $(TIMING_REPORTS)
+
+clocks: $(CLOCK_REPORTS)
 
 # PICTURE
 $(LAYOUT_PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl

@@ -1,20 +1,23 @@
-run,netlist_sha256,die_um,spine_um,channels_um,stage_reached,s_um2,utilization_pct,spine_window_pct,spine_window_grown_pct,cells_after_repair_um2,wns_func_ns,tns_func_ns,wns_shift_ns,hold_ff_ns,overflow_h,overflow_v,worst_mouth,worst_mouth_pct,drc,change
-r01,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route before repair,548317,47.92,73.0,80.3,,-818.036,-7447424.948,-817.458,0.054,11067,2912,ch34 bottom,112.7,not run,previous flow; timing read at detailed placement
-r02a,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,repair,548317,47.92,73.0,80.3,666764,0.547,0.000,2.612,0.052,,,ch34 bottom,112.7,not run,repair stage with unrestricted setup repair on the r01 placement
-r02,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route,548317,47.92,73.0,80.3,604933,0.216,0.000,1.503,0.052,13871,10609,ch34 bottom,112.7,not run,repair stage with setup repair kept to failing paths
-r03,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route,548317,47.92,73.1,80.5,602668,0.246,0.000,1.723,0.013,17666,9687,ch34 bottom,97.4,not run,channel groups from pin-edge pins only; merge gates of one channel only
-r04,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route,548317,47.92,73.1,80.4,599157,-0.450,-0.709,1.782,0.066,17508,9806,ch34 bottom,96.9,not run,SRAM timing view without the 0.04 ns address slew limit
-r05,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route,548317,47.92,59.1,65.0,607777,-0.857,-11.345,0.535,0.033,3085,18640,east top,196.3,not run,channels open to logic beyond a 60 um band at the mouth (not kept)
-r06,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route,548317,47.92,58.8,64.6,609769,-1.320,-29.190,1.082,0.027,2257,19286,east top,208.1,not run,r05 with routability-driven global placement (not kept)
-r07,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.0,72.6,545046,0.323,0.000,1.479,0.173,16018,10611,ch34 bottom,122.3,not run,new netlist on the previous outline; measured S for flow/area.tcl
-r08,f3fee0214c4bb899,2342.78 x 1672.80,,,floorplan (fit failed),496251,,,,,,,,,,,,,not run,new netlist on its own outline; channels need 12.71 um more width
-r09,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.1,72.7,544894,-0.662,-5.969,0.326,0.173,17599,10181,ch34 bottom,118.6,not run,density cap beyond the channel groups during global placement (not kept)
-r10,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.3,72.9,543764,0.310,0.000,1.881,0.120,19088,5451,ch34 top,72.0,not run,spine region holds every ungrouped cell during global placement
-r11,f3fee0214c4bb899,2342.78 x 1672.80,,,floorplan (fit failed),496251,,,,,,,,,,,,,not run,r08 repeated with the scripts of r10; same fit failure
-r12,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.3,72.9,543764,0.310,0.000,1.881,0.120,19088,5451,ch34 top,72.0,not run,r10 repeated with the repair options moved to the tool layer; same result
-r13,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.3,72.9,543762,0.328,0.000,1.826,0.121,19043,5661,ch34 top,72.0,not run,final scripts on the previous outline; ties split before the buffer trees
-r14,f3fee0214c4bb899,2342.78 x 1672.80,,,floorplan (fit failed),496251,,,,,,,,,,,,,not run,final scripts on the netlist's own outline; same fit failure as r08
-r15,018e0bb1b379cfd5,2342.78 x 1672.80,293.38,ch12 59.56 / gap23 23.68 / ch34 81.18 / gap45 25.98 / east 60.48,detailed placement,495939,48.02,72.3,79.5,,,,,,,,east top,74.1,not run,merge registers of each slice pair in its channel group; channel widths from the new netlist on the outline of the r07 S; measured S for flow/area.tcl
-r16,018e0bb1b379cfd5,2342.32 x 1672.80,293.38,ch12 59.56 / gap23 23.68 / ch34 81.18 / gap45 25.98 / east 60.02,trial global route,495939,48.05,72.3,79.5,542644,0.265,0.000,1.207,0.009,22133,8162,east top,75.04,not run,the netlist's own outline from a clean build; east top one net over its limit
-r17,21af2ab60bbc70ee,2342.32 x 1672.80,293.38,ch12 65.08 / gap23 26.44 / ch34 67.38 / gap45 28.74 / east 62.78,detailed placement,497386,48.19,72.3,79.5,,,,,,,,gap45 top,67.5,not run,preamble read select registers in their channel groups; gates join through gates already taken; channel widths from the new netlist on the outline of the r15 S; measured S for flow/area.tcl
-r18,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,trial global route,497386,48.12,72.4,79.7,542395,0.338,0.000,1.398,0.033,18574,6963,gap45 top,66.0,not run,the netlist's own outline from a clean build; every mouth passes
+run,netlist_sha256,die_um,spine_um,channels_um,stage_reached,s_um2,utilization_pct,spine_window_pct,spine_window_grown_pct,cells_after_repair_um2,wns_func_ns,tns_func_ns,wns_shift_ns,hold_ff_ns,overflow_h,overflow_v,worst_mouth,worst_mouth_pct,drc,clock_insertion_ss_ns,clock_skew_ss_ns,sram_clk0_offset_ns,cells_after_tree_um2,change
+r01,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route before repair,548317,47.92,73.0,80.3,,-818.036,-7447424.948,-817.458,0.054,11067,2912,ch34 bottom,112.7,not run,,,,,previous flow; timing read at detailed placement
+r02a,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,repair,548317,47.92,73.0,80.3,666764,0.547,0.000,2.612,0.052,,,ch34 bottom,112.7,not run,,,,,repair stage with unrestricted setup repair on the r01 placement
+r02,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route,548317,47.92,73.0,80.3,604933,0.216,0.000,1.503,0.052,13871,10609,ch34 bottom,112.7,not run,,,,,repair stage with setup repair kept to failing paths
+r03,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route,548317,47.92,73.1,80.5,602668,0.246,0.000,1.723,0.013,17666,9687,ch34 bottom,97.4,not run,,,,,channel groups from pin-edge pins only; merge gates of one channel only
+r04,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route,548317,47.92,73.1,80.4,599157,-0.450,-0.709,1.782,0.066,17508,9806,ch34 bottom,96.9,not run,,,,,SRAM timing view without the 0.04 ns address slew limit
+r05,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route,548317,47.92,59.1,65.0,607777,-0.857,-11.345,0.535,0.033,3085,18640,east top,196.3,not run,,,,,channels open to logic beyond a 60 um band at the mouth (not kept)
+r06,913463cf90084b95,2374.98 x 1697.28,317.86,ch12 83.94 / gap23 24.14 / ch34 83.94 / gap45 26.44 / east 64.62,trial global route,548317,47.92,58.8,64.6,609769,-1.320,-29.190,1.082,0.027,2257,19286,east top,208.1,not run,,,,,r05 with routability-driven global placement (not kept)
+r07,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.0,72.6,545046,0.323,0.000,1.479,0.173,16018,10611,ch34 bottom,122.3,not run,,,,,new netlist on the previous outline; measured S for flow/area.tcl
+r08,f3fee0214c4bb899,2342.78 x 1672.80,,,floorplan (fit failed),496251,,,,,,,,,,,,,not run,,,,,new netlist on its own outline; channels need 12.71 um more width
+r09,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.1,72.7,544894,-0.662,-5.969,0.326,0.173,17599,10181,ch34 bottom,118.6,not run,,,,,density cap beyond the channel groups during global placement (not kept)
+r10,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.3,72.9,543764,0.310,0.000,1.881,0.120,19088,5451,ch34 top,72.0,not run,,,,,spine region holds every ungrouped cell during global placement
+r11,f3fee0214c4bb899,2342.78 x 1672.80,,,floorplan (fit failed),496251,,,,,,,,,,,,,not run,,,,,r08 repeated with the scripts of r10; same fit failure
+r12,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.3,72.9,543764,0.310,0.000,1.881,0.120,19088,5451,ch34 top,72.0,not run,,,,,r10 repeated with the repair options moved to the tool layer; same result
+r13,f3fee0214c4bb899,2374.98 x 1697.28,317.86,ch12 81.64 / gap23 25.52 / ch34 85.78 / gap45 27.82 / east 62.32,trial global route,496251,43.37,66.3,72.9,543762,0.328,0.000,1.826,0.121,19043,5661,ch34 top,72.0,not run,,,,,final scripts on the previous outline; ties split before the buffer trees
+r14,f3fee0214c4bb899,2342.78 x 1672.80,,,floorplan (fit failed),496251,,,,,,,,,,,,,not run,,,,,final scripts on the netlist's own outline; same fit failure as r08
+r15,018e0bb1b379cfd5,2342.78 x 1672.80,293.38,ch12 59.56 / gap23 23.68 / ch34 81.18 / gap45 25.98 / east 60.48,detailed placement,495939,48.02,72.3,79.5,,,,,,,,east top,74.1,not run,,,,,merge registers of each slice pair in its channel group; channel widths from the new netlist on the outline of the r07 S; measured S for flow/area.tcl
+r16,018e0bb1b379cfd5,2342.32 x 1672.80,293.38,ch12 59.56 / gap23 23.68 / ch34 81.18 / gap45 25.98 / east 60.02,trial global route,495939,48.05,72.3,79.5,542644,0.265,0.000,1.207,0.009,22133,8162,east top,75.04,not run,,,,,the netlist's own outline from a clean build; east top one net over its limit
+r17,21af2ab60bbc70ee,2342.32 x 1672.80,293.38,ch12 65.08 / gap23 26.44 / ch34 67.38 / gap45 28.74 / east 62.78,detailed placement,497386,48.19,72.3,79.5,,,,,,,,gap45 top,67.5,not run,,,,,preamble read select registers in their channel groups; gates join through gates already taken; channel widths from the new netlist on the outline of the r15 S; measured S for flow/area.tcl
+r18,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,trial global route,497386,48.12,72.4,79.7,542395,0.338,0.000,1.398,0.033,18574,6963,gap45 top,66.0,not run,,,,,the netlist's own outline from a clean build; every mouth passes
+r19,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,trial global route,497386,48.12,72.3,79.6,541628,0.048,0.000,1.019,0.111,23728,8108,gap45 top,66.0,not run,4.31,0.149,-0.122,555147,clock tree with a 0.3 ns skew limit and clock gates at their registers; repair after the tree on propagated clocks; timing with propagated clocks from here on
+r20,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,trial global route,497386,48.12,72.3,79.6,541628,0.048,0.000,1.019,0.111,23728,8108,gap45 top,66.0,not run,4.31,0.149,-0.122,555147,setup margin of 0.2 ns after the tree; no effect as setup repair stopped at the test ports
+r21,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,trial global route,497386,48.12,72.3,79.6,541628,0.339,0.000,1.159,0.112,23439,7681,gap45 top,66.0,not run,4.31,0.149,-0.122,555303,test ports left out of setup repair after the tree; func setup repaired to the margin

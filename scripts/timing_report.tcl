@@ -16,12 +16,21 @@ if {$corner eq "slow"} {
     read_liberty $fast_lib
     set delay min
 }
+if {[info exists ::env(SRAM_LIB)]} {
+    set sram_lib $::env(SRAM_LIB)
+}
 read_liberty $sram_lib
-read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
-puts "Stage $stage, mode $mode, corner $corner, [expr {$delay eq "max" ? "setup" : "hold"}], ideal clocks, placement parasitics"
+# With a tree the constraints propagate the clocks and take the mean arrivals, which need the wires
+# estimated first. Port loads count only after the next estimate.
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
+estimate_parasitics -placement
+read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+estimate_parasitics -placement
+set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+
+puts "Stage $stage, mode $mode, corner $corner, [expr {$delay eq "max" ? "setup" : "hold"}], $clocks, placement parasitics"
 report_worst_slack -$delay -digits 3
 report_tns -$delay -digits 3
 
