@@ -81,7 +81,7 @@ by its position p = k mod 3,408 in the L1 block. The mapper computes the first p
 several cycles and increments it afterwards, because a divider does not fit in one cycle.
 
 *Preamble symbols.* Consecutive symbols flagged ``eq_preamble`` form the preamble, numbered s =
-0, 1 and so on. A carrier with p mod 6 = 0 is a preamble pilot and is dropped *(unchecked)*.
+0, 1 and so on. A carrier with p mod 6 = 0 is a preamble pilot and is dropped (the standard's clause on preamble pilots, *unchecked*).
 Any other carrier is L1 cell j = p - floor(p/6) - 1. Cells j < 32 form the L1 header, which is
 sent to the decoder's L1 store from symbol 0 only. Cells j >= 32 are L1 part 2 slot j - 32, and
 only symbols 0 and 1 are stored. Because the window starts anywhere in the L1 block, the cells
@@ -89,13 +89,13 @@ arrive cyclically wrapped, and the header can be split between the start and the
 symbol.
 
 *Data symbols.* Data symbols are numbered l = 0, 1 and so on from the end of the preamble, and
-their scattered-pilot phase is l mod 4. Dx is 24 for GI 1/128 and 12 for GI 1/64 *(unchecked)*.
+their scattered-pilot phase is l mod 4. Dx is 24 for GI 1/128 and 12 for GI 1/64 (clause on scattered pilots, *unchecked*).
 A carrier is dropped when it is
 
 - a scattered pilot, (k mod 4 Dx) = Dx (l mod 4) *(unchecked)*,
 - a continual pilot, p in {96, 216, 306, 390, 450, 486, 780, 804, 924, 1026, 1224, 1422}
-  (a placeholder table: the standard's continual pilot positions are *unchecked* and not typed
-  in), or
+  (a placeholder table: the positions in the standard's clause on continual pilots are
+  *unchecked* and not typed in), or
 - notched, NOTCH_START <= k < NOTCH_START + NOTCH_WIDTH for a notch of the active set.
 
 Every other carrier with slice_start <= k < slice_end of the active set is a cell of the wanted
@@ -118,13 +118,14 @@ straddles the cyclic wrap gets its lanes at both ends of the symbol and is held 
 until it is complete.
 
 The L1 header message (decoded as described under *Header decoding*) gives
-L1_INFO_SIZE = m[13:0], which we take as K_sig, and L1_TI_MODE = m[15:14] *(field order
-unchecked)*. We support K_sig a multiple of 8 from 64 to 7,032, and TI modes 0 (none) and 1
+L1_INFO_SIZE = m[13:0], which we take as K_sig, and L1_TI_MODE = m[15:14] (clause on the
+preamble header, field order *unchecked*). We support K_sig a multiple of 8 from 64 to 7,032, and TI modes 0 (none) and 1
 (over the preamble symbols). Other values set STATUS.L1_UNSUPPORTED and nothing is sent.
 
 The codeword is the 16K L1 part 2 code with K_bch = 7,032 and 9,168 parity bits. Shortening
 and puncturing are simplified to blocks at the end of the information and parity parts. The
-standard's permuted groups are *unchecked* and not implemented.
+permuted groups of the standard's clauses on shortening and puncturing of the L1 part 2 code are
+*unchecked* and not implemented.
 
 - Shortened bits: K_bch - K_sig.
 - Punctured bits: N_punc = floor(6 (K_bch - K_sig) / 5).
@@ -138,7 +139,8 @@ amplitude, Q amplitude.
 
 Cell c lies in symbol s and position u: with TI mode 0, s = c div 2,808 and u = c mod 2,808;
 with TI mode 1, s = c mod L_P and u = c div L_P. The slot reverses the three low bits of u,
-which interleaves in frequency inside groups of eight carriers *(a simplification, unchecked)*.
+which interleaves in frequency inside groups of eight carriers (a simplification of the
+standard's clause on time and frequency interleaving of L1 part 2, *unchecked*).
 With TI mode 1, two preamble symbols and more than 3,600 cells, the store cannot hold the
 codeword, and the block is refused as unsupported.
 
@@ -152,7 +154,8 @@ L1 part 2 parsing
 -----------------
 
 The decoder returns K_sig / 8 bytes, MSB first. We parse a reduced field list that keeps the
-standard's field names *(layout and widths unchecked)*:
+field names of the standard's clause on L1 part 2 signalling data (layout and widths
+*unchecked*):
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +193,8 @@ The slice buffer holds up to 3,584 cells, one per word, in seven macros: cell ad
 a div 512 in the order 1T, 2T, 1B, 2B, 3B, 4B, 5B, row a mod 512. A second buffer would need
 6,816 cells, so the slice is de-interleaved in place.
 
-The frequency interleaver's address order H_M is generated as in the second generation DVB
-standards *(unchecked)*. M is 1,024, 2,048 or 4,096, the smallest that holds the set's largest
+The frequency interleaver's address order H_M is generated as in the standard's clause on
+frequency interleaving *(unchecked)*. M is 1,024, 2,048 or 4,096, the smallest that holds the set's largest
 count, and r = log2(M) - 1. For i = 0 to M - 1 a register R' of r bits is 0 for i = 0 and 1, 1
 for i = 2, and then shifts right with a new top bit R'[0] xor R'[4] (r = 9), R'[0] xor R'[3]
 (r = 10) or R'[0] xor R'[2] (r = 11). R_i takes bit n from bit P_r[n] of R'_i with
@@ -221,7 +224,8 @@ Header decoding
 ---------------
 
 Both L1 and FEC-frame headers are 16 bits in a RM(32,16) codeword, sent twice in 32 QPSK cells
-*(bit order, shift and scrambling unchecked)*. With message m and i0 to i4 the bits of i, codeword
+(clauses on the preamble header and the FECFrame header, bit order, cyclic shift and
+scrambling *unchecked*). With message m and i0 to i4 the bits of i, codeword
 bit i is
 
     c_i = m0 xor m1 i0 xor m2 i1 xor m3 i2 xor m4 i3 xor m5 i4 xor (m6 to m15 times the products
@@ -245,7 +249,7 @@ Header tracking
 ---------------
 
 An FEC-frame header gives PLP_ID = m[7:0], PLP_FEC_TYPE = m[8], PLP_MOD = m[11:9], PLP_COD =
-m[14:12] and PLP_HEM = m[15] *(unchecked)*. PLP_MOD 0 to 4 stand for 16-, 64-, 256-, 1024- and
+m[14:12] and PLP_HEM = m[15] (clause on the FECFrame header, *unchecked*). PLP_MOD 0 to 4 stand for 16-, 64-, 256-, 1024- and
 4096-QAM, so 4 to 12 bits per cell, and a frame has 16,200 or 64,800 bits. PLP_HEM = 1 (the
 high-efficiency header) and PLP_MOD 5 to 7 are not supported and set STATUS.HEADER_ERROR.
 
