@@ -102,7 +102,7 @@ SRAM_LEF ?= $(LAYOUT_DIR)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .PHONY: place early check-floorplan
 
-place: $(PLACED_DEF) $(PLACED_NETLIST)
+place: $(PLACED_DEF) $(PLACED_NETLIST) check-constraints
 
 early: $(PLACED_DEF) $(SRAM_LEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(TOOL_THREADS)

@@ -11,3 +11,10 @@ check_placement -verbose
 save_stage 7_detail
 write_def $results_dir/place.def
 write_verilog -remove_cells $tap_master $results_dir/place.v
+
+# CONSTRAINT CHECK
+# The listing is read by scripts/check_constraints.py, which fails the stage on an unconstrained
+# endpoint that no max delay bounds, or on a constraint that matches nothing.
+puts "check_setup begin"
+check_setup -verbose
+puts "check_setup end"

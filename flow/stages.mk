@@ -66,8 +66,13 @@ $(eval $(call layout_stage,10_cts_repair,cts_repair,$(call settings,REPAIR CTS) 
     $(wildcard constraints/*.sdc) tools/tools.mk))
 $(eval $(call layout_stage,11_groute,groute,$(call settings,ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb))
 
-# The detailed placement stage writes the DEF and netlist beside its database.
+# The detailed placement stage writes the DEF and netlist beside its database, and the flow stops
+# there on an endpoint that no constraint bounds or a constraint that matches nothing.
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/7_detail.odb ;
+
+.PHONY: check-constraints
+check-constraints: $(PLACED_DEF)
+	python3 scripts/check_constraints.py $(LAYOUT_DIR)/logs
 
 # MEASURED FIGURES
 # Run by hand when the netlist changes, then commit the regenerated files and run the flow again.
