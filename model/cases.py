@@ -21,6 +21,7 @@ class Case:
         self.transmitter_options = {}
         self.checks = []
         self.payload_sent_whole = True   # every selected frame reaches dmp
+        self.superseding = False         # a set may find the last symbol unread
 
     def transmitter(self):
         return Transmitter(self.rng, self.window_start, self.sel_slice, self.sel_plp,
@@ -90,7 +91,10 @@ def slice_narrow():
         Slice(8, 27408, 30000, [Plp(5, 0, 0, 0, 0, 0)]),
     ]
     padding = case.padding(tables, 100)
-    case.frames = [Frame(tables, 4, padding=padding), Frame(tables, 4, padding=padding)]
+    # The second header ties with a rival codeword in lane 30 that comes later
+    # in the decoder's order, so the decision rests on the tie rule and on
+    # every correlation being exact.
+    case.frames = [Frame(tables, 4, padding=padding), Frame(tables, 4, padding=padding, header_rival=0x04BC)]
 
     case.tdi.segment([("frame", 3, 1, 4, 3), ("frame", 4, 0, 1, 1)], set_start=True)
     case.tdi.segment([("frame", 3, 0, 2, 6)])
@@ -100,18 +104,26 @@ def slice_narrow():
 # SLICE WITH NOTCHES
 
 def slice_notch():
-    case = Case("slice_notch", 303, 36000, 0x21, 6)
+    case = Case("slice_notch", 303, 36000, 0x21, 0x36)
     tables = Tables(guard_interval=1, frame_length=200, change_counter=0x80)
     tables.slices = [
-        Slice(0x21, 36012, 36012 + 283 * 12, [Plp(5, 0, 0, 2, 1, 0), Plp(6, 2057, 0, 0, 4, 3)]),
+        Slice(0x21, 36012, 36012 + 283 * 12, [Plp(5, 0, 0, 2, 1, 0), Plp(0x36, 2057, 0, 0, 4, 3)]),
         Slice(0x22, 39408, 42000, [Plp(7, 100, 1, 3, 7, 0)]),
     ]
     tables.notches = [(37000, 60), (50000, 200), (38500, 13)]
     padding = case.padding(tables, 160)
-    case.frames = [Frame(tables, 4, padding=padding), Frame(tables, 4, padding=padding)]
+    # The second block announces sixteen notches and ends after three, so it
+    # is refused after its head. Every count reads zero from then on, and the
+    # slice goes on under the set in use.
+    short = l1_tables.build_block(tables, num_notches=16)
+    case.frames = [Frame(tables, 4, padding=padding), Frame(tables, 4, block=short)]
     case.transmitter_options = {"noise_flag_rate": 0.05}
 
-    case.tdi.segment([("frame", 5, 0, 2, 1), ("frame", 6, 0, 0, 4), ("frame", 6, 0, 0, 4)], set_start=True)
+    # The wanted PLP sits in lane 27 of the decoder, and its headers come at
+    # 7/8 of the usual level, so that their peaks stay below 4096.
+    case.tdi.level = 896
+    wanted = ("frame", 0x36, 0, 0, 4)
+    case.tdi.segment([("frame", 5, 0, 2, 1), wanted, wanted], set_start=True)
     return case
 
 
@@ -155,18 +167,29 @@ def l1_change():
     ]
     first.notches = [(30000, 36)]
     moved = changed(first, change_counter=1, slices=[
-        Slice(3, 12480, 14400, first.slices[0].plps), Slice(4, 14400, 15408, first.slices[1].plps)])
-    notched = changed(moved, change_counter=2, notches=[(30000, 36), (13000, 36)])
+        Slice(3, 13488, 15408, first.slices[0].plps), Slice(4, 12240, 13488, first.slices[1].plps)])
+
+    # Seven cells at the top of the window, between two single-carrier
+    # notches. The interleaved write walk falls behind the fifth and the
+    # seventh cell, and the symbol after it starts while the seventh waits.
+    # Nine adjacent cells would leave the walk a whole cell behind, which the
+    # slice buffer reports as an overrun, so the notches space them out.
+    narrow = changed(moved, change_counter=2, notches=[(30000, 36), (15403, 1), (15406, 1)], slices=[
+        Slice(3, 15399, 15408, first.slices[0].plps), Slice(4, 12240, 15399, first.slices[1].plps)])
     lost = changed(first, change_counter=3)
 
-    # One data symbol a frame, so every new set is taken at data symbol 0 of
-    # the next frame, and each frame is sent with the layout of the block
-    # before it. The last block fails and its frame keeps the notched set.
+    # Up to the third frame every new set is taken at data symbol 0 of the
+    # next frame, and each frame is sent with the layout of the block before
+    # it. The third frame's own block is taken at its data symbol 1. With
+    # symbols at the shortest gap that take-over comes right behind the last
+    # cell of data symbol 0, which slice 3 has on the top carrier. The last
+    # block fails and its frame keeps the narrow set.
     case.frames = [Frame(first, 1, padding=case.padding(first, 120)),
                    Frame(moved, 1, padding=case.padding(moved, 120), data_tables=first),
-                   Frame(notched, 1, padding=case.padding(notched, 120), data_tables=moved),
-                   Frame(lost, 1, padding=case.padding(lost, 120), fec_error=True, data_tables=notched)]
-    case.checkpoint_entries = {2: [(0, 0), (0, 1)], 3: [(2, 0), (2, 1)], 4: [(2, 1)]}
+                   Frame(narrow, 3, padding=case.padding(narrow, 120), data_tables=moved),
+                   Frame(lost, 1, padding=case.padding(lost, 120), fec_error=True, data_tables=narrow)]
+    case.checkpoint_entries = {2: [(0, 0), (0, 1)], 3: [(0, 0), (2, 1), (2, 2)], 4: [(2, 2)]}
+    case.superseding = True
 
     other = ("frame", 1, 0, 4, 2)
     wanted = ("frame", 2, 0, 3, 3)

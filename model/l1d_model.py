@@ -123,7 +123,7 @@ def run_case(case):
     transmitter.frames(case.frames, case.register_writes)
 
     registers = rx.Registers(case.window_start, case.sel_slice, case.sel_plp, 1)
-    model = rx.Receiver(registers)
+    model = rx.Receiver(registers, case.superseding)
     model.run_eq(transmitter.cells, transmitter.fec_blocks, case.register_writes)
     model.run_tdi(case.tdi.cells)
     for position in model.header_ends:

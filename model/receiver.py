@@ -121,8 +121,9 @@ def symbols_of(cells):
 
 
 class Receiver:
-    def __init__(self, registers):
+    def __init__(self, registers, superseding=False):
         self.registers = registers
+        self.superseding = superseding      # sets may be taken before the old symbol is read
 
         # preamble side
         self.store = [None] * l1_code.STORE_CELLS
@@ -322,7 +323,7 @@ class Receiver:
     def _check_buffer_empty(self):
         """A set change drops unread cells of the old set, which depends on timing,
         so every case must leave the reader enough time to finish first."""
-        if self.previous_data is None:
+        if self.previous_data is None or self.superseding:
             return
         count, last_bin = self.previous_data
         cycles = (l1_tables.BLOCK_CARRIERS - 1 - last_bin) * EQ_CELL_CYCLES

@@ -58,6 +58,23 @@ def header_cells(message, amplitude):
     return cells
 
 
+def tied_cells(message, rival, amplitude):
+    """Header cells on which the message and a rival codeword correlate equally.
+
+    The I components carry the sum of both codewords and the Q components are
+    zero, so both reach the same |W| and, where no third word does better, the
+    decoder's (q, l) order decides. The amplitude is a multiple of 16 so that
+    every soft value is exact.
+    """
+    ours = encode_word(message)
+    theirs = encode_word(rival)
+    cells = []
+    for j in range(32):
+        level = (-amplitude if (ours >> j) & 1 else amplitude) + (-amplitude if (theirs >> j) & 1 else amplitude)
+        cells.append((level, 0))
+    return cells
+
+
 def soft(x):
     return max(-128, min(127, x >> 4))
 

@@ -93,6 +93,14 @@ class ReedMuller(unittest.TestCase):
             self.assertEqual(reed_muller.decode(combined), _brute_force(combined))
         self.assertEqual(reed_muller.decode([0] * 32), 0)
 
+    def test_tied_header_goes_to_the_earlier_word(self):
+        first, later = 0x0320, 0x04BC
+        cells = reed_muller.tied_cells(first, later, 640)
+        self.assertEqual(cells, reed_muller.tied_cells(later, first, 640))
+        combined = reed_muller.combine([c[0] for c in cells], [c[1] for c in cells])
+        self.assertEqual(reed_muller.decode(combined), first)
+        self.assertEqual(_brute_force(combined), first)
+
     def test_scrambled_copy_combines(self):
         cells = reed_muller.header_cells(0xA5C3, 1024)
         combined = reed_muller.combine([c[0] for c in cells], [c[1] for c in cells])

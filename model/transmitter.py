@@ -6,6 +6,7 @@ from receiver import BITS_PER_CELL, DmpCell, EqCell, FecBlock, TdiCell, cell_wor
 
 CARRIERS = 3408
 HEADER_LEVEL = 1024
+TIED_LEVEL = 640
 PILOT_LEVEL = 1400
 
 
@@ -17,9 +18,10 @@ class Frame:
     """One C2 frame as sent: its L1 part 2 block and symbol counts."""
 
     def __init__(self, tables, data_symbols, ti_mode=0, padding=b"", block=None,
-                 header=None, fec_error=False, data_tables=None):
+                 header=None, fec_error=False, data_tables=None, header_rival=None):
         self.tables = tables
         self.data_tables = data_tables or tables
+        self.header_rival = header_rival    # sent tied with this message, without noise
         self.block = block if block is not None else l1_tables.build_block(tables, padding=padding)
         self.header = header if header is not None else l1_code.header_message(8 * len(self.block), ti_mode)
         info_size, self.ti_mode = l1_code.header_fields(self.header)
@@ -72,11 +74,15 @@ class Transmitter:
         if frame.supported:
             bits = l1_code.codeword_bits(frame.block, self.rng)
             placed = l1_code.preamble_cells(bits, frame.ti_mode, frame.preamble_symbols)
-        header = reed_muller.header_cells(frame.header, HEADER_LEVEL)
+        if frame.header_rival is None:
+            header = reed_muller.header_cells(frame.header, HEADER_LEVEL)
+        else:
+            header = reed_muller.tied_cells(frame.header, frame.header_rival, TIED_LEVEL)
         for s in range(frame.preamble_symbols):
             for bin_index in range(CARRIERS):
                 k = (self.window_start + bin_index) & 0xFFFF
                 p = k % CARRIERS
+                exact = False
                 if p % 6 == 0:
                     level = PILOT_LEVEL if (p * 7 + 3) % 5 < 3 else -PILOT_LEVEL
                     re, im = level, 0
@@ -84,16 +90,18 @@ class Transmitter:
                     j = p - p // 6 - 1
                     if j < 32:
                         re, im = header[j]
+                        exact = frame.header_rival is not None
                     else:
                         re, im = placed.get((s, j - 32)) or self._random_qam()
                 csi = self._csi(bin_index, True)
-                if csi < 16:
-                    re, im = re // 16, im // 16
-                if self.gain_profile is not None:
-                    gain = self.gain_profile(bin_index)
-                    re, im = round(re * gain), round(im * gain)
-                self.cells.append(EqCell(bin_index, self._noisy(re), self._noisy(im), csi,
-                                         1, int(bin_index == 0), self._flag()))
+                if not exact:
+                    if csi < 16:
+                        re, im = re // 16, im // 16
+                    if self.gain_profile is not None:
+                        gain = self.gain_profile(bin_index)
+                        re, im = round(re * gain), round(im * gain)
+                    re, im = self._noisy(re), self._noisy(im)
+                self.cells.append(EqCell(bin_index, re, im, csi, 1, int(bin_index == 0), self._flag()))
 
     # DATA SYMBOLS
 
@@ -145,10 +153,14 @@ class Transmitter:
             good_block = frame.supported and not frame.fec_error
             if frame.supported and frame.data_symbols:
                 self.fec_blocks.append(FecBlock(frame.block, int(frame.fec_error)))
+            layout = frame.data_tables
             for data_index in range(frame.data_symbols):
                 if pending is not None:
                     active, pending = pending[0], None
                     parity = 0
+                    if data_index > 0:
+                        # the sender changes layout with the receiver's take-over
+                        layout = frame.tables
                 if data_index == 0 and frame.supported:
                     if good_block and l1_tables.parse_block(frame.block) is not None:
                         offered = l1_tables.derive_set(frame.tables, self.sel_slice, self.sel_plp)
@@ -157,7 +169,7 @@ class Transmitter:
                             pending = (offered,)
                     for name, value in register_writes.get(len(self.fec_blocks), {}).items():
                         setattr(self, name, value)
-                self.data_symbol(frame.data_tables, data_index, parity, active is not None)
+                self.data_symbol(layout, data_index, parity, active is not None)
                 if active is not None:
                     parity ^= 1
 
@@ -173,9 +185,10 @@ def frame_cells(fec_type, mod):
 
 
 class TdiBuilder:
-    def __init__(self, rng, noise=40.0):
+    def __init__(self, rng, noise=40.0, level=HEADER_LEVEL):
         self.rng = rng
         self.noise = noise
+        self.level = level
         self.cells = []
         self.sent_payload = []      # (plp_id, mod, cod, fec_type, words)
 
@@ -189,7 +202,7 @@ class TdiBuilder:
         self.cells.append(TdiCell(word, frame_start, set_start))
 
     def header(self, message):
-        for re, im in reed_muller.header_cells(message, HEADER_LEVEL):
+        for re, im in reed_muller.header_cells(message, self.level):
             re = clip12(re + round(self.rng.gauss(0.0, self.noise)))
             im = clip12(im + round(self.rng.gauss(0.0, self.noise)))
             self._put(cell_word(re, im, self.rng.getrandbits(8)))

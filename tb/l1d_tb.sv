@@ -506,10 +506,13 @@ module l1d_tb;
   // TDI_OUT CREDIT HOLD AROUND SET CHANGES
   // From the start of a frame's first data symbol until just after the next
   // data symbol starts no tdi_out credit is granted, so the set taken at that
-  // symbol finds cells of the earlier symbol still unread.
+  // symbol finds cells of the earlier symbol still unread. The superseded
+  // cells drain in the frame after it, which is not held. Holding begins with
+  // the second frame, because the first has no set to read.
   task automatic hold_around_set_changes();
     int preambles;
     int data_symbols;
+    while (eq.preambles_started == 0) @(posedge clk_core);
     forever begin
       preambles = eq.preambles_started;
       while (eq.preambles_started == preambles) @(posedge clk_core);
@@ -546,10 +549,11 @@ module l1d_tb;
 
   // RUNS AND THE FINDINGS THEY COVER
   //   workload        R2 header_cycles, R3 demapper pace
-  //   slice_narrow    R1, interleaver mode 1024
-  //   slice_notch     R1, notches, Dx 12, interleaver mode 4096
-  //   tables_max      largest tables over the ring
-  //   l1_change       R7 superseded symbols and failed block, S3 set marks
+  //   slice_narrow    R1, interleaver mode 4096, L1 header decided by the tie rule
+  //   slice_notch     R1, notches, Dx 12, interleaver mode 4096, header peaks below 4096,
+  //                   block refused after its head
+  //   tables_max      largest tables over the ring, interleaver mode 1024
+  //   l1_change       R7 superseded symbols and failed block, S3 set marks, seven-cell slice
   //   fec_stalls      R4
   //   reset_core      R5 core reset
   //   reset_partners  R5 partner resets, S2
@@ -906,7 +910,12 @@ module l1d_tb;
         tdi.send_percent = 60;
       end
       "slice_notch": tdi.credit_percent = 70;
-      "l1_change": tdi.credit_limit = 48;
+      "l1_change": begin
+        tdi.credit_limit = 48;
+        // The shortest symbol gap puts the third frame's take-over right
+        // behind the last slice cell of its data symbol 0.
+        eq.gap_max = 0;
+      end
       "fec_stalls": begin
         fec.stalls = 1'b1;
         fec.credit_limit = 7;
