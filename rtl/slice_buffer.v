@@ -62,6 +62,7 @@ module slice_buffer (
     reg         write_frame_start;
     reg         write_set_start;
     reg         parity;
+    reg         write_bad;       // a cell of this symbol was lost
 
     wire        write_ready;
     wire [11:0] write_addr;
@@ -70,6 +71,7 @@ module slice_buffer (
 
     wire        write_fire = cell_valid & write_active & write_ready;
     wire        cell_stale = cell_valid & (~write_active | write_done);
+    wire        overflow_cell = sb_valid & cell_valid & ~write_fire & ~cell_stale;
     wire        token_fire = token_valid & (~cell_valid | cell_stale);
     wire        take_fire = token_fire & token_take;
     wire        start_fire = token_fire & token_start;
@@ -110,6 +112,7 @@ module slice_buffer (
             write_frame_start <= 1'b0;
             write_set_start   <= 1'b0;
             parity            <= 1'b0;
+            write_bad         <= 1'b0;
         end else begin
             if (write_fire | cell_stale) begin
                 cell_valid <= 1'b0;
@@ -154,6 +157,14 @@ module slice_buffer (
                 write_set_start   <= token_set_start;
                 parity            <= ~start_interleaved;
             end
+
+            // A cell that arrives before the walk has placed the previous one overwrites it, so the
+            // symbol leaves marked bad.
+            if (start_fire) begin
+                write_bad <= 1'b0;
+            end else if (overflow_cell) begin
+                write_bad <= 1'b1;
+            end
         end
     end
 
@@ -185,7 +196,7 @@ module slice_buffer (
     // verilator lint_on UNUSEDSIGNAL
 
     wire [DESC-1:0]  push_desc = {write_count, ~write_interleaved, write_mode,
-                                  write_frame_start, write_set_start, 2'b00};
+                                  write_frame_start, write_set_start, write_bad | overflow_cell, 1'b0};
     wire             load = ~read_active & queue_valid0 & tdi_up;
     wire [DESC-1:0]  load_desc = queue_desc0;
 
@@ -201,7 +212,6 @@ module slice_buffer (
     wire             reader_clash = check_reader & (write_index >= read_index) & (write_addr < read_count);
     wire             overrun_write = write_fire & (queue_clash | reader_clash);
     wire             queue_full = queue_valid0 & queue_valid1 & ~load;
-    wire             overflow_cell = sb_valid & cell_valid & ~write_fire & ~cell_stale;
     wire             overrun = overrun_write | (push & tdi_up & queue_full) | overflow_cell;
 
     // READ ISSUE
