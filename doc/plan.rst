@@ -215,6 +215,13 @@ reader has passed index i or when the address is at or above N_l. If not, the ce
 anyway, because the equalizer cannot wait. STATUS.SLICE_OVERRUN is then set and the rest of the
 symbol being read leaves marked bad.
 
+The writer's walk tests eight positions of its order per cycle, so it finds the next address
+within the nine cycles between cells whenever the order holds no gap of more than 72 positions.
+In H order that is true for every count of 63 cells or more (the model's orders give a largest gap
+of 72 at 63 cells and 76 at 62). A narrower slice can lose a cell when two arrive before the walk
+has placed the first. SLICE_OVERRUN is then set and the symbol leaves marked bad. No bench run
+covers such a slice.
+
 The reader starts a symbol once it is complete and sends at most one cell per cycle on the time
 de-interleaver's credit. A write to either macro of a facing pair makes a read of either retry
 (review case S5), and writes always win. When a new set is taken, the symbol waiting to be read
