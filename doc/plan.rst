@@ -335,6 +335,11 @@ outline is too small; channel traffic is then reduced, and the utilization is ne
 - fec pins are on the north edge above gap23 and dmp pins above gap45. Ring, scan, clock and
   reset pins are on the south edge below gap23. eq pins are on the west edge and tdi pins on the
   east edge, both at the spine.
+- The feedthroughs carry short port rows at their die-edge ends (140 um of rows at both ends of
+  gap23 and at the north end of gap45), each with a strap of both supplies. They hold the first
+  register of every input there and the buffers of the long port wires, so that input flops sit
+  near their pins and the port buffers stay out of the channels. Without them the repair put the
+  south ports' buffers in ch34 bottom (run r19). The clk_core root sits in the south port rows.
 
 The measured S, the outline and the channel counts of each run are in ``runs/``.
 

@@ -114,3 +114,22 @@ proc spine_box {} {
     }
     return [list [to_um [$core xMin]] [to_um $low] [to_um [$core xMax]] [to_um $high]]
 }
+
+# Port rows in microns, {channel {x1 y1 x2 y2} ...}: the ends of the feedthroughs at which a group of
+# pins sits, port_row_depth deep from the core edge.
+proc port_row_boxes {} {
+    set channels [channel_boxes]
+    set boxes {}
+    foreach {edge anchor names} $::pin_groups {
+        if {$anchor ni $::feedthrough_channels || $edge ni {north south}} {
+            continue
+        }
+        lassign [dict get $channels $anchor] x1 y1 x2 y2
+        if {$edge eq "south"} {
+            lappend boxes ${anchor}_$edge [list $x1 $y1 $x2 [expr {$y1 + $::port_row_depth}]]
+        } else {
+            lappend boxes ${anchor}_$edge [list $x1 [expr {$y2 - $::port_row_depth}] $x2 $y2]
+        }
+    }
+    return $boxes
+}

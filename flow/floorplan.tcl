@@ -125,13 +125,24 @@ dict for {slot inst} $srams {
 # ROWS
 cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width $row_min_width
 
-# Feedthrough channels keep their tracks for wires, so their row pieces are removed.
+# Feedthrough channels keep their tracks for wires, so their row pieces are removed but for the
+# port rows at their pinned ends.
 set channels [channel_boxes]
+set port_rows [port_row_boxes]
 foreach name $feedthrough_channels {
     lassign [dict get $channels $name] x1 y1 x2 y2
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box xMin] >= [um $x1] && [$box xMax] <= [um $x2]} {
+        if {[$box xMin] < [um $x1] || [$box xMax] > [um $x2]} {
+            continue
+        }
+        set kept 0
+        foreach {key port_box} $port_rows {
+            if {[string match ${name}_* $key] && [$box yMin] >= [um [lindex $port_box 1]] && [$box yMax] <= [um [lindex $port_box 3]]} {
+                set kept 1
+            }
+        }
+        if {!$kept} {
             odb::dbRow_destroy $row
         }
     }

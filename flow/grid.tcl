@@ -119,8 +119,51 @@ dict for {slot inst} [sram_instances] {
     joins_clear $inst $joins
 }
 
+# PORT ROW STRAPS
+# The core straps alternate every half pitch from the offset, ground first. The port rows are
+# narrower than a pitch, so a net that misses them gets a strap of its own halfway between two
+# core straps. A strap of each net then runs the length of the feedthrough half, from the port rows
+# to the spine, where it joins the grid.
+set core_x [to_um [[$block getCoreArea] xMin]]
+set step [expr {$strap_pitch / 2.0}]
+set port_rows [port_row_boxes]
+set port_straps {}
+set extra_straps {}
+foreach {key port_box} $port_rows {
+    lassign $port_box x1 - x2 -
+    set low [expr {$x1 + $strap_halo_side + $strap_width / 2.0}]
+    set high [expr {$x2 - $strap_halo_side - $strap_width / 2.0}]
+    set first [expr {int(floor(($low - $core_x - $strap_offset) / $step))}]
+    set found {}
+    set free {}
+    for {set index $first} {$core_x + $strap_offset + $index * $step <= $high} {incr index} {
+        set x [expr {$core_x + $strap_offset + $index * $step}]
+        if {$x >= $low} {
+            dict set found [expr {$index % 2 ? $power_net : $ground_net}] $x
+        }
+        set x [expr {$x + $step / 2.0}]
+        if {$x >= $low && $x <= $high} {
+            lappend free $x
+        }
+    }
+    foreach net [list $power_net $ground_net] {
+        if {![dict exists $found $net]} {
+            if {$free eq ""} {
+                error "port rows $key: no room for a $net strap"
+            }
+            dict set found $net [lindex $free 0]
+            set free [lrange $free 1 end]
+            if {[list [dict get $found $net] $net] ni $extra_straps} {
+                lappend extra_straps [list [dict get $found $net] $net]
+            }
+        }
+    }
+    dict set port_straps $key [dict values $found]
+}
+
 # FEEDTHROUGHS
-# Straps are kept out of the feedthrough channels, whose tracks are for the port wires.
+# Straps are kept out of the feedthrough channels, whose tracks are for the port wires, but for the
+# straps of the port rows.
 set strap_layer_db [$tech findLayer $strap_layer]
 set gap_blocks {}
 set spine [spine_box]
@@ -129,8 +172,20 @@ dict for {name box} [channel_boxes] {
         continue
     }
     lassign $box x1 y1 x2 y2
-    foreach {low high} [list $y1 [lindex $spine 1] [lindex $spine 3] $y2] {
-        lappend gap_blocks [odb::dbObstruction_create $block $strap_layer_db [um $x1] [um $low] [um $x2] [um $high]]
+    foreach {half low high} [list south $y1 [lindex $spine 1] north [lindex $spine 3] $y2] {
+        set openings {}
+        if {[dict exists $port_straps ${name}_$half]} {
+            set openings [lsort -real [dict get $port_straps ${name}_$half]]
+        }
+        # Each opening is a strap width wider than the strap, since the grid keeps its spacing from
+        # an obstruction and would narrow a strap in an opening of its own width.
+        set left $x1
+        foreach x $openings {
+            set right [expr {$x - $strap_width}]
+            lappend gap_blocks [odb::dbObstruction_create $block $strap_layer_db [um $left] [um $low] [um $right] [um $high]]
+            set left [expr {$x + $strap_width}]
+        }
+        lappend gap_blocks [odb::dbObstruction_create $block $strap_layer_db [um $left] [um $low] [um $x2] [um $high]]
     }
 }
 
@@ -149,6 +204,12 @@ set_voltage_domain -power $power_net -ground $ground_net
 define_pdn_grid -name core -pins $strap_layer
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $strap_offset
+foreach strap $extra_straps {
+    lassign $strap x net
+    add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
+        -offset [expr {$x - $core_x}] -number_of_straps 1 -nets $net
+    puts [format "Port row strap %s at x %.2f um" $net $x]
+}
 add_pdn_connect -grid core -layers [list met1 $strap_layer]
 add_pdn_connect -grid core -layers [list $power_bar_layer $strap_layer]
 
@@ -169,6 +230,24 @@ pdngen
 
 foreach obstruction $gap_blocks {
     odb::dbObstruction_destroy $obstruction
+}
+
+foreach {key port_box} $port_rows {
+    lassign [lmap value $port_box {um $value}] x1 y1 x2 y2
+    foreach net [list $power_net $ground_net] {
+        set crossing 0
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $strap_layer &&
+                    [$sbox xMin] >= $x1 && [$sbox xMax] <= $x2 && [$sbox yMin] <= $y1 && [$sbox yMax] >= $y2} {
+                    set crossing 1
+                }
+            }
+        }
+        if {!$crossing} {
+            error "port rows $key: no $net strap crosses them"
+        }
+    }
 }
 
 # The macro grids also put vias on the ring's corners, inside the macro, where the macro has its

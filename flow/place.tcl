@@ -194,6 +194,7 @@ foreach inst [$block getInsts] {
 }
 
 set channel_free {}
+set edge_free {}
 dict for {name box} $channels {
     if {$name in $feedthrough_channels} {
         continue
@@ -205,6 +206,7 @@ dict for {name box} $channels {
         set half_box [expr {$row eq "top" ? [list $x1 $spine_y2 $x2 $y2] : [list $x1 $y1 $x2 $spine_y1]}]
         if {$members eq ""} {
             dict set channel_free ${name}_$row [list $half_box]
+            dict set edge_free ${name}_$row $half_box
             continue
         }
 
@@ -222,6 +224,7 @@ dict for {name box} $channels {
         set group_high [expr {$centre + $length / 2.0}]
         add_region "${name}_$row" [list [list $x1 $group_low $x2 $group_high]] $members
         dict set channel_free ${name}_$row [list [list $x1 $half_low $x2 $group_low] [list $x1 $group_high $x2 $half_high]]
+        dict set edge_free ${name}_$row [expr {$row eq "top" ? [list $x1 $group_high $x2 $half_high] : [list $x1 $half_low $x2 $group_low]}]
         puts [format "Region %-14s %6d cells, %8.0f um2, y %.1f to %.1f um" "${name}_$row" [llength $members] $area $group_low $group_high]
     }
 }
@@ -230,13 +233,20 @@ dict for {name box} $channels {
 # Registers join a unit by name. Synthesis leaves the logic between registers unnamed, so each
 # such cell joins the unit of the nearest register that it feeds, found by a search back from the
 # registers' data inputs that stops at registers, clock gates, macros and ports.
+set unit_patterns {}
+foreach {name patterns place spare} $place_regions {
+    lappend unit_patterns $name $patterns
+}
+foreach {name half patterns} $channel_units {
+    lappend unit_patterns $name $patterns
+}
 set region_of {}
 foreach inst [$block getInsts] {
     if {[dict exists $grouped $inst] || [$inst findITerm CLK] eq "NULL" && [$inst findITerm CLK_N] eq "NULL"} {
         continue
     }
     set inst_name [string map {/ .} [$inst getName]]
-    foreach {name patterns place spare} $place_regions {
+    foreach {name patterns} $unit_patterns {
         foreach pattern $patterns {
             if {[string match $pattern $inst_name]} {
                 dict set region_of $inst $name
@@ -348,12 +358,113 @@ foreach {name patterns place spare} $place_regions {
     add_region $name $boxes [dict get $unit_members $name]
 }
 
+# CHANNEL UNITS
+# A unit with a narrow interface to the spine takes the free rows of one channel half beyond its
+# group, towards the die edge. The part between the group and the mouth stays blocked, so the
+# mouth carries the unit's interface and no spine logic.
+foreach {name half patterns} $channel_units {
+    set members {}
+    set area 0.0
+    dict for {inst unit} $region_of {
+        if {$unit eq $name} {
+            lappend members $inst
+            set area [expr {$area + [cell_area $inst]}]
+        }
+    }
+    if {$members eq ""} {
+        error "channel unit $name: no register matches $patterns"
+    }
+    set box [dict get $edge_free $half]
+    dict set channel_free $half [lsearch -all -inline -not -exact [dict get $channel_free $half] $box]
+    set rows [row_area $box]
+    add_region $name [list $box] $members
+    puts [format "Region %-14s %6d cells, %8.0f um2 on %8.0f um2 of rows in %s, y %.1f to %.1f um, %.1f %% with tree and repair" \
+        $name [llength $members] $area $rows $half [lindex $box 1] [lindex $box 3] [expr {100.0 * ($area / $rows + $tap_density) * $region_growth}]]
+}
+
 # CHANNEL BLOCKAGES
 # What no region takes of a channel gets a soft blockage, so that global placement keeps other
 # logic out and the mouths carry only the macros' own wires.
 dict for {half boxes} $channel_free {
     foreach box $boxes {
         create_blockage -region $box -soft
+    }
+}
+
+# PORT ROWS
+# The first register of every input of a pin group at a feedthrough's end is placed in the port
+# rows beside the pins, so that only its output crosses the mouth. Output registers stay in the
+# spine with their hold gates, whose loop would otherwise cross the mouth twice, but in a box at the
+# gap's end of the spine. Placed anywhere along the spine, their long wires were buffered on the
+# way up the nearest channel.
+set at_ports {}
+set output_boxes {}
+set port_rows [port_row_boxes]
+foreach {key box} $port_rows {
+    regexp {^(.*)_(north|south)$} $key -> anchor edge
+    set names {}
+    foreach {side group_anchor ports} $pin_groups {
+        if {$side eq $edge && $group_anchor eq $anchor} {
+            lappend names {*}$ports
+        }
+    }
+    set members {}
+    set area 0.0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [regsub {\[\d+\]$} [$bterm getName] {}] ni $names || $net eq "NULL" ||
+            [llength [$net getITerms]] > 64} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {[[$iterm getMTerm] getName] ne "D" || ![sequential $cell] || [dict exists $grouped $cell] ||
+                [dict exists $region_of $cell] || [dict exists $at_ports $cell]} {
+                continue
+            }
+            dict set at_ports $cell $key
+            lappend members $cell
+            set area [expr {$area + [cell_area $cell]}]
+        }
+    }
+    if {$members ne ""} {
+        add_region port_$key [list $box] $members
+        puts [format "Region %-14s %6d cells, %8.0f um2 on %6.0f um2 of rows" port_$key [llength $members] $area [row_area $box]]
+    }
+
+    set members {}
+    set area 0.0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || [regsub {\[\d+\]$} [$bterm getName] {}] ni $names || $net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {![$iterm isOutputSignal] || ![sequential $cell] || [dict exists $grouped $cell] ||
+                [dict exists $region_of $cell] || [dict exists $at_ports $cell]} {
+                continue
+            }
+            dict set at_ports $cell $key
+            lappend members $cell
+            set area [expr {$area + [cell_area $cell]}]
+        }
+    }
+    if {$members ne ""} {
+        # The box is widened beyond the gap where the registers need it. They are packed to three
+        # quarters of the fill share, since the legalizer failed on a box this narrow at the full share.
+        lassign $box x1 - x2 -
+        set width [expr {max($x2 - $x1, $area / (0.75 * $fill_share) / ($port_register_depth - $row_halo_y))}]
+        set x1 [expr {($x1 + $x2 - $width) / 2.0}]
+        set x2 [expr {$x1 + $width}]
+        if {$edge eq "north"} {
+            set output_box [list $x1 [expr {$spine_y2 - $port_register_depth}] $x2 $spine_y2]
+        } else {
+            set output_box [list $x1 $spine_y1 $x2 [expr {$spine_y1 + $port_register_depth}]]
+        }
+        lappend output_boxes $output_box
+        add_region outputs_$key [list $output_box] $members
+        puts [format "Region %-14s %6d cells, %8.0f um2 on %6.0f um2 of rows" outputs_$key [llength $members] $area [row_area $output_box]]
     }
 }
 
@@ -365,11 +476,28 @@ dict for {half boxes} $channel_free {
 if {$place_regions eq ""} {
     set members {}
     foreach inst [$block getInsts] {
-        if {![dict exists $grouped $inst] && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        if {![dict exists $grouped $inst] && ![dict exists $region_of $inst] && ![dict exists $at_ports $inst] &&
+            ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
             lappend members $inst
         }
     }
-    add_region spine [list [list $spine_x1 $spine_y1 $spine_x2 $spine_y2]] $members
+    # The spine is cut around the output register boxes.
+    set cuts [lsort -real -unique [concat $spine_x1 $spine_x2 [lmap box $output_boxes {lindex $box 0}] [lmap box $output_boxes {lindex $box 2}]]]
+    set spine_boxes {}
+    foreach left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
+        set low $spine_y1
+        set high $spine_y2
+        foreach box $output_boxes {
+            lassign $box x1 y1 x2 y2
+            if {$x1 <= $left && $x2 >= $right && $y1 == $spine_y1} {
+                set low $y2
+            } elseif {$x1 <= $left && $x2 >= $right} {
+                set high $y1
+            }
+        }
+        lappend spine_boxes [list $left $low $right $high]
+    }
+    add_region spine $spine_boxes $members
 }
 
 # GLOBAL PLACEMENT
@@ -382,10 +510,14 @@ if {$timing} {
 } else {
     global_placement -density $place_density
 }
-set spine_region [$block findRegion spine]
-if {$spine_region ne "NULL"} {
-    odb::dbGroup_destroy [$block findGroup spine]
-    odb::dbRegion_destroy $spine_region
+# The port and output register regions go too, since the legalizer keeps every other cell out of a
+# region, and the buffers of the port wires belong in the port rows.
+foreach region [$block getRegions] {
+    set name [$region getName]
+    if {$name eq "spine" || [string match port_* $name] || [string match outputs_* $name]} {
+        odb::dbGroup_destroy [$block findGroup $name]
+        odb::dbRegion_destroy $region
+    }
 }
 
 # REPORT

@@ -24,7 +24,11 @@ set row_halo_x 3.0                     ;# rows kept from the long macro sides
 set row_halo_y 6.0                     ;# and from the spine side, clear of the power bars
 set row_min_width 14.0                 ;# narrower pieces would get no tap
 set channel_order {ch12 gap23 ch34 gap45 east}
-set feedthrough_channels {gap23 gap45} ;# no rows, wires only
+set feedthrough_channels {gap23 gap45} ;# wires only, but for the port rows
+# Rows kept at each end of a feedthrough with pins, for the input registers and the buffers that
+# repair puts on the port wires. Without them those buffers went to the nearest channel rows and
+# their nets crossed that channel's mouth twice.
+set port_row_depth 140.0
 
 # Macro slots: row, column and the side that the pin edge faces.
 set sram_slots {
@@ -107,6 +111,12 @@ set group_registers {
 # The trial global route overflowed far more with the data-flow regions than without them, so
 # none are set.
 set place_regions {}
+# Units that leave the spine for the free rows of one channel half beyond its group, towards the
+# die edge: name, channel half and register patterns, as in
+#     header_tracker east_top {u_header_tracker.*}
+# Each unit tried took its mouth far above the limit, so none are set.
+set channel_units {}
+set port_register_depth 60.0           ;# um of spine at a feedthrough's end for its output registers
 
 # REPAIR
 set tie_ports {HI LO}

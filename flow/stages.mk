@@ -70,6 +70,9 @@ $(eval $(call layout_stage,11_groute,groute,$(call settings,ROUTING) $(LAYOUT_DI
 # there on an endpoint that no constraint bounds or a constraint that matches nothing.
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/7_detail.odb ;
 
+TREE_DEF := $(LAYOUT_DIR)/cts.def
+$(TREE_DEF): $(LAYOUT_DIR)/10_cts_repair.odb ;
+
 .PHONY: check-constraints
 check-constraints: $(PLACED_DEF)
 	python3 scripts/check_constraints.py $(LAYOUT_DIR)/logs
@@ -86,8 +89,11 @@ measure-area: $(LAYOUT_DIR)/5_global.odb
 measure-channels: $(SYNTH_NETLIST)
 	python3 scripts/channels.py --netlist $(SYNTH_NETLIST) --run "$(RUN_NAME)" --write flow/channels.tcl
 
-check-channels: $(PLACED_DEF)
-	python3 scripts/channels.py --def $(PLACED_DEF)
+# Repair and the tree add buffers wherever a wire is long, so the mouths are counted again after them.
+check-channels: $(PLACED_DEF) $(TREE_DEF)
+	status=0; \
+	for def in $^; do echo "$$def"; python3 scripts/channels.py --def $$def || status=1; done; \
+	exit $$status
 
 # Which units the nets across each mouth and along the spine join.
 net-traffic: $(PLACED_DEF)

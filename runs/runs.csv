@@ -21,3 +21,14 @@ r18,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67
 r19,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,trial global route,497386,48.12,72.3,79.6,541628,0.048,0.000,1.019,0.111,23728,8108,gap45 top,66.0,not run,4.31,0.149,-0.122,555147,clock tree with a 0.3 ns skew limit and clock gates at their registers; repair after the tree on propagated clocks; timing with propagated clocks from here on
 r20,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,trial global route,497386,48.12,72.3,79.6,541628,0.048,0.000,1.019,0.111,23728,8108,gap45 top,66.0,not run,4.31,0.149,-0.122,555147,setup margin of 0.2 ns after the tree; no effect as setup repair stopped at the test ports
 r21,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,trial global route,497386,48.12,72.3,79.6,541628,0.339,0.000,1.159,0.112,23439,7681,gap45 top,66.0,not run,4.31,0.149,-0.122,555303,test ports left out of setup repair after the tree; func setup repaired to the margin
+r22a,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,global placement (failed),497386,48.12,,,,,,,,,,,,not run,,,,,u_preamble_reader and u_preamble_writer in ch34 top beyond the group; region at 152% (not kept)
+r22b,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,detailed placement,497386,48.12,70.4,77.5,,,,,,,,ch34 top,113.3,not run,,,,,u_preamble_writer in ch34 top beyond the group (not kept)
+r22c,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,detailed placement,497386,48.12,69.7,76.6,,,,,,,,ch34 top,139.9,not run,,,,,u_preamble_reader in ch34 top beyond the group (not kept)
+r22d,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,detailed placement,497386,48.12,70.5,77.6,,,,,,,,east top,182.9,not run,,,,,u_header_tracker in east top beyond the group (not kept)
+r22e,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,detailed placement,497386,48.12,70.6,77.6,,,,,,,,ch12 bottom,115.1,not run,,,,,slice write order in ch12 bottom beyond the group (not kept)
+r22f,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 65.54 / gap23 26.44 / ch34 67.38 / gap45 29.20 / east 62.78,detailed placement,497386,48.12,70.5,77.5,,,,,,,,ch34 bottom,158.3,not run,,,,,slice read order in ch34 bottom beyond the group (not kept)
+r23,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,497483,48.13,72.6,79.8,544395,-0.349,-0.368,-0.426,0.104,24359,3447,ch12 top,69.6,not run,4.25,0.262,-0.134,559005,port rows at the pinned ends of gap23 and gap45 with the input registers; straps through the feedthrough halves; check-channels also on cts.def
+r24,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,497483,48.13,72.6,79.8,604350,,,,,29896,4008,ch12 top,69.6,not run,,,,625161,r23 with empty regions over the free channel rows; repair grew the cells by 60000 um2 (not kept)
+r25,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,repair,497483,48.13,72.6,79.8,544356,,,,,,,ch12 top,69.6,not run,,,,,r23 with repair buffers joined to the group of their loads; no fewer nets across the mouths (not kept)
+r26,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,497483,48.13,72.4,79.6,544695,-0.240,-0.593,-1.741,0.100,25042,2820,ch12 top,70.4,not run,3.97,3.650,,561838,r23 with the output registers in the spine at the gap ends; regions kept the tree's buffers out (not kept)
+r27,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,497483,48.13,72.4,79.6,542009,0.377,0.000,1.659,0.103,19785,2008,ch12 top,70.4,not run,3.37,0.216,-0.110,557889,r26 with the port and output regions removed after global placement; port buffers in the port rows

@@ -112,6 +112,22 @@ def count_netlist(path, config, lef):
                 groups.setdefault(tuple(key.rsplit("_", 1)), set()).add(name)
                 break
 
+    # The first registers of the inputs at a feedthrough's port rows bring their clock, reset and
+    # scan enable across the mouth, and their outputs take the place of the port wires.
+    port_rows_wide = {}
+    for channel in order:
+        for corner in CORNERS:
+            if not port_rows(config, channel, corner):
+                continue
+            nets = set()
+            for name in port_nets(config, channel, corner):
+                for bit in ports[name]:
+                    for user in fanout.get(bit, set()) - {"PIN"}:
+                        master, pins = instances[user]
+                        if sequential(user) and pins.get("D") == bit:
+                            nets |= {net for net in pins.values() if len(fanout[net]) > 64}
+            port_rows_wide[(channel, corner)] = len(nets)
+
     counts = {}
     for channel in order:
         for corner in CORNERS:
@@ -122,8 +138,13 @@ def count_netlist(path, config, lef):
                     if net not in wide - {net for net, users in fanout.items() if len(users) > 64} and not fanout[net] <= inside:
                         nets.add(net)
             pin_nets = {bit for name in port_nets(config, channel, corner) for bit in ports[name]}
-            counts[(channel, corner)] = len(nets | pin_nets)
+            counts[(channel, corner)] = len(nets | pin_nets) + port_rows_wide.get((channel, corner), 0)
     return counts
+
+
+def port_rows(config, channel, corner):
+    """Whether a feedthrough half has port rows, which a strap of each supply net crosses."""
+    return channel in tcl_list(config["feedthrough_channels"]) and bool(port_nets(config, channel, corner))
 
 
 def port_nets(config, channel, corner):
@@ -289,6 +310,8 @@ def main():
         for corner in CORNERS:
             nets = counts[(channel, corner)]
             width = nets / (limit * tracks_per_micron(config, layers, channel))
+            if port_rows(config, channel, corner):
+                width += 2 * (float(config["strap_width"]) + 2 * WIRE_CLEARANCE)
             need = max(need, width)
             shown = use.get((channel, corner))
             flag = ""

@@ -122,6 +122,16 @@ def main():
     for index, channel in enumerate(order, start=1):
         if channel in tcl_list(config["feedthrough_channels"]) and index < len(order):
             gaps[channel] = (columns[index][1], columns[index + 1][0])
+    # A feedthrough keeps rows only at an end with pins, port_row_depth from the core edge, for the
+    # input registers and the buffers of the port wires.
+    groups = tcl_list(config["pin_groups"])
+    depth = float(config["port_row_depth"])
+    port_rows = {channel: [] for channel in gaps}
+    for edge, anchor in zip(groups[0::3], groups[1::3]):
+        if anchor in gaps and edge == "south":
+            port_rows[anchor].append((core[1], core[1] + depth))
+        elif anchor in gaps and edge == "north":
+            port_rows[anchor].append((core[3] - depth, core[3]))
     faults = []
     for site_name, x, y, length in layout["rows"]:
         row_box = (x, y, x + length, y + row_height)
@@ -129,13 +139,15 @@ def main():
             if overlaps(row_box, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)):
                 faults.append(f"row at ({x:.2f}, {y:.2f}) inside the keep-out of {slot}")
         for channel, (left, right) in gaps.items():
-            if x >= left - 1e-6 and x + length <= right + 1e-6:
+            in_port_rows = any(low - 1e-6 <= y and y + row_height <= high + 1e-6 for low, high in port_rows[channel])
+            if x >= left - 1e-6 and x + length <= right + 1e-6 and not in_port_rows:
                 faults.append(f"row at ({x:.2f}, {y:.2f}) in the feedthrough {channel}")
     for name, (_, box) in cells.items():
         for slot, (_, macro_box) in macros.items():
             if overlaps(box, (macro_box[0] - halo_x, macro_box[1] - halo_y, macro_box[2] + halo_x, macro_box[3] + halo_y)):
                 faults.append(f"{name} inside the keep-out of {slot}")
-    checks.report("keep-outs", faults, f"rows and cells {halo_x} um from the macros' sides and {halo_y} um from their ends, no rows in {', '.join(gaps)}")
+    checks.report("keep-outs", faults, f"rows and cells {halo_x} um from the macros' sides and {halo_y} um from their ends, "
+                  f"no rows in {', '.join(gaps)} beyond {depth:.0f} um from a pinned end")
 
     # PINS
     groups = tcl_list(config["pin_groups"])
