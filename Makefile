@@ -122,6 +122,12 @@ scan-check: $(SCAN_NETLIST)
 	python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(MACRO_MODELS) \
 	    --sim "$(SIM_GATE)" --out $(SCAN_DIR)
 
+# PIN ORDER
+# The integration notes' pin table is generated from the placed DEF and committed.
+.PHONY: pin-order
+pin-order: $(PLACED_DEF)
+	python3 scripts/pin_order.py $(PLACED_DEF) > doc/pin_order.rst
+
 # EQUIVALENCE
 EQUIV_DIR := $(BUILD)/equiv
 .PHONY: equiv equiv-synth

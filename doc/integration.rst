@@ -101,5 +101,7 @@ share of the drop is held to 3% per rail with each SRAM taken at 5 mW above its 
 Pin order
 ---------
 
-The pin order is written by the layout flow (``flow/pins.tcl``) and is part of the hand-off. Each
-interface keeps its bus bits together and in order along its edge.
+The pin order is set by the layout flow (``flow/pins.tcl``) and is part of the hand-off. Each
+interface keeps its bus bits together and in order along its edge. ``doc/pin_order.rst`` lists
+every signal pin with its edge, position and layer, generated from the placed design by
+``make pin-order``: 48 pins on the west edge, 81 on the north, 76 on the east and 40 on the south.
