@@ -228,6 +228,9 @@ asynchronously at its own reset.
 - ``l1d`` keeps at most 8 tdi_in credits outstanding. The partners' credits must not exceed 255.
 - A codeword cut on the FEC links by a reset or a link drop is abandoned by both sides. After a
   reset the parser ignores ``fec_bit`` bytes until one with ``fec_bit_first``.
+- A new preamble that arrives while a codeword is sent does not cut it short. The rest of that
+  codeword goes out as zero LLRs up to beat 4,049, so the decoder's framing holds (the block then
+  fails), and the new codeword follows.
 - ``fec_bit_valid`` has no credit. The parser takes one byte per cycle.
 
 The tdi_in credits are coupled to the demapper's. A tdi_in credit for a payload cell of the
@@ -301,6 +304,12 @@ address, the read data or the written data, and a status. Other packets pass unc
    * - 0x03
      - timeout, no acknowledge in time; the request stays raised and completes later, so a write
        may still take effect
+
+Status 0x01 is given before 0x02 when both apply. Byte 2 of a response with status 0x01, 0x02
+or 0x03 is the request's byte 2, unchanged. The outcome is fixed by the eighth clk_ring edge
+after byte 0, in time for bytes 2 and 3: the node looks for the acknowledge on the first five
+edges after it raises the request, and an access of the running core is acknowledged within the
+fourth.
 
 An access reaches the core through a four-phase request and acknowledge handshake. The ring side
 loads its address and data hold registers, which have no reset, only while neither request nor
@@ -401,6 +410,24 @@ Table entries as copied into TABLE_DATA, from bit 0 up:
 - PLP: id 8, start 14, fec_type 1, mod 3, cod 3, type 2, slice index 3,
 - notch: start 16, width 12.
 
+An entry at or past its table's count in the last good block, and table code 3, copy as zero.
+TABLE_SELECT bit 5 is ignored.
+
+The parser keeps one copy of the tables and writes each entry whole as its record arrives.
+STATE.L1_VALID falls with the first byte of a block that has no ``fec_bit_error`` and rises at
+its last byte once the block is found good. Copies taken while L1_VALID is 0 may mix entries of
+two blocks, so software reads the tables only while it is 1. The counts and L1_CHANGE_COUNTER
+change only when a good block ends, and SEL_SLICE and SEL_PLP are sampled then.
+
+- A block with ``fec_bit_error`` writes nothing and sets STATUS.L1_FEC_ERROR with its first byte.
+- A block refused in its 8-byte head writes nothing and sets STATUS.L1_UNSUPPORTED.
+- A block refused later (more than 32 PLPs, or too short for its records) sets the three counts to
+  zero, so every copy reads zero, and L1_VALID stays 0 until the next good block.
+- No failed block changes the active set in use.
+
+HEADER_COUNT counts every decoded FEC-frame header, including those that set HEADER_ERROR and
+those of other PLPs. STATE bits 3 to 5 read 1 when the link is up on both sides.
+
 Where requests meet
 -------------------
 
@@ -417,10 +444,10 @@ Where requests meet
      - the decode finishes, then the earliest completed store goes next
    * - STATUS write of 1 and a new event on the same bit in one cycle
      - the bit stays set
-   * - TABLE_SELECT write and a table commit in one cycle
-     - the copy holds the old table's entry
-   * - ring read of a table while the parser works
-     - the copy holds the last committed block, never a mix
+   * - TABLE_SELECT write and the parser writing that entry in one cycle
+     - the copy holds the entry's old value
+   * - ring read of a table while a block is parsed
+     - undefined, and STATE.L1_VALID reads 0 meanwhile
    * - SEL_SLICE or SEL_PLP written during a block
      - takes effect with the next good block
    * - a new set offered while a symbol is mapped

@@ -101,7 +101,7 @@ def ring_script(case, model):
         for table, index in wanted:
             script.entry(FINAL, table, index, entries[(table, index)])
 
-        # entries past the count, table code 3 and select bit 5 read as the contract decides
+        # entries past the count, table code 3 and select bit 5 read as zero, as the interface notes say
         counts = {0: values[0x0A], 1: values[0x0B], 2: values[0x0C]}
         for table, count in counts.items():
             if count < 32:

@@ -269,7 +269,7 @@ class Receiver:
 
     def _snapshot(self, block):
         tables = self.tables or l1_tables.Tables(change_counter=0)
-        # After a block refused in its head the contract leaves L1_VALID open.
+        # A block refused in its head leaves L1_VALID as it was.
         known = block.error or l1_tables.head_supported(block.data)
         return Snapshot(self.status, self.l1_valid, int(bool(known)), tables.change_counter,
                         len(tables.slices), l1_tables.total_plps(tables), len(tables.notches),
