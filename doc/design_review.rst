@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work, against the requirements and the plan alone. Each
 finding below came with a concrete failing case. We fixed the plan for every one and eased no
 requirement. A second reading of the plan later added cases S1 to S5, which were entered in the
-specification and the test plan in the same way.
+specification and the test plan in the same way. L1 was found in the trial layouts and is open.
 
 The last column names the bench run (``+test=NAME``), script or flow run that covers the case.
 Where that run is not yet passing, the miss is listed in ``tb/pending`` or ``signoff/pending``
@@ -139,3 +139,14 @@ and in the README.
      - Each pair is one bank for conflicts: a write to either macro makes a read of either
        retry.
      - ``conflict``.
+   * - L1
+     - At 48% and 1.4:1 the two rows of macros leave a spine whose rows cannot hold the logic at
+       the plan's 65% after the tree and repair. With the plan's own S of 0.38 mm2 the spine is
+       about 243 um high and would reach about 70%. With the measured 0.497 mm2 it is 293 um
+       high and reaches 79.7%. A channel half beyond its group holds only about 11,000 um2 at
+       65%, and no unit with a narrow interface to the spine is large enough to move.
+     - high
+     - None yet. The outline and utilization are the specification's, so closing it needs a
+       decision on the plan (the 65% limit, the macro arrangement or the decoder and parser
+       sizes).
+     - Runs r05, r10, r18 and r22, ``spine_density`` in ``signoff/pending``.
