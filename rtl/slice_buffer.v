@@ -1,4 +1,4 @@
-// Slice buffer: in-place time de-interleaving store of the selected data slice.
+// Slice buffer: in-place frequency de-interleaving store of the wanted data slice.
 module slice_buffer (
     input  wire         clk,
     input  wire         rst_n,
