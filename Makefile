@@ -145,9 +145,9 @@ equiv: $(EQUIV_DIR)/place.pass
 equiv-synth: $(EQUIV_DIR)/synth.pass
 
 # SIGN-OFF
-# SIGNOFF_SCRIPTS lists the project's own checks that the sign-off command does not make. ECO_TARGETS names what
+# SIGNOFF_CHECKS lists the project's own checks that the sign-off command does not make. ECO_TARGETS names what
 # the ECO revision builds, and its configuration runs when it exists.
-SIGNOFF_SCRIPTS ?=
+SIGNOFF_CHECKS := rm-bench xcheck scan-check check-floorplan check-channels
 ECO_TARGETS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
 .PHONY: signoff power-sources ci
@@ -156,7 +156,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF) $(ECO_TARGETS)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) || status=1; \
 	$(if $(ECO_CONFIG),signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) || status=1;) \
-	for script in $(SIGNOFF_SCRIPTS); do $$script || status=1; done; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Feed points for the IR-drop check, where the chip's met5 straps cross the block's met4 straps.
