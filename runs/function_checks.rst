@@ -2,7 +2,7 @@ Function and early sign-off checks
 ==================================
 
 These are the checks of the sign-off command that run before a routed layout exists. The CI
-lines come from a run of ``.ci/run`` in a fresh clone of commit ``1880050`` (7 passed, 0 failed,
+lines come from a run of ``.ci/run`` in a fresh clone of commit ``aa3dc04`` (7 passed, 0 failed,
 18 minutes 46 seconds). Coverage and size ran on the netlist of commit ``8b3fcff``, and gate
 simulation on the synthesized netlist of the same RTL. The whole sign-off has not been run,
 because there is no routed layout.
