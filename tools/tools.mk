@@ -26,6 +26,9 @@ PNR := laypnr -no_splash -exit -threads $(TOOL_THREADS)
 REPAIR_TIMING_ARGS := -few_cells
 # Options of the layout tool's own for its tree builder. Without a skew limit it spends skew on timing.
 CLOCK_TREE_ARGS := -max_skew 0.3
+# Options of the layout tool's own for its detailed router. A route that has not closed after an hour of
+# wall time stops with its violations written out.
+ROUTE_ARGS := -droute_time_limit 3600
 
 # SIMULATION
 # Every run of the bench that design.json lists, each from a fresh elaboration.
