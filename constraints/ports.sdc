@@ -76,7 +76,10 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core] ;# no
 set_max_delay -ignore_clock_latency 12.15 -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring] ;# no common edge between the two clocks
 
-# SRAM PINS
-# The SRAM view limits address and mask slew to 0.04 ns, which no cell meets. Those pins are held to this design
-# limit instead, the same 0.5 ns that the view gives its other inputs.
-set_max_transition 0.5 [current_design]
+# TRANSITION LIMITS
+# Data nets may reach 1.0 ns, two thirds of the cell library's own limit, which leaves room for extracted wire over
+# the placement estimate (derived in the plan's timing budgets). Clock nets keep 0.5 ns for skew and hold.
+# The SRAM inputs keep the 0.5 ns of their view. Its 0.04 ns on address and mask pins is met by no cell, so the
+# layout reads a copy of the view with 0.5 ns on those pins too.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]

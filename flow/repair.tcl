@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] mouths.tcl]
 
 open_stage 7_detail
 set block [ord::get_db_block]
@@ -15,6 +16,8 @@ set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_master] 0]
 foreach port $tie_ports {
     repair_tie_fanout $tie_library/$tie_master/$port
 }
+
+insert_mouth_buffers $mouth_buffer
 
 # BUFFER TREES AND LIMITS
 # The fanout limit builds the trees of the reset, scan enable and other wide data nets. It is set

@@ -122,6 +122,8 @@ set port_register_depth 60.0           ;# um of spine at a feedthrough's end for
 set tie_ports {HI LO}
 set max_fanout 20                      ;# flow limit, builds the reset and scan enable trees
 set max_wire_length 1000               ;# um, slew limits cut most wires well before this
+set mouth_buffer sky130_fd_sc_hd__buf_4
+set mouth_offset 8.0                   ;# um from the mouth line to a mouth buffer
 set setup_margin 0.0
 set report_slack_setup 2.0             ;# ns, endpoints listed by unit in the timing reports
 set report_slack_hold 0.2
@@ -140,6 +142,11 @@ set min_routing_layer met1
 set max_routing_layer met4
 set route_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
 set channel_max_use 0.75
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30                  ;# percent kept below the antenna ratios
+set route_threads 8                    ;# detailed route only, pinned so that runs repeat
+set route_iterations 20
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # MEASURED
 source [file join [file dirname [info script]] area.tcl]

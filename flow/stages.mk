@@ -13,19 +13,21 @@ SRAM_LEF := $(LAYOUT_DIR)/sram/$(SRAM_NAME).lef
 SRAM_TIMING := $(LAYOUT_DIR)/sram/$(SRAM_NAME)_TT_1p8V_25C.lib
 FLOW_SDC := constraints/flow.sdc
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_TIMING) \
-    FLOW_SDC=$(FLOW_SDC) REPAIR_TIMING_ARGS="$(REPAIR_TIMING_ARGS)" CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)"
+    FLOW_SDC=$(FLOW_SDC) REPAIR_TIMING_ARGS="$(REPAIR_TIMING_ARGS)" CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" \
+    ROUTE_ARGS="$(ROUTE_ARGS)"
 
 $(SRAM_LEF): scripts/sram_lef.py
 	@mkdir -p $(@D)
 	python3 scripts/sram_lef.py $(KIT_SRAM)/lef/$(SRAM_NAME).lef $(KIT_SRAM)/gds/$(SRAM_NAME).gds $@
 
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so repair would
-# buffer those nets over and over. The flow reads a copy without that limit, and the constraints
-# hold these pins to 0.5 ns as sign-off does.
+# buffer those nets over and over. The flow reads a copy that gives those pins the 0.5 ns of the
+# view's other inputs.
 $(SRAM_TIMING): $(KIT_SRAM)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
-	@test $$(grep -c 'max_transition' $@) -eq 1 || { echo "unexpected slew limits left in $@"; rm $@; exit 1; }
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $< > $@
+	@test $$(grep -c 'max_transition *: *0.04' $@) -eq 0 || { echo "0.04 ns slew limits left in $@"; rm $@; exit 1; }
+	@test $$(grep -c 'max_transition *: *0.5 ;' $@) -gt 0 || { echo "no 0.5 ns pin limits in $@"; rm $@; exit 1; }
 
 # SETTINGS BY SECTION
 # Each section of flow/settings.tcl (from one capitalized comment to the next) is copied out and kept only when
@@ -59,12 +61,32 @@ $(eval $(call layout_stage,4_scan,scan,$(call settings,SCAN) $(LAYOUT_DIR)/3_gri
 $(eval $(call layout_stage,5_global,place,$(call settings,PLACEMENT) $(LAYOUT_DIR)/4_scan.odb $(wildcard constraints/*.sdc)))
 $(eval $(call layout_stage,6_stitch,stitch,$(call settings,SCAN) $(LAYOUT_DIR)/5_global.odb))
 $(eval $(call layout_stage,7_detail,detail,$(call settings,PLACEMENT) $(LAYOUT_DIR)/6_stitch.odb))
-$(eval $(call layout_stage,8_repair,repair,$(call settings,REPAIR) $(LAYOUT_DIR)/7_detail.odb $(FLOW_SDC) \
+$(eval $(call layout_stage,8_repair,repair,$(call settings,REPAIR) $(LAYOUT_DIR)/7_detail.odb flow/mouths.tcl $(FLOW_SDC) \
     tools/tools.mk))
 $(eval $(call layout_stage,9_cts,cts,$(call settings,CTS) $(LAYOUT_DIR)/8_repair.odb tools/tools.mk))
 $(eval $(call layout_stage,10_cts_repair,cts_repair,$(call settings,REPAIR CTS) $(LAYOUT_DIR)/9_cts.odb \
     $(wildcard constraints/*.sdc) tools/tools.mk))
 $(eval $(call layout_stage,11_groute,groute,$(call settings,ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb))
+$(eval $(call layout_stage,12_route,route,$(call settings,ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb tools/tools.mk))
+
+# FINAL LAYOUT
+# The routed stage writes the DEF and netlist beside its database. KLayout streams the DEF with the
+# cells' and macros' own layouts.
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/12_route.odb ;
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
+	python3 scripts/gds_merge.py $(FINAL_DEF) $@ --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	        $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
+	    --gds $(KIT_CELLS)/gds/sky130_fd_sc_hd.gds $(KIT_SRAM)/gds/$(SRAM_NAME).gds
+
+.PHONY: route gds
+route: $(LAYOUT_DIR)/12_route.odb
+
+gds: $(FINAL_GDS)
 
 # The detailed placement stage writes the DEF and netlist beside its database, and the flow stops
 # there on an endpoint that no constraint bounds or a constraint that matches nothing.

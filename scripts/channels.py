@@ -214,20 +214,33 @@ def count_placement(layout, config, lef, boxes):
             x = width + 1.0
         return (placed["x"] + x, placed["y"] + y)
 
+    # A macro that borders a channel half is reached from it without the mouth, also at the pins
+    # on its short edge at the die's edge.
+    def borders(component, box):
+        placed = layout["components"][component]
+        master = lef[placed["master"]]
+        width, height = placed_size(placed["orient"], master["width"], master["height"])
+        x1, y1, x2, y2 = box
+        return (abs(placed["x"] + width - x1) < 1.0 or abs(placed["x"] - x2) < 1.0) and \
+            placed["y"] < y2 and placed["y"] + height > y1
+
     counts = {key: 0 for key in boxes}
     for net, terminals in layout["nets"].items():
         points = []
         for component, pin in terminals:
             if component == "PIN":
-                points.append(where.get(("PIN", pin)))
+                points.append((where.get(("PIN", pin)), None))
             elif component in where:
-                points.append(where[component])
+                points.append((where[component], None))
             elif layout["components"].get(component, {}).get("master") == config["sram_master"]:
-                points.append(macro_pin(component, pin))
-        points = [point for point in points if point is not None]
-        for key, (x1, y1, x2, y2) in boxes.items():
-            inside = sum(1 for x, y in points if x1 <= x < x2 and y1 <= y < y2)
-            if 0 < inside < len(points):
+                points.append((macro_pin(component, pin), component))
+        points = [(point, macro) for point, macro in points if point is not None]
+        for key, box in boxes.items():
+            x1, y1, x2, y2 = box
+            inside = sum(1 for (x, y), _ in points if x1 <= x < x2 and y1 <= y < y2)
+            beyond = sum(1 for (x, y), macro in points
+                         if not (x1 <= x < x2 and y1 <= y < y2) and not (macro and borders(macro, box)))
+            if inside and beyond:
                 counts[key] += 1
     return counts
 

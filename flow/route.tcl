@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage 10_cts_repair
+source $platform_dir/setRC.tcl
+
+# GLOBAL ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer share} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -allow_congestion -congestion_report_file $results_dir/12_route_congestion.rpt
+
+# ANTENNAS
+# The macro LEF copy gives each SRAM input a gate area, so nets into the macros are repaired too.
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# DETAILED ROUTE
+# The iteration count is capped, and the tool layer may add a wall time limit, so that a route that
+# cannot close ends with its violations written out rather than running on.
+set_thread_count $route_threads
+set route_args {}
+if {[info exists ::env(ROUTE_ARGS)]} {
+    set route_args $::env(ROUTE_ARGS)
+}
+detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/12_route_drc.rpt -verbose 1 {*}$route_args
+check_antennas -report_file $results_dir/12_route_antennas.rpt
+
+# FILL
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+
+save_stage 12_route
+write_def $results_dir/final.def
+write_verilog -remove_cells [list $tap_master {*}$fill_masters] $results_dir/final.v
