@@ -147,32 +147,32 @@ equiv-synth: $(EQUIV_DIR)/synth.pass
 # SIGN-OFF
 # SIGNOFF_CHECKS lists the project's own checks that the sign-off command does not make. ECO_TARGETS names what
 # the ECO revision builds, and its configuration runs when it exists.
-SIGNOFF_CHECKS := rm-bench xcheck scan-check check-floorplan check-channels
+SIGNOFF_CHECKS := rm-bench xcheck check-floorplan check-channels check-overflow check-power-sources
 ECO_TARGETS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
-.PHONY: signoff power-sources ci
+.PHONY: signoff power-sources check-power-sources ci
 
+# The scan flush runs on the routed netlist, whose chains follow the stitch report.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF) $(ECO_TARGETS)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) || status=1; \
 	$(if $(ECO_CONFIG),signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) || status=1;) \
+	$(MAKE) scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-# Feed points for the IR-drop check, where the chip's met5 straps cross the block's met4 straps.
+# Feed points for the IR-drop check, where the chip's met5 straps cross the block's met4 straps. The committed
+# file must equal one made from the routed layout.
 power-sources: $(FINAL_DEF)
 	python3 signoff/power_sources.py $(FINAL_DEF) signoff/$(TOP)_power.toml
+
+check-power-sources: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/power
+	python3 signoff/power_sources.py $(FINAL_DEF) $(BUILD)/power/$(TOP)_power.toml
+	diff -q signoff/$(TOP)_power.toml $(BUILD)/power/$(TOP)_power.toml
 
 ci:
 	bash .ci/run
 
 # HAND-OFF VIEWS
-# The layout stages provide the routed views in HANDOFF_VIEWS. The constraints go out by mode.
-HANDOFF_DIR := $(BUILD)/handoff
-.PHONY: views
-
-views: $(HANDOFF_VIEWS)
-	@test -n "$(HANDOFF_VIEWS)" || { echo "the layout stages define no HANDOFF_VIEWS"; exit 1; }
-	@mkdir -p $(HANDOFF_DIR)/constraints
-	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
-	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+include flow/views.mk

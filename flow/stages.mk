@@ -111,11 +111,22 @@ measure-area: $(LAYOUT_DIR)/5_global.odb
 measure-channels: $(SYNTH_NETLIST)
 	python3 scripts/channels.py --netlist $(SYNTH_NETLIST) --run "$(RUN_NAME)" --write flow/channels.tcl
 
-# Repair and the tree add buffers wherever a wire is long, so the mouths are counted again after them.
-check-channels: $(PLACED_DEF) $(TREE_DEF)
+# Repair and the tree add buffers wherever a wire is long, so the mouths are counted again after them and
+# on the routed layout. CHANNEL_STAGES names the layouts to count (CI stops at the repaired one).
+REPAIR_DEF := $(LAYOUT_DIR)/repair.def
+$(REPAIR_DEF): $(LAYOUT_DIR)/8_repair.odb ;
+CHANNEL_STAGES ?= place repair cts final
+CHANNEL_DEFS = $(foreach stage,$(CHANNEL_STAGES),$(LAYOUT_DIR)/$(stage).def)
+
+check-channels: $(CHANNEL_DEFS)
 	status=0; \
 	for def in $^; do echo "$$def"; python3 scripts/channels.py --def $$def || status=1; done; \
 	exit $$status
+
+# Overflow of the trial global route after the tree and repair, by region.
+.PHONY: check-overflow
+check-overflow: $(LAYOUT_DIR)/11_groute.odb
+	python3 scripts/check_overflow.py $(LAYOUT_DIR)/11_groute_channels.txt
 
 # Which units the nets across each mouth and along the spine join.
 net-traffic: $(PLACED_DEF)
