@@ -184,12 +184,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set inst_name [string map {/ .} [$inst getName]]
-    foreach {group pattern} $group_registers {
-        if {[string match $pattern $inst_name]} {
-            dict set grouped $inst $group
-            dict lappend group_members $group $inst
-            break
+    foreach {group patterns} $group_registers {
+        set matched [lmap pattern $patterns {string match $pattern $inst_name}]
+        if {1 ni $matched} {
+            continue
         }
+        dict set grouped $inst $group
+        dict lappend group_members $group $inst
+        break
     }
 }
 

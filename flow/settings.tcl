@@ -96,14 +96,15 @@ set region_density_max 0.65            ;# limit, with the tree and repair
 set region_density_aim 0.62            ;# what the regions are sized for
 set group_packing 0.95                 ;# channel groups pack above the aim, so get 5% more length
 # Registers that join a channel group by name. Each channel's read select register is loaded
-# from the capture flops of its macros and stays beside them, so that only its outputs leave.
+# from the capture flops of its macros and stays beside them, so that only its outputs leave, and
+# the write register takes the write data a byte or cell at a time across the mouth.
 set group_registers {
-    ch12_top    u_slice_buffer.merged_1t2t*
-    ch12_bottom u_slice_buffer.merged_1b2b*
-    ch34_bottom u_slice_buffer.merged_3b4b*
-    east_bottom u_slice_buffer.merged_5b*
-    ch34_top    u_preamble_reader.cell_3t4t*
-    east_top    u_preamble_reader.cell_5t*
+    ch12_top    {u_slice_buffer.merged_1t2t* u_slice_buffer.wr_1t2t_*}
+    ch12_bottom {u_slice_buffer.merged_1b2b* u_slice_buffer.wr_1b2b_*}
+    ch34_bottom {u_slice_buffer.merged_3b4b* u_slice_buffer.wr_3b4b_*}
+    east_bottom {u_slice_buffer.merged_5b* u_slice_buffer.wr_5b_*}
+    ch34_top    {u_preamble_reader.cell_3t4t* u_preamble_reader.wr_3t4t_*}
+    east_top    {u_preamble_reader.cell_5t* u_preamble_reader.wr_5t_*}
 }
 # Unit regions: instance patterns of the unit's registers, where it lies along the spine (west
 # end, east end or centred under columns) and the channel halves that it fills first, as in

@@ -109,16 +109,16 @@ reg [3:0] t1_mask, t2_mask, t3_mask, t4_mask;
 reg       t1_short, t2_short, t3_short, t4_short;
 
 // STORE PORTS
-reg         write_valid;
+reg  [2:0]  write_left;                 // one bit per cell still to cross
 reg  [10:0] write_word;
-reg  [29:0] write_data;
+reg  [29:0] write_cells;
+reg  [29:0] wr_3t4t_data;
+reg  [29:0] wr_5t_data;
 reg  [8:0]  pair_addr;
-reg  [31:0] pair_wdata;
 reg         pair_we;
 reg         cs_3t;
 reg         cs_4t;
 reg  [8:0]  single_addr;
-reg  [31:0] single_wdata;
 reg         single_we;
 reg         cs_5t;
 /* verilator lint_off UNUSEDSIGNAL */
@@ -142,7 +142,7 @@ sram_512x32 u_sram_3t (
     .cs    (cs_3t),
     .we    (pair_we),
     .addr  (pair_addr),
-    .wdata (pair_wdata),
+    .wdata ({2'b00, wr_3t4t_data}),
     .rdata (rdata_3t)
 );
 
@@ -151,7 +151,7 @@ sram_512x32 u_sram_4t (
     .cs    (cs_4t),
     .we    (pair_we),
     .addr  (pair_addr),
-    .wdata (pair_wdata),
+    .wdata ({2'b00, wr_3t4t_data}),
     .rdata (rdata_4t)
 );
 
@@ -160,7 +160,7 @@ sram_512x32 u_sram_5t (
     .cs    (cs_5t),
     .we    (single_we),
     .addr  (single_addr),
-    .wdata (single_wdata),
+    .wdata ({2'b00, wr_5t_data}),
     .rdata (rdata_5t)
 );
 
@@ -217,8 +217,9 @@ end
 // The count takes each spent credit a cycle late, so the issue decision never feeds its adder.
 wire credit_ok = (credit_count != 8'd0) && !((credit_count == 8'd1) && spent);
 wire beat_reads = (|beat_mask) && !flushing;
-wire pair_write = write_valid && !write_word[10];
-wire single_write = write_valid && (write_word[10:9] == 2'b10);
+wire write_due = write_left[0] && !write_left[1];
+wire pair_write = write_due && !write_word[10];
+wire single_write = write_due && (write_word[10:9] == 2'b10);
 wire port_taken = beat_word[10] ? single_write : pair_write;
 wire issue = streaming && beat_valid && credit_ok && !(beat_reads && port_taken);
 wire pair_read = issue && beat_reads && !beat_word[10];
@@ -499,30 +500,40 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // STORE PORTS
-// Writer words are registered first so that the port conflict is known early in the cycle.
+// A word crosses into both channel registers one cell per cycle, so that ten data wires cross each
+// mouth. Its write goes out with the last cell, and the writer spaces its words three cycles apart.
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        write_valid <= 1'b0;
+        write_left <= 3'd0;
         write_word <= 11'd0;
-        write_data <= 30'd0;
+        write_cells <= 30'd0;
     end else begin
-        write_valid <= pw_valid;
-        if (pw_valid) begin
-            write_word <= pw_word;
-            write_data <= pw_data;
+        if (write_left[0]) begin
+            write_left <= {1'b0, write_left[2:1]};
+            write_cells <= {10'd0, write_cells[29:10]};
         end
+        if (pw_valid) begin
+            write_left <= 3'b111;
+            write_word <= pw_word;
+            write_cells <= pw_data;
+        end
+    end
+end
+
+always @(posedge clk) begin
+    if (write_left[0]) begin
+        wr_3t4t_data <= {write_cells[9:0], wr_3t4t_data[29:10]};
+        wr_5t_data <= {write_cells[9:0], wr_5t_data[29:10]};
     end
 end
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         pair_addr <= 9'd0;
-        pair_wdata <= 32'd0;
         pair_we <= 1'b0;
         cs_3t <= 1'b0;
         cs_4t <= 1'b0;
         single_addr <= 9'd0;
-        single_wdata <= 32'd0;
         single_we <= 1'b0;
         cs_5t <= 1'b0;
     end else begin
@@ -531,7 +542,6 @@ always @(posedge clk or negedge rst_n) begin
         cs_4t <= (pair_write && write_word[9]) || (pair_read && beat_word[9]);
         if (pair_write) begin
             pair_addr <= write_word[8:0];
-            pair_wdata <= {2'b00, write_data};
         end else if (pair_read) begin
             pair_addr <= beat_word[8:0];
         end
@@ -540,7 +550,6 @@ always @(posedge clk or negedge rst_n) begin
         cs_5t <= single_write || single_read;
         if (single_write) begin
             single_addr <= write_word[8:0];
-            single_wdata <= {2'b00, write_data};
         end else if (single_read) begin
             single_addr <= beat_word[8:0];
         end

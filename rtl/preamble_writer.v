@@ -197,6 +197,9 @@ module preamble_writer (
     // the symbol. Cells arrive at least nine cycles apart, so the next one
     // always finds the previous one taken. The first word of a symbol that
     // does not start at lane 0 is held until the cyclic wrap completes it.
+    // The store takes a word over three cycles, so writes leave at least
+    // three cycles apart. A cell then waits for at most two writes, which
+    // leaves it taken within six cycles.
     reg         cell_pending;
     reg  [10:0] cell_word;
     reg  [1:0]  cell_lane;
@@ -216,6 +219,9 @@ module preamble_writer (
     reg  [29:0] held_data;
     reg  [2:0]  held_mask;
     reg         symbol_fresh;       // no cell of the symbol taken yet
+    reg         pw_valid_late;
+
+    wire        store_ready = ~pw_valid & ~pw_valid_late;
 
     wire        word_full = word_valid & (word_mask == 3'b111);
     wire        held_match = held_valid & (held_index == cell_word);
@@ -248,6 +254,7 @@ module preamble_writer (
             held_mask        <= 3'b000;
             symbol_fresh     <= 1'b1;
             pw_valid         <= 1'b0;
+            pw_valid_late    <= 1'b0;
             pw_word          <= 11'd0;
             pw_data          <= 30'd0;
             pw_symbol_start  <= 1'b0;
@@ -255,6 +262,7 @@ module preamble_writer (
             pw_num_symbols   <= 2'd0;
         end else begin
             pw_valid         <= 1'b0;
+            pw_valid_late    <= pw_valid;
             pw_symbol_start  <= 1'b0;
             pw_preamble_done <= 1'b0;
 
@@ -272,22 +280,25 @@ module preamble_writer (
             end
 
             if (word_full) begin
-                pw_valid   <= 1'b1;
-                pw_word    <= word_index;
-                pw_data    <= word_data;
-                word_valid <= 1'b0;
+                if (store_ready) begin
+                    pw_valid   <= 1'b1;
+                    pw_word    <= word_index;
+                    pw_data    <= word_data;
+                    word_valid <= 1'b0;
+                end
             end else if (cell_pending) begin
                 if (word_valid & (word_index != cell_word)) begin
-                    word_valid <= 1'b0;
                     if (word_first & ~held_valid) begin
+                        word_valid <= 1'b0;
                         held_valid <= 1'b1;
                         held_index <= word_index;
                         held_data  <= word_data;
                         held_mask  <= word_mask;
-                    end else begin
-                        pw_valid <= 1'b1;
-                        pw_word  <= word_index;
-                        pw_data  <= word_data;
+                    end else if (store_ready) begin
+                        word_valid <= 1'b0;
+                        pw_valid   <= 1'b1;
+                        pw_word    <= word_index;
+                        pw_data    <= word_data;
                     end
                 end else begin
                     cell_pending <= 1'b0;
@@ -308,15 +319,19 @@ module preamble_writer (
                 end
             end else if (event_pending) begin
                 if (word_valid) begin
-                    word_valid <= 1'b0;
-                    pw_valid   <= 1'b1;
-                    pw_word    <= word_index;
-                    pw_data    <= word_data;
+                    if (store_ready) begin
+                        word_valid <= 1'b0;
+                        pw_valid   <= 1'b1;
+                        pw_word    <= word_index;
+                        pw_data    <= word_data;
+                    end
                 end else if (held_valid) begin
-                    held_valid <= 1'b0;
-                    pw_valid   <= 1'b1;
-                    pw_word    <= held_index;
-                    pw_data    <= held_data;
+                    if (store_ready) begin
+                        held_valid <= 1'b0;
+                        pw_valid   <= 1'b1;
+                        pw_word    <= held_index;
+                        pw_data    <= held_data;
+                    end
                 end else begin
                     event_pending    <= 1'b0;
                     symbol_fresh     <= 1'b1;

@@ -41,7 +41,8 @@ module slice_buffer (
     // A cell waits here until the write walk reaches its position. The
     // mapper's symbol token waits until the cell before it is written.
     reg         cell_valid;
-    reg  [31:0] cell_data;
+    reg  [31:0] cell_bytes;         // shifts out a byte per cycle to the channels
+    reg  [3:0]  bytes_left;         // one bit per byte still to cross
     // verilator lint_off UNUSEDSIGNAL
     reg         cell_noise;         // kept for the next stepping's ingress-noise flag, unused here
     // verilator lint_on UNUSEDSIGNAL
@@ -69,6 +70,7 @@ module slice_buffer (
     wire [12:0] write_index;
     wire        write_done;
 
+    wire        lane_shift = bytes_left[0];
     wire        write_fire = cell_valid & write_active & write_ready;
     wire        cell_stale = cell_valid & (~write_active | write_done);
     wire        overflow_cell = sb_valid & cell_valid & ~write_fire & ~cell_stale;
@@ -95,7 +97,8 @@ module slice_buffer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cell_valid        <= 1'b0;
-            cell_data         <= 32'd0;
+            cell_bytes        <= 32'd0;
+            bytes_left        <= 4'd0;
             cell_noise        <= 1'b0;
             token_valid       <= 1'b0;
             token_end         <= 1'b0;
@@ -117,9 +120,14 @@ module slice_buffer (
             if (write_fire | cell_stale) begin
                 cell_valid <= 1'b0;
             end
+            if (lane_shift) begin
+                cell_bytes <= {8'd0, cell_bytes[31:8]};
+                bytes_left <= {1'b0, bytes_left[3:1]};
+            end
             if (sb_valid) begin
                 cell_valid <= 1'b1;
-                cell_data  <= sb_cell;
+                cell_bytes <= sb_cell;
+                bytes_left <= 4'b1111;
                 cell_noise <= sb_noise;
             end
 
@@ -164,6 +172,32 @@ module slice_buffer (
                 write_bad <= 1'b0;
             end else if (overflow_cell) begin
                 write_bad <= 1'b1;
+            end
+        end
+    end
+
+    // WRITE ISSUE
+    // The walk places a cell as soon as its position is free, but the macro
+    // write waits until the last byte of the cell is on the lane, since the
+    // macro takes the word from the channel register at the edge after. A
+    // write thus issues up to three cycles after the walk places it, at the
+    // latest in the cycle the next cell arrives, and reads retry against it
+    // at the issue.
+    reg         write_pending;
+    reg  [11:0] pending_addr;
+
+    wire        cell_sent = ~bytes_left[1];
+    wire        write_issue = (write_fire | write_pending) & cell_sent;
+    wire [11:0] issue_addr = write_pending ? pending_addr : write_addr;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pending <= 1'b0;
+            pending_addr  <= 12'd0;
+        end else begin
+            write_pending <= (write_fire | write_pending) & ~cell_sent;
+            if (write_fire) begin
+                pending_addr <= write_addr;
             end
         end
     end
@@ -217,9 +251,9 @@ module slice_buffer (
     // READ ISSUE
     wire             read_want = read_active & (credits != 8'd0) &
                                  (read_zero ? (read_sent != read_count) : read_ready);
-    wire [1:0]       write_group = write_addr[11:10];
+    wire [1:0]       write_group = issue_addr[11:10];
     wire [1:0]       read_group = read_addr[11:10];
-    wire             read_blocked = ~read_zero & write_fire & (write_group == read_group);
+    wire             read_blocked = ~read_zero & write_issue & (write_group == read_group);
     wire             read_fire = read_want & ~read_blocked;
     wire             read_last = read_fire & (read_sent + 12'd1 == read_count);
 
@@ -349,10 +383,30 @@ module slice_buffer (
         end
     end
 
+    // CHANNEL WRITE REGISTERS
+    // Every cell crosses into all four channels a byte at a time, so that
+    // only eight data wires cross each mouth. The word stays put until the
+    // next cell, at least nine cycles later.
+    reg  [31:0]      wr_1t2t_data;
+    reg  [31:0]      wr_1b2b_data;
+    reg  [31:0]      wr_3b4b_data;
+    reg  [31:0]      wr_5b_data;
+
+    wire [7:0]       lane_byte = cell_bytes[7:0];
+
+    always @(posedge clk) begin
+        if (lane_shift) begin
+            wr_1t2t_data <= {lane_byte, wr_1t2t_data[31:8]};
+            wr_1b2b_data <= {lane_byte, wr_1b2b_data[31:8]};
+            wr_3b4b_data <= {lane_byte, wr_3b4b_data[31:8]};
+            wr_5b_data   <= {lane_byte, wr_5b_data[31:8]};
+        end
+    end
+
     // BANK ACCESS
-    // One address and one data register drive both macros of a pair, so a
-    // pair is one bank and a write to either macro blocks a read of both.
-    wire [2:0]       write_macro = write_addr[11:9];
+    // One address register drives both macros of a pair, so a pair is one
+    // bank and a write to either macro blocks a read of both.
+    wire [2:0]       write_macro = issue_addr[11:9];
     wire [2:0]       read_macro = read_addr[11:9];
     wire             read_macro_fire = read_fire & ~read_zero;
 
@@ -360,10 +414,6 @@ module slice_buffer (
     reg  [8:0]       bank_addr_1b;
     reg  [8:0]       bank_addr_3b;
     reg  [8:0]       bank_addr_5b;
-    reg  [31:0]      bank_wdata_1t;
-    reg  [31:0]      bank_wdata_1b;
-    reg  [31:0]      bank_wdata_3b;
-    reg  [31:0]      bank_wdata_5b;
     reg  [3:0]       bank_we;
     reg  [6:0]       bank_cs;
     reg  [6:0]       read_select;
@@ -376,42 +426,34 @@ module slice_buffer (
             bank_addr_1b  <= 9'd0;
             bank_addr_3b  <= 9'd0;
             bank_addr_5b  <= 9'd0;
-            bank_wdata_1t <= 32'd0;
-            bank_wdata_1b <= 32'd0;
-            bank_wdata_3b <= 32'd0;
-            bank_wdata_5b <= 32'd0;
             bank_we       <= 4'd0;
             bank_cs       <= 7'd0;
             read_select   <= 7'd0;
         end else begin
             for (macro = 0; macro < 7; macro = macro + 1) begin
-                bank_cs[macro] <= (write_fire & (write_macro == macro[2:0])) |
+                bank_cs[macro] <= (write_issue & (write_macro == macro[2:0])) |
                                   (read_macro_fire & (read_macro == macro[2:0]));
                 read_select[macro] <= read_macro_fire & (read_macro == macro[2:0]);
             end
-            bank_we <= {4{write_fire}} & (4'b0001 << write_group);
+            bank_we <= {4{write_issue}} & (4'b0001 << write_group);
 
-            if (write_fire & (write_group == 2'd0)) begin
-                bank_addr_1t  <= write_addr[8:0];
-                bank_wdata_1t <= cell_data;
+            if (write_issue & (write_group == 2'd0)) begin
+                bank_addr_1t <= issue_addr[8:0];
             end else if (read_macro_fire & (read_group == 2'd0)) begin
                 bank_addr_1t <= read_addr[8:0];
             end
-            if (write_fire & (write_group == 2'd1)) begin
-                bank_addr_1b  <= write_addr[8:0];
-                bank_wdata_1b <= cell_data;
+            if (write_issue & (write_group == 2'd1)) begin
+                bank_addr_1b <= issue_addr[8:0];
             end else if (read_macro_fire & (read_group == 2'd1)) begin
                 bank_addr_1b <= read_addr[8:0];
             end
-            if (write_fire & (write_group == 2'd2)) begin
-                bank_addr_3b  <= write_addr[8:0];
-                bank_wdata_3b <= cell_data;
+            if (write_issue & (write_group == 2'd2)) begin
+                bank_addr_3b <= issue_addr[8:0];
             end else if (read_macro_fire & (read_group == 2'd2)) begin
                 bank_addr_3b <= read_addr[8:0];
             end
-            if (write_fire & (write_group == 2'd3)) begin
-                bank_addr_5b  <= write_addr[8:0];
-                bank_wdata_5b <= cell_data;
+            if (write_issue & (write_group == 2'd3)) begin
+                bank_addr_5b <= issue_addr[8:0];
             end else if (read_macro_fire & (read_group == 2'd3)) begin
                 bank_addr_5b <= read_addr[8:0];
             end
@@ -432,7 +474,7 @@ module slice_buffer (
         .cs    (bank_cs[0]),
         .we    (bank_we[0]),
         .addr  (bank_addr_1t),
-        .wdata (bank_wdata_1t),
+        .wdata (wr_1t2t_data),
         .rdata (rdata_1t)
     );
 
@@ -441,7 +483,7 @@ module slice_buffer (
         .cs    (bank_cs[1]),
         .we    (bank_we[0]),
         .addr  (bank_addr_1t),
-        .wdata (bank_wdata_1t),
+        .wdata (wr_1t2t_data),
         .rdata (rdata_2t)
     );
 
@@ -450,7 +492,7 @@ module slice_buffer (
         .cs    (bank_cs[2]),
         .we    (bank_we[1]),
         .addr  (bank_addr_1b),
-        .wdata (bank_wdata_1b),
+        .wdata (wr_1b2b_data),
         .rdata (rdata_1b)
     );
 
@@ -459,7 +501,7 @@ module slice_buffer (
         .cs    (bank_cs[3]),
         .we    (bank_we[1]),
         .addr  (bank_addr_1b),
-        .wdata (bank_wdata_1b),
+        .wdata (wr_1b2b_data),
         .rdata (rdata_2b)
     );
 
@@ -468,7 +510,7 @@ module slice_buffer (
         .cs    (bank_cs[4]),
         .we    (bank_we[2]),
         .addr  (bank_addr_3b),
-        .wdata (bank_wdata_3b),
+        .wdata (wr_3b4b_data),
         .rdata (rdata_3b)
     );
 
@@ -477,7 +519,7 @@ module slice_buffer (
         .cs    (bank_cs[5]),
         .we    (bank_we[2]),
         .addr  (bank_addr_3b),
-        .wdata (bank_wdata_3b),
+        .wdata (wr_3b4b_data),
         .rdata (rdata_4b)
     );
 
@@ -486,7 +528,7 @@ module slice_buffer (
         .cs    (bank_cs[6]),
         .we    (bank_we[3]),
         .addr  (bank_addr_5b),
-        .wdata (bank_wdata_5b),
+        .wdata (wr_5b_data),
         .rdata (rdata_5b)
     );
 

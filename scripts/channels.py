@@ -107,8 +107,8 @@ def count_netlist(path, config, lef):
     for name in instances:
         if name in grouped or not sequential(name):
             continue
-        for key, pattern in named.items():
-            if fnmatch.fnmatchcase(name.replace("/", "."), pattern):
+        for key, patterns in named.items():
+            if any(fnmatch.fnmatchcase(name.replace("/", "."), pattern) for pattern in tcl_list(patterns)):
                 groups.setdefault(tuple(key.rsplit("_", 1)), set()).add(name)
                 break
 
