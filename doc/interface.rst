@@ -428,6 +428,69 @@ change only when a good block ends, and SEL_SLICE and SEL_PLP are sampled then.
 HEADER_COUNT counts every decoded FEC-frame header, including those that set HEADER_ERROR and
 those of other PLPs. STATE bits 3 to 5 read 1 when the link is up on both sides.
 
+Active set
+----------
+
+After every good block the parser searches its tables for the active set of SEL_SLICE and
+SEL_PLP, counts the slice's cells and hands the set to the cell mapper. The mapper compares it with
+the set offered last, which is the set waiting for a data symbol if there is one and the set in
+use otherwise. An equal set changes nothing. A different set is offered: STATUS.SET_CHANGED is set,
+STATE.SET_VALID rises, and the mapper and the slice buffer take the set at a data symbol start.
+
+The set is taken at the first data symbol whose first cell (``eq_valid`` and ``eq_symbol_start``
+with ``eq_preamble`` low) is on the equalizer bus R cycles or more after the cycle with the
+block's last byte (``fec_bit_valid`` and ``fec_bit_last``), where
+
+    R = 65 + W + 2 s + 2 q
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - term
+     - meaning
+     - range
+   * - W
+     - DSLICE_END - DSLICE_START of the selected slice
+     - 1 to 3,408
+   * - s
+     - entry of the selected slice in the slice table
+     - 0 to 7
+   * - q
+     - entry of the selected PLP in the PLP table, which counts the PLPs of all slices in order
+     - 0 to 31
+
+Every TABLE_SELECT write that the core performs in those R cycles can add one cycle, so R is at
+most 3,549 without ring accesses and 3,630 with them. STATUS.SET_CHANGED and STATE.SET_VALID show
+the new set from cycle R + 3. Every data symbol is mapped from its first cell to its last under the
+set that was in use at its first cell. A symbol in progress when a set becomes ready keeps its
+set, and so does every symbol that starts before R.
+
+A set waits in the mapper while no data symbol starts. If the next good block gives a different
+set before then, that set replaces the waiting one, which is never used.
+
+When a good block lacks the selected slice or PLP, or the slice is empty or wider than 3,408
+carriers, STATUS.SET_MISSING is set and STATE.SET_VALID falls. If the set offered last was valid,
+an invalid set is offered in its place, and every data symbol that starts 99 cycles or more after
+the block's last byte is dropped until a valid set is taken. Ring accesses can add up to 40
+cycles to that figure.
+
+A failed block does not change the active set. The search for the set of a good block is stopped
+by the next block when one of these bytes is on ``fec_bit`` before cycle R - 2:
+
+- the last byte of its first slice record, which is its first table write,
+- its last byte, when the block is refused after its head or is good.
+
+The set is then never offered and the set in use stays. Neither a block with ``fec_bit_error``
+nor one refused in its head stops the search. In the last 41 cycles before R, more with ring
+accesses, the set is already being handed to the mapper. A stop by a byte 43 to 3 cycles before R
+therefore also withdraws a set that was still waiting for its data symbol, and the next valid set
+is offered even if it equals the set in use. A data symbol that starts 41 to 1 cycles before R
+does not take a waiting set.
+
+The header tracker keeps its set until the set mark of a symbol mapped under the new set returns
+on ``tdi_in_set_start``.
+
 Where requests meet
 -------------------
 
@@ -450,8 +513,8 @@ Where requests meet
      - undefined, and STATE.L1_VALID reads 0 meanwhile
    * - SEL_SLICE or SEL_PLP written during a block
      - takes effect with the next good block
-   * - a new set offered while a symbol is mapped
-     - taken at the next data symbol start
+   * - a new set ready while a data symbol is mapped
+     - the symbol keeps its set to its last cell, and the next data symbol takes the new set
 
 Resets
 ------
@@ -481,3 +544,106 @@ Throughput
 The workload run of the bench reports ``header_cycles``, the largest number of clk_core cycles
 from the cycle in which the 32nd cell of an FEC-frame header is accepted on tdi_in to the next
 cycle with ``tdi_in_credit`` high. The specification's limit is 2,048.
+
+ECO revision
+------------
+
+The ECO revision acts on the ingress-noise flag that the base revision carries to the slice
+buffer and ignores. It zeroes the CSI of flagged cells in the slice buffer and reports symbols
+with many flagged cells in STATUS bit 4. Ports, link protocols, the ring and every other register
+are as in the base revision, and VERSION still reads 0x01.
+
+CSI of flagged cells
+~~~~~~~~~~~~~~~~~~~~
+
+A cell of the wanted slice that arrives with ``eq_noise`` high is written to the slice buffer with
+CSI 0. It leaves on ``tdi_out_cell`` as {8'h00, im, re}, with I, Q, its place in the symbol and its
+marks unchanged. The time de-interleaver returns it on tdi_in, and ``dmp_cell`` carries it
+unchanged as before. A cell without the flag keeps its CSI, and preamble cells, the preamble store
+and the LLRs are not affected.
+
+Flagged cell count
+~~~~~~~~~~~~~~~~~~
+
+The slice buffer counts the flagged cells that it writes in each data symbol. When the 65th
+flagged cell of a symbol is written, STATUS.NOISE is set. A symbol with exactly 64 flagged cells
+leaves the bit as it was, and one with 65 sets it. The count stops at 65, so each symbol sets the
+bit at most once, and a clearing write after its 65th flagged cell leaves the bit clear for the
+rest of that symbol.
+
+Only cells that the slice buffer writes are counted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - cell with ``eq_noise`` high
+     - counted
+   * - a cell of the wanted slice in a data symbol
+     - yes
+   * - a written cell of a symbol that leaves marked bad (overrun, superseded active set), or
+       that never leaves because the tdi link is down
+     - yes
+   * - a scattered or continual pilot, a notched carrier, a carrier outside the wanted slice
+     - no
+   * - a cell of a preamble symbol or of a data symbol with no valid active set, or one that
+       arrives while CONTROL.RUN is 0
+     - no
+   * - a cell lost to the write walk (a second cell arrived before the walk placed it)
+     - no
+
+The count restarts at zero when the write walk starts a data symbol. That happens after the last
+cell of the previous data symbol has been written and before the first cell of the new symbol is
+written, so the count covers the cells of one symbol of the wanted slice, whatever its count
+N_(l mod 4). The bit is set when the write walk places the 65th flagged cell, which is after the
+cell was accepted on the equalizer bus and before the first cell of its symbol leaves on
+``tdi_out``.
+
+STATUS in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - bit
+     - name
+     - set by
+   * - 0
+     - L1_FEC_ERROR
+     - as in the base revision
+   * - 1
+     - L1_UNSUPPORTED
+     - as in the base revision
+   * - 2
+     - SLICE_OVERRUN
+     - as in the base revision
+   * - 3
+     - HEADER_ERROR
+     - as in the base revision
+   * - 4
+     - NOISE
+     - the 65th flagged cell written in one data symbol
+   * - 5
+     - SET_MISSING
+     - as in the base revision
+   * - 6
+     - SET_CHANGED
+     - as in the base revision
+   * - 7
+     -
+     - reads 0
+
+NOISE is W1C like the other bits and resets to 0. Writing 1 to bit 4 clears it, and writing 0
+leaves it.
+
+Resets and meetings
+~~~~~~~~~~~~~~~~~~~
+
+- A core reset clears the count and STATUS.NOISE. A symbol cut by the reset is not carried over,
+  and the count starts afresh with the first data symbol written after the release.
+- A ring reset changes neither.
+- A STATUS write of 1 to bit 4 in the cycle in which the 65th flagged cell sets it leaves the bit
+  set, as for the other status bits.
+- A clearing write that completes before the 65th flagged cell of a symbol is written does not
+  prevent that symbol from setting the bit again.

@@ -2,6 +2,7 @@
 module cell_mapper (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         eq_valid,
     input  wire         eq_symbol_start,
@@ -15,18 +16,9 @@ module cell_mapper (
     input  wire         cfg_run,
     input  wire [15:0]  cfg_window_start,
 
-    input  wire         as_valid,
-    input  wire         as_offer,
-    input  wire [15:0]  as_slice_start,
-    input  wire [15:0]  as_slice_end,
-    input  wire         as_dx,
-    input  wire [11:0]  as_count0,
-    input  wire [11:0]  as_count1,
-    input  wire [11:0]  as_count2,
-    input  wire [11:0]  as_count3,
-    input  wire [255:0] as_notch_start,
-    input  wire [191:0] as_notch_width,
-    input  wire [15:0]  as_notch_valid,
+    input  wire [2:0]   set_op,          // active set delivery from the parser
+    input  wire [13:0]  set_word,
+    output reg          set_new,
 
     output reg          l1h_clear,
     output reg          l1h_valid,
@@ -57,6 +49,11 @@ module cell_mapper (
 );
 
     localparam [11:0] BLOCK_LAST = 12'd3407;
+
+    localparam [2:0] SET_WORD   = 3'd1;
+    localparam [2:0] SET_CHECK  = 3'd2;
+    localparam [2:0] SET_CANCEL = 3'd3;
+    localparam [2:0] SET_DROP   = 3'd4;
 
     // INPUT REGISTER
     reg         in_valid;
@@ -103,7 +100,6 @@ module cell_mapper (
     reg         symbol_ok;      // cells of this symbol go on
     reg  [15:0] window_start;
     reg  [15:0] window_request;     // cfg_window_start one cycle late
-    reg         offer_pending;
     reg         set_start_pending;
 
     reg         set_valid;
@@ -114,13 +110,18 @@ module cell_mapper (
     reg  [11:0] set_count1;
     reg  [11:0] set_count2;
     reg  [11:0] set_count3;
-    reg  [255:0] set_notch_start;
-    reg  [191:0] set_notch_width;
-    reg  [15:0] set_notch_valid;
+    reg  [447:0] set_notches;       // start in [15:0] and width in [27:16] of each 28 bits
+
+    reg  [573:0] shadow;
+    reg         shadow_valid;
+    reg         shadow_dirty;       // a delivery was cut short
+    reg         shadow_pending;     // a new set waits for the next data symbol start
+    reg         shadow_loading;
+    reg         shadow_differs;
 
     wire        start_seen = in_valid & in_start;
-    wire        take_now = start_seen & ~in_preamble & (offer_pending | as_offer);
-    wire        valid_next = take_now ? as_valid : set_valid;
+    wire        take_now = start_seen & ~in_preamble & shadow_pending & ~shadow_loading;
+    wire        valid_next = take_now ? shadow_valid : set_valid;
     wire [1:0]  pre_index_next = ~prev_preamble ? 2'd0 :
                                  (pre_index == 2'd3) ? 2'd3 : pre_index + 2'd1;
     wire        known_next = frame_known | prev_preamble;
@@ -151,7 +152,6 @@ module cell_mapper (
             symbol_ok         <= 1'b0;
             window_start      <= 16'd0;
             window_request    <= 16'd0;
-            offer_pending     <= 1'b0;
             set_start_pending <= 1'b0;
             ev_end            <= 1'b0;
             ev_take           <= 1'b0;
@@ -172,10 +172,6 @@ module cell_mapper (
             ev_clear     <= 1'b0;
 
             window_request <= cfg_window_start;
-
-            if (as_offer) begin
-                offer_pending <= 1'b1;
-            end
 
             if (in_valid & ~cfg_run) begin
                 symbol_ok <= 1'b0;
@@ -208,10 +204,9 @@ module cell_mapper (
                     ev_take        <= take_now;
                     ev_start       <= send_data;
                     ev_frame_start <= prev_preamble;
-                    ev_set_start   <= (take_now & as_valid) | (~take_now & set_start_pending);
+                    ev_set_start   <= (take_now & shadow_valid) | (~take_now & set_start_pending);
                     if (take_now) begin
-                        offer_pending     <= 1'b0;
-                        set_start_pending <= as_valid & ~send_data;
+                        set_start_pending <= shadow_valid & ~send_data;
                     end else if (send_data) begin
                         set_start_pending <= 1'b0;
                     end
@@ -220,34 +215,109 @@ module cell_mapper (
         end
     end
 
-    // ACTIVE SET COPY
-    // The parser may offer the next set before this one is given up, so the
-    // set in use is held here until the take-over.
+    // SHADOW SET
+    // The 41 words of a set shift through the shadow, and each is compared
+    // with the word of the previous set that falls out. Notch count, frame
+    // length, PLP_START and PLP_ID sit above bit 528 for that comparison only.
+    wire        shadow_shift = (set_op == SET_WORD);
+    wire        shadow_check = (set_op == SET_CHECK);
+    wire        shadow_fresh = shadow_differs | shadow_dirty | ~shadow_valid;
+    wire        shadow_clk;
+
+    clock_gate u_gate_shadow (
+        .CLK  (clk),
+        .GATE (shadow_shift),
+        .SCE  (scan_en),
+        .GCLK (shadow_clk)
+    );
+
+    always @(posedge shadow_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shadow <= 574'd0;
+        end else begin
+            shadow <= {set_word, shadow[573:14]};
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            shadow_valid   <= 1'b0;
+            shadow_dirty   <= 1'b0;
+            shadow_pending <= 1'b0;
+            shadow_loading <= 1'b0;
+            shadow_differs <= 1'b0;
+            set_new        <= 1'b0;
+        end else begin
+            set_new <= shadow_check & shadow_fresh;
+
+            if (shadow_shift) begin
+                shadow_loading <= 1'b1;
+                if (set_word != shadow[13:0]) begin
+                    shadow_differs <= 1'b1;
+                end
+            end
+
+            if (take_now) begin
+                shadow_pending <= 1'b0;
+            end
+
+            if (shadow_check) begin
+                shadow_loading <= 1'b0;
+                shadow_differs <= 1'b0;
+                shadow_dirty   <= 1'b0;
+                if (shadow_fresh) begin
+                    shadow_valid   <= 1'b1;
+                    shadow_pending <= 1'b1;
+                end
+            end
+
+            if (set_op == SET_CANCEL) begin
+                shadow_loading <= 1'b0;
+                shadow_differs <= 1'b0;
+                shadow_dirty   <= 1'b1;
+                shadow_pending <= 1'b0;
+            end
+
+            if (set_op == SET_DROP) begin
+                shadow_valid   <= 1'b0;
+                shadow_pending <= 1'b1;
+            end
+        end
+    end
+
+    // SET IN USE
+    // Loaded from the shadow only at a data symbol start, so a symbol is
+    // mapped under one set from its first cell to its last.
+    wire        set_clk;
+
+    clock_gate u_gate_set (
+        .CLK  (clk),
+        .GATE (take_now),
+        .SCE  (scan_en),
+        .GCLK (set_clk)
+    );
+
+    always @(posedge set_clk or negedge rst_n) begin
+        if (!rst_n) begin
             set_valid       <= 1'b0;
+            set_notches     <= 448'd0;
             set_slice_start <= 16'd0;
             set_slice_end   <= 16'd0;
-            set_dx          <= 1'b0;
             set_count0      <= 12'd0;
             set_count1      <= 12'd0;
             set_count2      <= 12'd0;
             set_count3      <= 12'd0;
-            set_notch_start <= 256'd0;
-            set_notch_width <= 192'd0;
-            set_notch_valid <= 16'd0;
-        end else if (take_now) begin
-            set_valid       <= as_valid;
-            set_slice_start <= as_slice_start;
-            set_slice_end   <= as_slice_end;
-            set_dx          <= as_dx;
-            set_count0      <= as_count0;
-            set_count1      <= as_count1;
-            set_count2      <= as_count2;
-            set_count3      <= as_count3;
-            set_notch_start <= as_notch_start;
-            set_notch_width <= as_notch_width;
-            set_notch_valid <= as_notch_valid;
+            set_dx          <= 1'b0;
+        end else begin
+            set_valid       <= shadow_valid;
+            set_notches     <= shadow[447:0];
+            set_slice_start <= shadow[463:448];
+            set_slice_end   <= shadow[479:464];
+            set_count0      <= shadow[491:480];
+            set_count1      <= shadow[503:492];
+            set_count2      <= shadow[515:504];
+            set_count3      <= shadow[527:516];
+            set_dx          <= shadow[528];
         end
     end
 
@@ -566,7 +636,8 @@ module cell_mapper (
                                 (pos_block == 12'd1224) | (pos_block == 12'd1422);
 
     // Notch test as two independent carry chains: k >= start, and the sign
-    // of k - start - width for the upper edge.
+    // of k - start - width for the upper edge. A notch past the count has
+    // width 0 and never hits.
     reg  [15:0] notch_hits;
     // verilator lint_off UNUSEDSIGNAL
     reg  [17:0] notch_excess;
@@ -575,10 +646,9 @@ module cell_mapper (
 
     always @(*) begin
         for (notch = 0; notch < 16; notch = notch + 1) begin
-            notch_excess = {2'd0, pos_carrier} - {2'd0, set_notch_start[16*notch +: 16]} -
-                           {6'd0, set_notch_width[12*notch +: 12]};
-            notch_hits[notch] = set_notch_valid[notch] & (pos_carrier >= set_notch_start[16*notch +: 16]) &
-                                notch_excess[17];
+            notch_excess = {2'd0, pos_carrier} - {2'd0, set_notches[28*notch +: 16]} -
+                           {6'd0, set_notches[28*notch+16 +: 12]};
+            notch_hits[notch] = (pos_carrier >= set_notches[28*notch +: 16]) & notch_excess[17];
         end
     end
 

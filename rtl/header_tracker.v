@@ -23,11 +23,9 @@ module header_tracker (
     output reg  [2:0]  dmp_cod,
     output reg         dmp_fec_type,
 
-    // active set, from the parser
-    input  wire        as_valid,
-    input  wire        as_offer,
-    input  wire [7:0]  as_plp_id,
-    input  wire [13:0] as_plp_start,
+    // active set delivery from the parser
+    input  wire [2:0]  set_op,
+    input  wire [13:0] set_word,
 
     // FEC-frame store of the decoder
     output reg         fh_clear,
@@ -49,6 +47,10 @@ module header_tracker (
     localparam [2:0] HEADER  = 3'd2;
     localparam [2:0] DECIDE  = 3'd3;   // header stored, waiting for the decoder
     localparam [2:0] PAYLOAD = 3'd4;
+
+    localparam [2:0] SET_WORD  = 3'd1;
+    localparam [2:0] SET_DROP  = 3'd4;
+    localparam [2:0] SET_OFFER = 3'd5;
 
     // Payload cells of an FEC frame by PLP_FEC_TYPE and PLP_MOD.
     function [13:0] frame_cells;
@@ -96,6 +98,9 @@ module header_tracker (
 
     // ACTIVE SET
     // An offered set waits here until its first cell returns with the set mark.
+    // PLP_ID is the last word of a delivery, and the offer that follows a
+    // delivery carries PLP_START.
+    reg  [7:0] word_plp_id;
     reg        offer_pending;
     reg        offer_valid;
     reg [7:0]  offer_plp_id;
@@ -104,6 +109,8 @@ module header_tracker (
     reg [7:0]  set_plp_id;
     reg [13:0] set_plp_start;
 
+    wire        offer_new = (set_op == SET_OFFER);
+    wire        offer_drop = (set_op == SET_DROP);
     wire        incoming = in_valid && tdi_link;
     wire        new_set = incoming && in_set_start;
     wire        take_offer = new_set && offer_pending;
@@ -112,6 +119,7 @@ module header_tracker (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            word_plp_id <= 8'd0;
             offer_pending <= 1'b0;
             offer_valid <= 1'b0;
             offer_plp_id <= 8'd0;
@@ -125,11 +133,15 @@ module header_tracker (
                 set_plp_id <= offer_plp_id;
                 set_plp_start <= offer_plp_start;
             end
-            if (as_offer) begin
+            if (offer_new) begin
+                offer_plp_id <= word_plp_id;
+                offer_plp_start <= set_word;
+            end
+            if (set_op == SET_WORD)
+                word_plp_id <= set_word[7:0];
+            if (offer_new || offer_drop) begin
                 offer_pending <= 1'b1;
-                offer_valid <= as_valid;
-                offer_plp_id <= as_plp_id;
-                offer_plp_start <= as_plp_start;
+                offer_valid <= offer_new;
             end else if (take_offer) begin
                 offer_pending <= 1'b0;
             end

@@ -16,22 +16,10 @@ module l1_parser (
     input  wire [7:0]   cfg_sel_slice,
     input  wire [7:0]   cfg_sel_plp,
 
-    // active set
-    output reg          as_valid,
-    output reg          as_offer,
-    output reg  [15:0]  as_slice_start,
-    output reg  [15:0]  as_slice_end,
-    output reg          as_dx,
-    output reg  [11:0]  as_count0,
-    output reg  [11:0]  as_count1,
-    output reg  [11:0]  as_count2,
-    output reg  [11:0]  as_count3,
-    output reg  [255:0] as_notch_start,
-    output reg  [191:0] as_notch_width,
-    output reg  [15:0]  as_notch_valid,
-    output reg  [7:0]   as_plp_id,
-    output reg  [13:0]  as_plp_start,
-    output reg  [9:0]   as_frame_length,
+    // active set delivery to the mapper and the tracker
+    output reg  [2:0]   set_op,
+    output reg  [13:0]  set_word,
+    input  wire         set_new,            // mapper: the checked set differs from the last one offered
 
     // register bank view
     /* verilator lint_off UNUSEDSIGNAL */
@@ -70,9 +58,16 @@ localparam [3:0] D_PLP_READ    = 4'd3;
 localparam [3:0] D_PLP_CHECK   = 4'd4;
 localparam [3:0] D_MODULO      = 4'd5;
 localparam [3:0] D_WALK        = 4'd6;
-localparam [3:0] D_DRAIN       = 4'd7;
-localparam [3:0] D_COMPARE     = 4'd8;
-localparam [3:0] D_DECIDE      = 4'd9;
+localparam [3:0] D_SEND        = 4'd7;
+localparam [3:0] D_CHECK       = 4'd8;
+
+// SET DELIVERY OPERATIONS
+localparam [2:0] SET_IDLE   = 3'd0;
+localparam [2:0] SET_WORD   = 3'd1;
+localparam [2:0] SET_CHECK  = 3'd2;
+localparam [2:0] SET_CANCEL = 3'd3;
+localparam [2:0] SET_DROP   = 3'd4;
+localparam [2:0] SET_OFFER  = 3'd5;
 
 localparam [11:0] BLOCK_CARRIERS = 12'd3408;
 
@@ -363,12 +358,14 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // TABLE READ PORT
-// The ring snapshot and the set search share one read port, and the ring always wins it.
+// The ring snapshot, the set search and the set delivery share one read port, and the ring always wins it.
 reg  [3:0]  derive_state;
 reg  [4:0]  scan_index;
+reg  [5:0]  send_index;
 wire        scan_plps  = (derive_state == D_PLP_READ);
-wire [1:0]  read_table = tbl_load ? tbl_select[7:6] : {1'b0, scan_plps};
-wire [4:0]  read_entry = tbl_load ? tbl_select[4:0] : scan_index;
+wire        sending    = (derive_state == D_SEND);
+wire [1:0]  read_table = tbl_load ? tbl_select[7:6] : sending ? 2'd2 : {1'b0, scan_plps};
+wire [4:0]  read_entry = tbl_load ? tbl_select[4:0] : sending ? {1'b0, send_index[4:1]} : scan_index;
 wire [47:0] read_slice = slices[48*read_entry[2:0] +: 48];
 wire [33:0] read_plp   = plps[34*read_entry +: 34];
 wire [27:0] read_notch = notches[28*read_entry[3:0] +: 28];
@@ -426,12 +423,12 @@ reg         hit_valid;
 reg         hit_cp;
 reg  [15:0] hit_notch;
 reg  [3:0]  hit_pilot;
-reg  [1:0]  drain;
 reg  [11:0] count0;
 reg  [11:0] count1;
 reg  [11:0] count2;
 reg  [11:0] count3;
-reg         same;
+reg         streaming;          // words of the set sent since the last check or cancel
+reg  [1:0]  reply_wait;
 
 wire [5:0]  scan_next   = {1'b0, scan_index} + 6'd1;
 wire        scan_last   = (derive_state == D_SLICE_CHECK) ? (scan_next >= {2'b00, num_dslice}) : (scan_next >= num_plp);
@@ -456,43 +453,43 @@ wire       cp_hit = (walk_p == 12'd96) || (walk_p == 12'd216) || (walk_p == 12'd
                  || (walk_p == 12'd924) || (walk_p == 12'd1026) || (walk_p == 12'd1224) || (walk_p == 12'd1422);
 reg [15:0] notch_hit;
 reg [16:0] notch_offset;
+reg [15:0] notch_live;
 
 always @(*) begin
     for (i = 0; i < 16; i = i + 1) begin
         notch_offset = {1'b0, walk_k} - {1'b0, notches[28*i +: 16]};
         notch_hit[i] = !notch_offset[16] && (notch_offset[15:12] == 4'd0) && (notch_offset[11:0] < notches[28*i+16 +: 12]);
+        notch_live[i] = i < num_notch;
     end
 end
 
-// candidate against the current set
-reg [255:0] cand_notch_start;
-reg [191:0] cand_notch_width;
-reg [15:0]  cand_notch_valid;
+wire hit_other = hit_cp || |(hit_notch & notch_live);
+
+// set words
+// Words 0 to 31 are the halves of the notch entries, zero past the count, and words 32 to 40 the rest of the
+// set. PLP_ID goes last, where the tracker picks it up.
+wire         send_live  = {1'b0, send_index[4:1]} < num_notch;
+wire [27:0]  send_notch = send_live ? read_data[27:0] : 28'd0;
+wire [13:0]  send_half  = send_index[0] ? send_notch[27:14] : send_notch[13:0];
+wire [125:0] send_rest  = {6'd0, sel_plp, cand_plp_start, 2'd0, frame_length, num_notch, gi,
+                           count3, count2, count1, count0, cand_end, cand_start};
+reg  [13:0]  send_tail;
 
 always @(*) begin
-    for (i = 0; i < 16; i = i + 1) begin
-        cand_notch_valid[i] = i < num_notch;
-        cand_notch_start[16*i +: 16] = cand_notch_valid[i] ? notches[28*i +: 16] : 16'd0;
-        cand_notch_width[12*i +: 12] = cand_notch_valid[i] ? notches[28*i+16 +: 12] : 12'd0;
-    end
+    case (send_index[3:0])
+        4'd0:    send_tail = send_rest[13:0];
+        4'd1:    send_tail = send_rest[27:14];
+        4'd2:    send_tail = send_rest[41:28];
+        4'd3:    send_tail = send_rest[55:42];
+        4'd4:    send_tail = send_rest[69:56];
+        4'd5:    send_tail = send_rest[83:70];
+        4'd6:    send_tail = send_rest[97:84];
+        4'd7:    send_tail = send_rest[111:98];
+        default: send_tail = send_rest[125:112];
+    endcase
 end
 
-wire hit_other = hit_cp || |(hit_notch & cand_notch_valid);
-
-wire cand_same = as_valid
-              && (as_slice_start == cand_start)
-              && (as_slice_end == cand_end)
-              && (as_dx == gi)
-              && (as_count0 == count0)
-              && (as_count1 == count1)
-              && (as_count2 == count2)
-              && (as_count3 == count3)
-              && (as_notch_start == cand_notch_start)
-              && (as_notch_width == cand_notch_width)
-              && (as_notch_valid == cand_notch_valid)
-              && (as_plp_id == sel_plp)
-              && (as_plp_start == cand_plp_start)
-              && (as_frame_length == frame_length);
+wire [13:0] send_word = send_index[5] ? send_tail : send_half;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -500,6 +497,7 @@ always @(posedge clk or negedge rst_n) begin
         sel_slice <= 8'd0;
         sel_plp <= 8'd0;
         scan_index <= 5'd0;
+        send_index <= 6'd0;
         scan_data <= 40'd0;
         cand_slice <= 3'd0;
         cand_start <= 16'd0;
@@ -517,21 +515,22 @@ always @(posedge clk or negedge rst_n) begin
         hit_cp <= 1'b0;
         hit_notch <= 16'd0;
         hit_pilot <= 4'd0;
-        drain <= 2'd0;
         count0 <= 12'd0;
         count1 <= 12'd0;
         count2 <= 12'd0;
         count3 <= 12'd0;
-        same <= 1'b0;
-        as_valid <= 1'b0;
-        as_offer <= 1'b0;
+        streaming <= 1'b0;
+        reply_wait <= 2'd0;
+        set_op <= SET_IDLE;
+        set_word <= 14'd0;
         set_valid <= 1'b0;
         st_set_missing <= 1'b0;
         st_set_changed <= 1'b0;
     end else begin
-        as_offer <= 1'b0;
+        set_op <= SET_IDLE;
         st_set_missing <= 1'b0;
         st_set_changed <= 1'b0;
+        reply_wait <= {reply_wait[0], 1'b0};
 
         // The width follows the candidate slice, which is settled before the PLP search ends.
         cand_width <= {1'b0, cand_end} - {1'b0, cand_start};
@@ -553,6 +552,13 @@ always @(posedge clk or negedge rst_n) begin
                 count2 <= count2 + 12'd1;
             if (!hit_other && !hit_pilot[3])
                 count3 <= count3 + 12'd1;
+        end
+
+        // A delivery cut short leaves the mapper's shadow incomplete, so the mapper is told to drop it.
+        if (commit || derive_stop) begin
+            if (streaming)
+                set_op <= SET_CANCEL;
+            streaming <= 1'b0;
         end
 
         if (commit) begin
@@ -584,8 +590,8 @@ always @(posedge clk or negedge rst_n) begin
                     end
                     if ((scan_last && !slice_match) || (slice_match && (num_plp == 6'd0))) begin
                         // A set that was in use and is now missing is offered as invalid, so the mapper stops at the next data symbol.
-                        as_valid <= 1'b0;
-                        as_offer <= as_valid;
+                        if (set_valid)
+                            set_op <= SET_DROP;
                         set_valid <= 1'b0;
                         st_set_missing <= 1'b1;
                     end
@@ -602,8 +608,8 @@ always @(posedge clk or negedge rst_n) begin
                         scan_index <= scan_index + 5'd1;
                         derive_state <= scan_last ? D_IDLE : D_PLP_READ;
                         if (scan_last) begin
-                            as_valid <= 1'b0;
-                            as_offer <= as_valid;
+                            if (set_valid)
+                                set_op <= SET_DROP;
                             set_valid <= 1'b0;
                             st_set_missing <= 1'b1;
                         end
@@ -626,92 +632,57 @@ always @(posedge clk or negedge rst_n) begin
                         count3 <= 12'd0;
                         derive_state <= cand_fits ? D_WALK : D_IDLE;
                         if (!cand_fits) begin
-                            as_valid <= 1'b0;
-                            as_offer <= as_valid;
+                            if (set_valid)
+                                set_op <= SET_DROP;
                             set_valid <= 1'b0;
                             st_set_missing <= 1'b1;
                         end
                     end
                 end
 
+                // The counts settle two cycles after the walk, long before their words are sent.
                 D_WALK: begin
                     walk_k <= walk_k + 16'd1;
                     walk_p <= (walk_p == BLOCK_CARRIERS - 12'd1) ? 12'd0 : walk_p + 12'd1;
                     walk_m <= (walk_m == pilot_period[6:0] - 7'd1) ? 7'd0 : walk_m + 7'd1;
                     walk_left <= walk_left - 13'd1;
                     if (walk_left == 13'd1) begin
-                        drain <= 2'd0;
-                        derive_state <= D_DRAIN;
+                        send_index <= 6'd0;
+                        derive_state <= D_SEND;
                     end
                 end
 
-                D_DRAIN: begin
-                    drain <= drain + 2'd1;
-                    if (drain == 2'd2)
-                        derive_state <= D_COMPARE;
+                D_SEND: begin
+                    if (!tbl_load) begin
+                        set_op <= SET_WORD;
+                        set_word <= send_word;
+                        streaming <= 1'b1;
+                        send_index <= send_index + 6'd1;
+                        if (send_index == 6'd40)
+                            derive_state <= D_CHECK;
+                    end
                 end
 
-                D_COMPARE: begin
-                    same <= cand_same;
-                    derive_state <= D_DECIDE;
-                end
-
-                D_DECIDE: begin
+                D_CHECK: begin
+                    set_op <= SET_CHECK;
+                    streaming <= 1'b0;
+                    reply_wait[0] <= 1'b1;
                     derive_state <= D_IDLE;
-                    if (!same) begin
-                        as_valid <= 1'b1;
-                        as_offer <= 1'b1;
-                        set_valid <= 1'b1;
-                        st_set_changed <= 1'b1;
-                    end
                 end
 
                 default: derive_state <= D_IDLE;
             endcase
         end
-    end
-end
 
-// ACTIVE SET
-wire set_clk;
-wire set_load = (derive_state == D_DECIDE) && !same && !commit && !derive_stop;
-
-clock_gate u_gate_set (
-    .CLK  (clk),
-    .GATE (set_load),
-    .SCE  (scan_en),
-    .GCLK (set_clk)
-);
-
-always @(posedge set_clk or negedge rst_n) begin
-    if (!rst_n) begin
-        as_slice_start <= 16'd0;
-        as_slice_end <= 16'd0;
-        as_dx <= 1'b0;
-        as_count0 <= 12'd0;
-        as_count1 <= 12'd0;
-        as_count2 <= 12'd0;
-        as_count3 <= 12'd0;
-        as_notch_start <= 256'd0;
-        as_notch_width <= 192'd0;
-        as_notch_valid <= 16'd0;
-        as_plp_id <= 8'd0;
-        as_plp_start <= 14'd0;
-        as_frame_length <= 10'd0;
-    end else begin
-        as_slice_start <= cand_start;
-        as_slice_end <= cand_end;
-        as_dx <= gi;
-        as_count0 <= count0;
-        as_count1 <= count1;
-        as_count2 <= count2;
-        as_count3 <= count3;
-        as_notch_start <= cand_notch_start;
-        as_notch_width <= cand_notch_width;
-        as_notch_valid <= cand_notch_valid;
-        as_plp_id <= sel_plp;
-        as_plp_start <= cand_plp_start;
-        as_frame_length <= frame_length;
+        // MAPPER REPLY
+        // The mapper answers a check two cycles after it is sent. A new block cannot restart the search and
+        // reach its first drop in that time, so the offer never meets another operation.
+        if (reply_wait[1] && set_new) begin
+            set_op <= SET_OFFER;
+            set_word <= cand_plp_start;
+            set_valid <= 1'b1;
+            st_set_changed <= 1'b1;
+        end
     end
 end
 

@@ -141,23 +141,9 @@ module l1d #(
     wire [7:0]   cfg_sel_slice;
     wire [7:0]   cfg_sel_plp;
 
-    wire         as_valid;
-    wire         as_offer;
-    wire [15:0]  as_slice_start;
-    wire [15:0]  as_slice_end;
-    wire         as_dx;
-    wire [11:0]  as_count0;
-    wire [11:0]  as_count1;
-    wire [11:0]  as_count2;
-    wire [11:0]  as_count3;
-    wire [255:0] as_notch_start;
-    wire [191:0] as_notch_width;
-    wire [15:0]  as_notch_valid;
-    wire [7:0]   as_plp_id;
-    wire [13:0]  as_plp_start;
-    // verilator lint_off UNUSEDSIGNAL
-    wire [9:0]   as_frame_length;      // no unit of the base revision reads it
-    // verilator lint_on UNUSEDSIGNAL
+    wire [2:0]   set_op;
+    wire [13:0]  set_word;
+    wire         set_new;
 
     wire         l1h_clear;
     wire         l1h_valid;
@@ -235,6 +221,7 @@ module l1d #(
     cell_mapper u_cell_mapper (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .eq_valid         (eq_valid),
         .eq_symbol_start  (eq_symbol_start),
         .eq_preamble      (eq_preamble),
@@ -245,18 +232,9 @@ module l1d #(
         .eq_noise         (eq_noise),
         .cfg_run          (cfg_run),
         .cfg_window_start (cfg_window_start),
-        .as_valid         (as_valid),
-        .as_offer         (as_offer),
-        .as_slice_start   (as_slice_start),
-        .as_slice_end     (as_slice_end),
-        .as_dx            (as_dx),
-        .as_count0        (as_count0),
-        .as_count1        (as_count1),
-        .as_count2        (as_count2),
-        .as_count3        (as_count3),
-        .as_notch_start   (as_notch_start),
-        .as_notch_width   (as_notch_width),
-        .as_notch_valid   (as_notch_valid),
+        .set_op           (set_op),
+        .set_word         (set_word),
+        .set_new          (set_new),
         .l1h_clear        (l1h_clear),
         .l1h_valid        (l1h_valid),
         .l1h_index        (l1h_index),
@@ -337,21 +315,9 @@ module l1d #(
         .fec_bit_error     (fec_bit_error),
         .cfg_sel_slice     (cfg_sel_slice),
         .cfg_sel_plp       (cfg_sel_plp),
-        .as_valid          (as_valid),
-        .as_offer          (as_offer),
-        .as_slice_start    (as_slice_start),
-        .as_slice_end      (as_slice_end),
-        .as_dx             (as_dx),
-        .as_count0         (as_count0),
-        .as_count1         (as_count1),
-        .as_count2         (as_count2),
-        .as_count3         (as_count3),
-        .as_notch_start    (as_notch_start),
-        .as_notch_width    (as_notch_width),
-        .as_notch_valid    (as_notch_valid),
-        .as_plp_id         (as_plp_id),
-        .as_plp_start      (as_plp_start),
-        .as_frame_length   (as_frame_length),
+        .set_op            (set_op),
+        .set_word          (set_word),
+        .set_new           (set_new),
         .tbl_select        (tbl_select),
         .tbl_load          (tbl_load),
         .tbl_data          (tbl_data),
@@ -411,10 +377,8 @@ module l1d #(
         .dmp_mod            (dmp_mod),
         .dmp_cod            (dmp_cod),
         .dmp_fec_type       (dmp_fec_type),
-        .as_valid           (as_valid),
-        .as_offer           (as_offer),
-        .as_plp_id          (as_plp_id),
-        .as_plp_start       (as_plp_start),
+        .set_op             (set_op),
+        .set_word           (set_word),
         .fh_clear           (fh_clear),
         .fh_valid           (fh_valid),
         .fh_index           (fh_index),
