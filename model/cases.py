@@ -22,6 +22,7 @@ class Case:
         self.checks = []
         self.payload_sent_whole = True   # every selected frame reaches dmp
         self.superseding = False         # a set may find the last symbol unread
+        self.noise_probes = {}           # data symbol number: clear STATUS.NOISE after reading it
 
     def transmitter(self):
         return Transmitter(self.rng, self.window_start, self.sel_slice, self.sel_plp,
@@ -188,7 +189,23 @@ def l1_change():
                    Frame(moved, 1, padding=case.padding(moved, 120), data_tables=first),
                    Frame(narrow, 3, padding=case.padding(narrow, 120), data_tables=moved),
                    Frame(lost, 1, padding=case.padding(lost, 120), fec_error=True, data_tables=narrow)]
-    case.checkpoint_entries = {2: [(0, 0), (0, 1)], 3: [(0, 0), (2, 1), (2, 2)], 4: [(2, 2)]}
+
+    # The fifth block puts a notch on bins 600 to 647 of slice 3. The sixth
+    # moves it to bins 800 to 847 and reaches the parser while data symbol 0
+    # is mapped near bin 700 (the bench delays every block to place it so),
+    # which must still be mapped with the notch at bin 600. The seventh block
+    # announces three notches, holds two and is refused after writing them,
+    # so both of its data symbols keep the notch at bin 800.
+    notched = changed(first, change_counter=4, notches=[(12600, 48)])
+    notch_moved = changed(notched, change_counter=5, notches=[(12800, 48)])
+    refused = changed(notch_moved, change_counter=6, notches=[(12600, 48), (13000, 48)])
+    case.frames += [Frame(notched, 1, padding=case.padding(notched, 120), data_tables=narrow),
+                    Frame(notch_moved, 2, padding=case.padding(notch_moved, 120), data_tables=notched),
+                    Frame(refused, 2, block=l1_tables.build_block(refused, num_notches=3),
+                          data_tables=notch_moved)]
+    case.checkpoint_entries = {2: [(0, 0), (0, 1)], 3: [(0, 0), (2, 1), (2, 2)], 4: [(2, 2)], 6: [(2, 0)],
+                             7: [(0, 0), (2, 0), (2, 1)]}
+    case.checks = [_notch_move_check]
     case.superseding = True
 
     other = ("frame", 1, 0, 4, 2)
@@ -197,6 +214,25 @@ def l1_change():
     case.tdi.segment([other, wanted], set_start=True)
     case.tdi.segment([other, wanted, ("frame", 2, 0, 3, 5)], set_start=True)
     return case
+
+
+def _notch_move_check(receiver):
+    """The moved notch must change the cells of the symbol it arrives in, and
+    the refused block must leave its notch records behind it."""
+    window = receiver.registers.window_start
+    mapped = {(frame, index): active for frame, index, active, _, _ in receiver.symbol_log}
+    old_notch = [(window + 600, 48)]
+    new_notch = [(window + 800, 48)]
+    wanted = {(5, 0): old_notch, (5, 1): new_notch, (6, 0): new_notch, (6, 1): new_notch}
+    for symbol, notches in wanted.items():
+        if symbol not in mapped or list(mapped[symbol].notches) != notches:
+            raise ValueError("l1_change: frame %d data symbol %d is mapped with the wrong notch" % symbol)
+    block = receiver.fec_blocks[6].data
+    if l1_tables.parse_block(block) is not None or not l1_tables.head_supported(block):
+        raise ValueError("l1_change: the seventh block is not refused after its head")
+    kept = sum(1 for k in range(window + 800, window + 848) if l1_tables.is_slice_cell(k, mapped[(5, 0)], 0))
+    if kept == 0:
+        raise ValueError("l1_change: the moved notch covers no cell of the slice")
 
 
 # CSI CODES
@@ -292,4 +328,64 @@ def errors():
     return case
 
 
-ALL = [base, workload, slice_narrow, slice_notch, tables_max, l1_change, csi, errors]
+# INGRESS-NOISE FLAG
+# The base revision ignores the flag. The ECO revision zeroes the CSI of
+# flagged slice cells and sets STATUS.NOISE for a data symbol with more than
+# 64 of them, which the probes read early in the following symbol.
+
+NOISE_WINDOW = 20000
+NOISE_NOTCHES = ((21000, 60), (21500, 60))
+
+
+def _noise_robust(bin_index):
+    """A slice cell under both sets of the case in every pilot phase."""
+    k = NOISE_WINDOW + bin_index
+    return (20400 <= k < 22800 and k % 24 and not l1_tables.is_continual_pilot(k)
+            and not l1_tables.is_notched(k, NOISE_NOTCHES))
+
+
+def _noise_profile(frame, data_index, active, phase):
+    every = set(range(3408))
+    if data_index is None:
+        return every
+    if frame == 0:
+        return set(range(400, 2800))
+    slice_bins = [b for b in range(3408) if l1_tables.is_slice_cell(NOISE_WINDOW + b, active, phase)]
+    robust = [b for b in range(3408) if _noise_robust(b)]
+    step = len(slice_bins) // 65
+    flagged = {
+        (1, 0): set(slice_bins[-64:]) | (every - set(slice_bins)),
+        (1, 1): set(slice_bins[:32] + slice_bins[-32:]),
+        (1, 2): set(slice_bins[::step][:65]),
+        (2, 0): set(robust[:65]),
+        (2, 1): set(robust[:65]),
+    }
+    return flagged[(frame, data_index)]
+
+
+def noise():
+    case = Case("noise", 808, NOISE_WINDOW, 6, 7)
+    tables = Tables(guard_interval=0, frame_length=100, change_counter=0x40)
+    tables.slices = [Slice(6, 20400, 22800, [Plp(7, 0, 0, 2, 1, 0)]),
+                     Slice(7, 22800, 23400, [Plp(8, 0, 0, 2, 1, 0)])]
+    tables.notches = [NOISE_NOTCHES[0]]
+    moved = changed(tables, change_counter=0x41, notches=[NOISE_NOTCHES[1]])
+
+    # Data symbols in order, each with its flagged cells:
+    #   1  no active set yet, 2,400 flagged carriers of the slice's span
+    #   2  the last 64 slice cells, every pilot, notched and outside carrier
+    #   3  the first 32 and the last 32 slice cells
+    #   4  65 slice cells spread over the symbol
+    #   5  65 slice cells, superseded by the set that the third block brings
+    #   6  65 slice cells, first symbol under that set
+    # Every preamble cell is flagged.
+    case.frames = [Frame(tables, 1, padding=case.padding(tables, 120)),
+                   Frame(tables, 3, padding=case.padding(tables, 120)),
+                   Frame(moved, 2, padding=case.padding(moved, 120), data_tables=tables)]
+    case.transmitter_options = {"noise_profile": _noise_profile}
+    case.noise_probes = {2: False, 3: False, 4: False, 5: True, 6: True}
+    case.superseding = True
+    return case
+
+
+ALL = [base, workload, slice_narrow, slice_notch, tables_max, l1_change, csi, errors, noise]

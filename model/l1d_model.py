@@ -15,6 +15,7 @@ DIGITS = {"eq": 12, "ring": 9, "llr": 5, "fec": 3, "tdo": 9, "tdi": 9, "dmp": 10
 
 WRITE = 1
 READ = 2
+WAIT = 3
 SETUP = 0
 FINAL = 255
 
@@ -71,9 +72,21 @@ def ring_script(case, model):
     script.write(SETUP, 0x02, 0x01)
     script.read(SETUP, 0x02, 0x01)
 
-    for block, snapshot in enumerate(model.snapshots, 1):
+    # In the ECO revision NOISE follows the data symbol in progress.
+    status_mask = STATUS_CHECKPOINT_MASK & ~rx.NOISE if model.eco else STATUS_CHECKPOINT_MASK
+    trigger = 0
+    for event in model.events:
+        if event[0] == "probe":
+            _, symbol, noise, clear = event
+            script.op(trigger, WAIT, symbol >> 8, symbol & 0xFF, 0)
+            script.read(trigger, 0x07, noise * rx.NOISE, rx.NOISE)
+            if clear:
+                script.write(trigger, 0x07, rx.NOISE)
+            continue
+        block = event[1] + 1
+        snapshot = model.snapshots[event[1]]
         trigger = min(block, 254)
-        script.read(trigger, 0x07, snapshot.status, STATUS_CHECKPOINT_MASK)
+        script.read(trigger, 0x07, snapshot.status, status_mask)
         state_mask = STATE_CHECKPOINT_MASK if snapshot.l1_valid_known else STATE_CHECKPOINT_MASK & ~1
         script.read(trigger, 0x08, snapshot.l1_valid | 0x38, state_mask)
         script.read(trigger, 0x09, snapshot.change_counter)
@@ -85,7 +98,8 @@ def ring_script(case, model):
         if wanted == "all":
             wanted = sorted(snapshot.entries)
         for table, index in wanted:
-            script.entry(trigger, table, index, snapshot.entries[(table, index)])
+            # an entry past its table's count copies as zero
+            script.entry(trigger, table, index, snapshot.entries.get((table, index), 0))
         script.write(trigger, 0x07, rx.CHECKPOINT_CLEAR)
         for name, value in case.register_writes.get(block, {}).items():
             script.write(trigger, REGISTER_ADDRESS[name], value)
@@ -118,19 +132,19 @@ def ring_script(case, model):
 
 # CASE RUN
 
-def run_case(case):
+def run_case(case, revision="base"):
     transmitter = case.transmitter()
     transmitter.frames(case.frames, case.register_writes)
 
     registers = rx.Registers(case.window_start, case.sel_slice, case.sel_plp, 1)
-    model = rx.Receiver(registers, case.superseding)
+    model = rx.Receiver(registers, case.superseding, revision, case.noise_probes)
     model.run_eq(transmitter.cells, transmitter.fec_blocks, case.register_writes)
     model.run_tdi(case.tdi.cells)
     for position in model.header_ends:
         case.tdi.cells[position].header_last = 1
     for check in case.checks:
         check(model)
-    _check_round_trip(case, transmitter, model)
+    _check_round_trip(case, transmitter, model, revision)
 
     fec = []
     for block in transmitter.fec_blocks:
@@ -148,7 +162,12 @@ def run_case(case):
     }, model
 
 
-def _check_round_trip(case, transmitter, model):
+def _same_cell(received, sent, revision):
+    # The ECO revision zeroes the CSI of flagged cells.
+    return received == sent or (revision == "eco" and received == sent & 0xFFFFFF)
+
+
+def _check_round_trip(case, transmitter, model, revision):
     """Where the receiver maps with the set the transmitter used, the slice
     buffer must hand out the transmitter's data unchanged."""
     received = {(frame, index): (active, parity, output)
@@ -156,7 +175,8 @@ def _check_round_trip(case, transmitter, model):
     matched = 0
     for frame, index, sent_set, sent_parity, data in transmitter.sent_symbols:
         if received.get((frame, index), (None, None, None))[:2] == (sent_set, sent_parity):
-            if received[(frame, index)][2] != data:
+            output = received[(frame, index)][2]
+            if len(output) != len(data) or any(not _same_cell(o, d, revision) for o, d in zip(output, data)):
                 raise ValueError("%s: slice data differs from what was sent" % case.name)
             matched += 1
     if model.symbol_log and matched == 0:
@@ -184,13 +204,15 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     parser.add_argument("--case", action="append", help="only this case (repeatable)")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base",
+                        help="eco zeroes the CSI of flagged slice cells and counts them into STATUS.NOISE")
     arguments = parser.parse_args()
 
     for make in cases.ALL:
         case = make()
         if arguments.case and case.name not in arguments.case:
             continue
-        streams, model = run_case(case)
+        streams, model = run_case(case, arguments.revision)
         write_case(os.path.join(arguments.out, case.name), streams)
         print("%-13s eq %6d  llr %d  fec %d  tdo %6d  tdi %6d  dmp %6d  ring %4d" % (
             case.name, len(streams["eq"]), streams["counts"]["llr"], streams["counts"]["fec"],

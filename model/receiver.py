@@ -12,10 +12,13 @@ READ_MARGIN = 64
 L1_FEC_ERROR = 0x01
 L1_UNSUPPORTED = 0x02
 HEADER_ERROR = 0x08
+NOISE = 0x10                # ECO revision only
 SET_MISSING = 0x20
 SET_CHANGED = 0x40
 SET_STATUS_BITS = SET_MISSING | SET_CHANGED
 CHECKPOINT_CLEAR = L1_FEC_ERROR | L1_UNSUPPORTED
+NOISE_LIMIT = 64            # flagged cells a symbol may have without setting NOISE
+NOISE_PROBE_BINS = 400      # bins of a probed symbol that pass before its probe ends
 
 BITS_PER_CELL = {0: 4, 1: 6, 2: 8, 3: 10, 4: 12}
 
@@ -121,9 +124,12 @@ def symbols_of(cells):
 
 
 class Receiver:
-    def __init__(self, registers, superseding=False):
+    def __init__(self, registers, superseding=False, revision="base", noise_probes=None):
         self.registers = registers
         self.superseding = superseding      # sets may be taken before the old symbol is read
+        self.eco = revision == "eco"
+        self.noise_probes = noise_probes or {}  # data symbol number: clear NOISE after the read
+        self.events = []            # ("block", snapshot index) and ("probe", symbol, NOISE, clear) in time order
 
         # preamble side
         self.store = [None] * l1_code.STORE_CELLS
@@ -148,6 +154,7 @@ class Receiver:
         self.active = None
         self.set_takeovers = []
         self.data_index = -1
+        self.data_symbols = 0
         self.parity = 0
         self.first_under_set = False
         self.previous_data = None   # (count, last bin with a slice cell)
@@ -263,6 +270,7 @@ class Receiver:
                     self.status |= SET_CHANGED
                 self.derived = derived
         self.snapshots.append(self._snapshot(block))
+        self.events.append(("block", len(self.snapshots) - 1))
         self.status &= ~CHECKPOINT_CLEAR
         for name, value in self.register_writes.get(len(self.snapshots), {}).items():
             setattr(self.registers, name, value)
@@ -278,6 +286,10 @@ class Receiver:
     # DATA SYMBOLS
 
     def _data_symbol(self, symbol, after_preamble):
+        self.data_symbols += 1
+        if self.data_symbols in self.noise_probes:
+            self._probe(symbol)
+
         if self.offered is not None:
             self._check_buffer_empty()
             self.active = self.offered[0]
@@ -299,11 +311,16 @@ class Receiver:
         phase = self.data_index % 4
         slice_cells = []
         last_bin = None
+        flagged = 0
         for cell in symbol:
             k = self._carrier(cell.bin)
             if l1_tables.is_slice_cell(k, active, phase):
-                slice_cells.append(cell_word(cell.re, cell.im, cell.csi))
+                csi = 0 if self.eco and cell.noise else cell.csi
+                slice_cells.append(cell_word(cell.re, cell.im, csi))
                 last_bin = cell.bin
+                flagged += cell.noise
+        if self.eco and flagged > NOISE_LIMIT:
+            self.status |= NOISE
         count = active.counts[phase]
         if len(slice_cells) != count:
             raise ValueError("slice outside the window: %d cells for a count of %d" % (len(slice_cells), count))
@@ -319,6 +336,21 @@ class Receiver:
         self.first_under_set = False
         self.parity ^= 1
         self.previous_data = (count, last_bin)
+
+    def _probe(self, symbol):
+        """A STATUS read early in a data symbol, which sees NOISE as the symbols
+        before it left it. The symbol's own flagged cells must come later."""
+        if not self.snapshots:
+            raise ValueError("noise probe at data symbol %d comes before the first block" % self.data_symbols)
+        active = self.offered[0] if self.offered else self.active
+        early = sum(1 for cell in symbol[:NOISE_PROBE_BINS] if cell.noise and active is not None
+                    and l1_tables.is_slice_cell(self._carrier(cell.bin), active, self.data_index % 4))
+        if early > NOISE_LIMIT:
+            raise ValueError("data symbol %d sets NOISE before its probe" % self.data_symbols)
+        clear = self.noise_probes[self.data_symbols]
+        self.events.append(("probe", self.data_symbols, int(bool(self.status & NOISE)), clear))
+        if clear:
+            self.status &= ~NOISE
 
     def _check_buffer_empty(self):
         """A set change drops unread cells of the old set, which depends on timing,

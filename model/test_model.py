@@ -233,6 +233,27 @@ class Cases(unittest.TestCase):
         self.assertEqual(model.header_count, 1)
         self.assertFalse(model.tracker_locked)
 
+    def test_notch_move_check_fails_on_a_mapping_with_the_new_notch(self):
+        case = cases.l1_change()
+        _, model = l1d_model.run_case(case)
+        moved = next(entry for entry in model.symbol_log if entry[:2] == (5, 1))[2]
+        model.symbol_log = [(frame, index, moved if (frame, index) == (5, 0) else active, parity, output)
+                            for frame, index, active, parity, output in model.symbol_log]
+        with self.assertRaises(ValueError):
+            cases._notch_move_check(model)
+
+    def test_noise_flag_by_revision(self):
+        probes = {}
+        zero_csi = {}
+        for revision in ("base", "eco"):
+            streams, model = l1d_model.run_case(cases.noise(), revision)
+            probes[revision] = [event[2] for event in model.events if event[0] == "probe"]
+            zero_csi[revision] = sum(1 for cell in model.tdo if cell.cell >> 24 == 0)
+            self.assertEqual(bool(model.status & receiver.NOISE), revision == "eco")
+        self.assertEqual(probes["base"], [0, 0, 0, 0, 0])
+        self.assertEqual(probes["eco"], [0, 0, 0, 1, 1])
+        self.assertGreater(zero_csi["eco"] - zero_csi["base"], 300)
+
 
 if __name__ == "__main__":
     unittest.main()

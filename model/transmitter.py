@@ -34,7 +34,8 @@ class Frame:
 
 class Transmitter:
     def __init__(self, rng, window_start, sel_slice, sel_plp, noise=30.0,
-                 csi_profile=None, gain_profile=None, noise_flag_rate=0.0, cycle_data_csi=False):
+                 csi_profile=None, gain_profile=None, noise_flag_rate=0.0, cycle_data_csi=False,
+                 noise_profile=None):
         self.rng = rng
         self.window_start = window_start
         self.sel_slice = sel_slice
@@ -43,6 +44,7 @@ class Transmitter:
         self.noise = noise
         self.csi_profile = csi_profile
         self.noise_flag_rate = noise_flag_rate
+        self.noise_profile = noise_profile  # (frame, data index or None, set, phase) -> flagged bins
         self.gain_profile = gain_profile
         self.cycle_data_csi = cycle_data_csi
         self.data_csi = 0
@@ -63,6 +65,11 @@ class Transmitter:
     def _flag(self):
         return int(self.noise_flag_rate > 0 and self.rng.random() < self.noise_flag_rate)
 
+    def _flagged_bins(self, data_index, active, phase):
+        if self.noise_profile is None:
+            return None
+        return self.noise_profile(self.frame_number, data_index, active, phase)
+
     def _random_qam(self):
         levels = (-l1_code.OUTER, -l1_code.INNER, l1_code.INNER, l1_code.OUTER)
         return self.rng.choice(levels), self.rng.choice(levels)
@@ -78,6 +85,7 @@ class Transmitter:
             header = reed_muller.header_cells(frame.header, HEADER_LEVEL)
         else:
             header = reed_muller.tied_cells(frame.header, frame.header_rival, TIED_LEVEL)
+        flagged = self._flagged_bins(None, None, None)
         for s in range(frame.preamble_symbols):
             for bin_index in range(CARRIERS):
                 k = (self.window_start + bin_index) & 0xFFFF
@@ -101,7 +109,8 @@ class Transmitter:
                         gain = self.gain_profile(bin_index)
                         re, im = round(re * gain), round(im * gain)
                     re, im = self._noisy(re), self._noisy(im)
-                self.cells.append(EqCell(bin_index, re, im, csi, 1, int(bin_index == 0), self._flag()))
+                flag = self._flag() if flagged is None else int(bin_index in flagged)
+                self.cells.append(EqCell(bin_index, re, im, csi, 1, int(bin_index == 0), flag))
 
     # DATA SYMBOLS
 
@@ -121,9 +130,10 @@ class Transmitter:
             self.sent_symbols.append((self.frame_number, data_index, active, parity, data))
         dx = 12 if tables and tables.guard_interval else 24
         notches = tuple(tables.notches) if tables else ()
+        flagged = self._flagged_bins(data_index, active, phase)
         for bin_index in range(CARRIERS):
             k = (self.window_start + bin_index) & 0xFFFF
-            noise_flag = self._flag()
+            noise_flag = self._flag() if flagged is None else int(bin_index in flagged)
             if l1_tables.is_scattered_pilot(k, dx, phase) or l1_tables.is_continual_pilot(k):
                 level = PILOT_LEVEL if (k * 5 + 1) % 7 < 4 else -PILOT_LEVEL
                 word = cell_word(self._noisy(level), self._noisy(0), self.rng.randrange(128, 256))

@@ -18,6 +18,7 @@ module eq_source (
   int          jitter;                    // extra cycles drawn 0..jitter per cell
   int          gap_max;                   // guard gap drawn 0..gap_max before a symbol
   int          hold_margin;               // FEC quiet cycles needed before a data symbol
+  int          noise_percent;             // eq_noise drawn at random in place of the file's flag
   int unsigned seed;
 
   // STATE
@@ -29,6 +30,7 @@ module eq_source (
   int          data_symbols_started;
   int          preambles_started;
   int          hold_cycles;
+  int          last_bin;                  // bin of the last cell sent
   logic        after_data;                // the last symbol started was a data symbol
 
   initial begin
@@ -36,6 +38,7 @@ module eq_source (
     jitter = 0;
     gap_max = 24;
     hold_margin = 8000;
+    noise_percent = 0;
     seed = 32'h0e0e_0001;
     running = 1'b0;
     stray = 1'b0;
@@ -45,6 +48,7 @@ module eq_source (
     data_symbols_started = 0;
     preambles_started = 0;
     hold_cycles = 0;
+    last_bin = 0;
     after_data = 1'b0;
     eq_valid = 1'b0;
     eq_symbol_start = 1'b0;
@@ -128,6 +132,11 @@ module eq_source (
           eq_im           <= word[23:12];
           eq_re           <= word[11:0];
           next_word       <= next_word + 1;
+          last_bin        <= int'(word[43:32]);
+          if (noise_percent > 0) begin
+            seed = next_random(seed);
+            eq_noise <= (seed % 100) < noise_percent;
+          end
           if (word[44]) begin
             gap_done <= 1'b0;
             after_data <= !word[45];

@@ -348,6 +348,7 @@ module l1d_tb;
 
   // CASE SCRIPT
   localparam int TRIGGER_DELAY = 100;     // cycles from a returned block to its checkpoint reads
+  localparam int PROBE_DELAY = 200;       // cycles from a data symbol start to its probe
 
   task automatic wait_trigger(int trigger);
     longint done_at;
@@ -365,11 +366,21 @@ module l1d_tb;
     while (cycle < done_at + TRIGGER_DELAY) @(posedge clk_core);
   endtask
 
+  task automatic wait_data_symbol(int number);
+    while (eq.data_symbols_started < number && !eq.finished()) @(posedge clk_core);
+    checks++;
+    if (eq.data_symbols_started < number)
+      fail($sformatf("ring.hex waits for data symbol %0d, the case has %0d", number, eq.data_symbols_started));
+    wait_cycles(PROBE_DELAY);
+  endtask
+
   task automatic script_op(int index);
     logic [35:0] word;
     logic [7:0] value;
     word = ring_vec[index];
-    if (word[27:24] == 4'd1) begin
+    if (word[27:24] == 4'd3) begin
+      wait_data_symbol(int'(word[23:8]));
+    end else if (word[27:24] == 4'd1) begin
       reg_write(word[23:16], word[15:8]);
     end else if (word[27:24] == 4'd2) begin
       reg_read(word[23:16], value);
@@ -507,13 +518,14 @@ module l1d_tb;
   // From the start of a frame's first data symbol until just after the next
   // data symbol starts no tdi_out credit is granted, so the set taken at that
   // symbol finds cells of the earlier symbol still unread. The superseded
-  // cells drain in the frame after it, which is not held. Holding begins with
-  // the second frame, because the first has no set to read.
+  // cells drain in the frame after it, which is not held. The hold falls on
+  // the second and the fourth frame, since the first has no set to read, and
+  // every symbol from the fifth frame on is read in full and compared.
   task automatic hold_around_set_changes();
     int preambles;
     int data_symbols;
     while (eq.preambles_started == 0) @(posedge clk_core);
-    forever begin
+    repeat (2) begin
       preambles = eq.preambles_started;
       while (eq.preambles_started == preambles) @(posedge clk_core);
       data_symbols = eq.data_symbols_started;
@@ -524,6 +536,33 @@ module l1d_tb;
       wait_cycles(40);
       tdi.hold = 1'b0;
     end
+  endtask
+
+  // No tdi_out credit from the start of the given data symbol until just after
+  // the next one starts.
+  task automatic hold_data_symbol(int number);
+    while (eq.data_symbols_started < number) @(posedge clk_core);
+    tdi.hold = 1'b1;
+    while (eq.data_symbols_started == number && eq.running) @(posedge clk_core);
+    wait_cycles(40);
+    tdi.hold = 1'b0;
+  endtask
+
+  // MID-SYMBOL BLOCK
+  // The run is only meaningful when the block reaches the parser while the
+  // mapper is between the two notch positions of a data symbol.
+  task automatic check_block_mid_symbol(int block, int low, int high);
+    int first_bin;
+    logic first_data;
+    while (!(fec.returning && fec.return_block == block)) @(posedge clk_core);
+    first_bin = eq.last_bin;
+    first_data = eq.after_data;
+    while (fec.block_done[block] < 0) @(posedge clk_core);
+    info($sformatf("block %0d returned over bins %0d to %0d", block + 1, first_bin, eq.last_bin));
+    checks++;
+    if (!first_data || !eq.after_data || first_bin < low || eq.last_bin > high)
+      fail($sformatf("block %0d returned over bins %0d to %0d, not within bins %0d to %0d of a data symbol",
+                     block + 1, first_bin, eq.last_bin, low, high));
   endtask
 
   // Word index of the start of the n-th data symbol from the end of eq.hex.
@@ -553,13 +592,14 @@ module l1d_tb;
   //   slice_notch     R1, notches, Dx 12, interleaver mode 4096, header peaks below 4096,
   //                   block refused after its head
   //   tables_max      largest tables over the ring, interleaver mode 1024
-  //   l1_change       R7 superseded symbols and failed block, S3 set marks, seven-cell slice
-  //   fec_stalls      R4
+  //   l1_change       R7 superseded symbols and failed block, S3 set marks, seven-cell slice,
+  //                   a notch moved in mid-symbol, a block refused after its notch records
+  //   fec_stalls      R4, ingress-noise flag at random
   //   reset_core      R5 core reset
   //   reset_partners  R5 partner resets, S2
   //   ring_resets     R6, S4
   //   conflict        S5, slice overrun
-  //   csi             S1
+  //   csi             S1, then the ingress-noise flag on every kind of carrier
   //   errors          refused headers and blocks, header errors, register map
 
   task automatic run_workload();
@@ -585,6 +625,7 @@ module l1d_tb;
   task automatic run_l1_change();
     fork
       hold_around_set_changes();
+      check_block_mid_symbol(5, 648, 799);
     join_none
     play_case("l1_change");
     checks++;
@@ -645,8 +686,24 @@ module l1d_tb;
     reg_expect(REG_STATUS, 8'h00, STATUS_OVERRUN);
   endtask
 
+  // The fifth data symbol of the noise case is held so that it leaves
+  // superseded.
+  task automatic play_noise_case();
+    start_case();
+    fork
+      hold_data_symbol(5);
+    join_none
+    run_later_ops();
+    check_links_up();
+  endtask
+
+  // The noise case starts from a core reset, so that the set of the csi
+  // case is never taken.
   task automatic run_csi();
     play_case("csi");
+    open_case("noise");
+    core_reset(6);
+    play_noise_case();
   endtask
 
   task automatic run_errors();
@@ -912,14 +969,23 @@ module l1d_tb;
       "slice_notch": tdi.credit_percent = 70;
       "l1_change": begin
         tdi.credit_limit = 48;
+        // Only the five symbols of the second to fourth frame may leave
+        // superseded, so the notch changes after them are compared in full.
+        tdi.supersede_symbols = 5;
         // The shortest symbol gap puts the third frame's take-over right
         // behind the last slice cell of its data symbol 0.
         eq.gap_max = 0;
+        // A fixed decoder latency returns the sixth block near bin 700 of
+        // its data symbol 0.
+        fec.delay_min = 2000;
+        fec.delay_max = 2000;
       end
       "fec_stalls": begin
         fec.stalls = 1'b1;
         fec.credit_limit = 7;
         fec.delay_max = 1000;
+        // The base revision ignores the ingress-noise flag.
+        eq.noise_percent = 50;
       end
       "reset_partners": begin
         tdi.credit_percent = 50;

@@ -28,6 +28,7 @@ module tdi_partner (
   int          send_percent;              // chance of sending a tdi_in cell when allowed
   logic        allow_overrun;             // cells marked bad after an overrun are accepted
   logic        resync;                    // after our reset the stream may resume at a later symbol
+  int          supersede_symbols;         // symbols from the start that may leave superseded
   int unsigned seed;
   int unsigned seed_in;
 
@@ -71,6 +72,7 @@ module tdi_partner (
     send_percent = 100;
     allow_overrun = 1'b0;
     resync = 1'b0;
+    supersede_symbols = 1 << 30;
     seed = 32'h07d1_0001;
     seed_in = 32'h07d1_0002;
     in_cycle = 0;
@@ -204,8 +206,12 @@ module tdi_partner (
       if (tail) fail($sformatf("tdi: cell %0d after a superseded cell is not bad: %s", expected, show(got)));
       else if (got[31:0] != want[31:0])
         fail($sformatf("tdi: cell %0d: got %s, expected %s", expected, show(got), show(want)));
-    end else if (got[31:0] == 32'h0 && (tail || before_set_start(expected))) begin
-      if (!tail) superseded_symbols++;
+    end else if (got[31:0] == 32'h0
+                 && (tail || (before_set_start(expected) && symbols_seen <= supersede_symbols))) begin
+      if (!tail) begin
+        superseded_symbols++;
+        info($sformatf("tdi: superseded from cell %0d", expected));
+      end
       tail = 1'b1;
       superseded_cells++;
     end else if (allow_overrun) begin
