@@ -42,7 +42,7 @@ sim:
 # UNIT BENCHES
 # The decoder runs at every accepted lane count, which the top-level bench cannot set.
 UNIT_DIR := $(BUILD)/unit
-RM_FILES := rtl/clock_gate.v rtl/rm_header_store.v rtl/rm_fht_stage.v rtl/rm_fht_unit.v rtl/rm_peak_search.v rtl/rm_decoder.v
+RM_FILES := rtl/clock_gate.v rtl/rm_header_fill.v rtl/rm_header_store.v rtl/rm_fht_stage.v rtl/rm_fht_unit.v rtl/rm_peak_search.v rtl/rm_decoder.v
 RM_LANES := 16 32 64
 VERILATOR_UNIT = verilator --binary --timing -j $(TOOL_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
     -Wno-fatal -Wno-lint -Wno-style -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
@@ -156,7 +156,7 @@ ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF) $(ECO_TARGETS)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) || status=1; \
-	$(if $(ECO_CONFIG),signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) || status=1;) \
+	$(if $(ECO_CONFIG),$(MAKE) eco-signoff || status=1;) \
 	$(MAKE) scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
@@ -176,3 +176,6 @@ ci:
 
 # HAND-OFF VIEWS
 include flow/views.mk
+
+# ECO REVISION
+include eco/eco.mk

@@ -12,6 +12,7 @@
     "rtl/slice_order.v",
     "rtl/slice_buffer.v",
     "rtl/header_tracker.v",
+    "rtl/rm_header_fill.v",
     "rtl/rm_header_store.v",
     "rtl/rm_fht_stage.v",
     "rtl/rm_fht_unit.v",

@@ -28,14 +28,16 @@ module rm_decoder #(
 );
 
     localparam UNITS = LANES / 16;
+    localparam UNIT_BITS = (LANES == 16) ? 0 : (LANES == 32) ? 1 : 2;
     localparam STEP_BITS = (LANES == 16) ? 11 : (LANES == 32) ? 10 : 9;
     localparam LANE_BITS = 15 - STEP_BITS;
 
-    // Registers follow transform stages 3, 1 and 0, and every third compare level.
+    // Registers follow transform stages 3, 1 and 0, compare levels 2 and 4 inside each unit,
+    // and the merge across units.
     localparam [4:0]  FHT_REGS = 5'b11010;
-    localparam [6:0]  PEAK_REGS = (LANES == 16) ? 7'b0010100 : 7'b0100100;
-    localparam        LATENCY = ones({2'b00, FHT_REGS}) + ones(PEAK_REGS & ((7'd1 << (LANE_BITS + 1)) - 7'd1));
-    localparam [31:0] PN = 32'hB31C_8E57;
+    localparam [6:0]  PEAK_REGS = 7'b0010100;
+    localparam        MERGE_REG = (UNITS > 1) ? 1 : 0;
+    localparam        LATENCY = ones({2'b00, FHT_REGS}) + ones(PEAK_REGS) + MERGE_REG;
 
     function integer ones;
         input [6:0] mask;
@@ -47,40 +49,36 @@ module rm_decoder #(
         end
     endfunction
 
-    // STORES
+    // FILL STATE
     // The 12-bit component shifted right by four already lies in -128..127, so its
     // saturation to eight bits reduces to taking the upper bits.
-    wire [255:0] l1_soft_re;
-    wire [255:0] l1_soft_im;
-    wire         l1_filled;
-    wire [255:0] fh_soft_re;
-    wire [255:0] fh_soft_im;
-    wire         fh_filled;
+    wire [24:0] l1_port;
+    wire        l1_filled;
+    wire [24:0] fh_port;
+    wire        fh_filled;
 
-    rm_header_store u_l1_store (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .clear    (l1h_clear),
-        .valid    (l1h_valid),
-        .index    (l1h_index),
-        .re       (l1h_re[11:4]),
-        .im       (l1h_im[11:4]),
-        .soft_re  (l1_soft_re),
-        .soft_im  (l1_soft_im),
-        .filled   (l1_filled)
+    rm_header_fill u_l1_fill (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (l1h_clear),
+        .valid  (l1h_valid),
+        .index  (l1h_index),
+        .re     (l1h_re[11:4]),
+        .im     (l1h_im[11:4]),
+        .port   (l1_port),
+        .filled (l1_filled)
     );
 
-    rm_header_store u_fh_store (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .clear    (fh_clear),
-        .valid    (fh_valid),
-        .index    (fh_index),
-        .re       (fh_re[11:4]),
-        .im       (fh_im[11:4]),
-        .soft_re  (fh_soft_re),
-        .soft_im  (fh_soft_im),
-        .filled   (fh_filled)
+    rm_header_fill u_fh_fill (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (fh_clear),
+        .valid  (fh_valid),
+        .index  (fh_index),
+        .re     (fh_re[11:4]),
+        .im     (fh_im[11:4]),
+        .port   (fh_port),
+        .filled (fh_filled)
     );
 
     // DECODE ORDER
@@ -115,6 +113,9 @@ module rm_decoder #(
     end
 
     // STEP SEQUENCE
+    // A clear of the store under decode abandons the decode at once, so that the store can
+    // take the next header's cells. The decoder stays busy until the steps already issued
+    // have left the pipeline, and the abandoned decode reports nothing.
     reg                 run;
     reg [STEP_BITS-1:0] step;
     reg                 source_fh;
@@ -123,6 +124,8 @@ module rm_decoder #(
     reg [STEP_BITS-1:0] out_step;
     reg                 finish;
     wire                source_clear = source_fh ? fh_clear : l1h_clear;
+    wire                abandon = busy && (stale || source_clear);
+    wire                drained = stale && !run && !(|run_pipe);
     wire                candidate_valid = run_pipe[LATENCY-1];
 
     always @(posedge clk or negedge rst_n) begin
@@ -139,13 +142,13 @@ module rm_decoder #(
             source_fh <= start_fh;
             stale <= start_fh ? fh_clear : l1h_clear;
         end else begin
-            if (finish)
+            if (finish || drained)
                 busy <= 1'b0;
             if (run)
                 step <= step + 1'b1;
-            if (run && (&step))
+            if (run && ((&step) || abandon))
                 run <= 1'b0;
-            if (busy && source_clear)
+            if (abandon)
                 stale <= 1'b1;
         end
     end
@@ -157,7 +160,9 @@ module rm_decoder #(
             finish <= 1'b0;
         end else begin
             run_pipe <= {run_pipe[LATENCY-2:0], run};
-            if (candidate_valid)
+            if (start)
+                out_step <= {STEP_BITS{1'b0}};
+            else if (candidate_valid)
                 out_step <= out_step + 1'b1;
             finish <= candidate_valid && (&out_step);
         end
@@ -173,37 +178,11 @@ module rm_decoder #(
         .GCLK (lane_clk)
     );
 
-    // COMBINED VALUES
-    // Bit i joins the I of cell i and the Q of cell (i - 2) mod 32, whose scrambling
-    // sign PN[(i - 2) mod 32] is removed here.
-    reg  [287:0] combined;
-    wire [287:0] combined_next;
-
-    genvar bit_index;
-    generate
-        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : combine
-            localparam CELL = (bit_index + 30) % 32;
-
-            wire signed [7:0] soft_i = start_fh ? fh_soft_re[8*bit_index +: 8] : l1_soft_re[8*bit_index +: 8];
-            wire signed [7:0] soft_q = start_fh ? fh_soft_im[8*CELL +: 8] : l1_soft_im[8*CELL +: 8];
-            wire signed [8:0] sum = soft_i + soft_q;
-            wire signed [8:0] difference = soft_i - soft_q;
-
-            assign combined_next[9*bit_index +: 9] = PN[CELL] ? difference : sum;
-        end
-    endgenerate
-
-    always @(posedge lane_clk or negedge rst_n) begin
-        if (!rst_n)
-            combined <= 288'd0;
-        else if (start)
-            combined <= combined_next;
-    end
-
     // TRANSFORM UNITS
     // Unit u gives lanes 16u to 16u+15. With 16 lanes one unit covers a coset in two
-    // steps, with 64 lanes two cosets go through in each step.
-    wire [14*LANES-1:0] correlation;
+    // steps, with 64 lanes two cosets go through in each step. Only a unit's peak leaves it,
+    // as {lane, negative, magnitude}.
+    wire [19*UNITS-1:0] unit_peak;
 
     genvar unit;
     generate
@@ -222,34 +201,75 @@ module rm_decoder #(
                 assign upper = unit[0];
             end
 
-            rm_fht_unit #(.REGS(FHT_REGS)) u_fht (
-                .clk         (lane_clk),
-                .rst_n       (rst_n),
-                .combined    (combined),
-                .coset       (coset),
-                .upper       (upper),
-                .correlation (correlation[224*unit +: 224])
+            rm_fht_unit #(
+                .REGS      (FHT_REGS),
+                .PEAK_REGS (PEAK_REGS)
+            ) u_fht (
+                .clk            (clk),
+                .lane_clk       (lane_clk),
+                .rst_n          (rst_n),
+                .scan_en        (scan_en),
+                .l1_port        (l1_port),
+                .fh_port        (fh_port),
+                .source_fh      (source_fh),
+                .coset          (coset),
+                .upper          (upper),
+                .peak_magnitude (unit_peak[19*unit +: 14]),
+                .peak_negative  (unit_peak[19*unit+14]),
+                .peak_lane      (unit_peak[19*unit+15 +: 4])
             );
         end
     endgenerate
 
-    // PEAK SEARCH
-    wire [13:0]          candidate_magnitude;
-    wire                 candidate_negative;
-    wire [LANE_BITS-1:0] candidate_lane;
+    // UNIT MERGE
+    // As in each unit's own search, the upper node wins only when strictly greater, and
+    // the winner's side becomes the next lane bit.
+    genvar level;
+    genvar node;
+    generate
+        for (level = 0; level <= UNIT_BITS; level = level + 1) begin : merge
+            localparam COUNT = UNITS >> level;
+            localparam NODE_BITS = 19 + level;
 
-    rm_peak_search #(
-        .LANES     (LANES),
-        .LANE_BITS (LANE_BITS),
-        .REGS      (PEAK_REGS)
-    ) u_peak (
-        .clk            (lane_clk),
-        .rst_n          (rst_n),
-        .correlation    (correlation),
-        .peak_magnitude (candidate_magnitude),
-        .peak_negative  (candidate_negative),
-        .peak_lane      (candidate_lane)
-    );
+            wire [COUNT*NODE_BITS-1:0] data;
+
+            if (level == 0) begin : leaves
+                assign data = unit_peak;
+            end else begin : pair
+                for (node = 0; node < COUNT; node = node + 1) begin : compare
+                    wire [NODE_BITS-2:0] lower = merge[level-1].data[(NODE_BITS-1)*(2*node) +: NODE_BITS-1];
+                    wire [NODE_BITS-2:0] higher = merge[level-1].data[(NODE_BITS-1)*(2*node+1) +: NODE_BITS-1];
+                    wire                 take_higher = higher[13:0] > lower[13:0];
+
+                    assign data[NODE_BITS*node +: NODE_BITS] = take_higher ? {1'b1, higher} : {1'b0, lower};
+                end
+            end
+        end
+    endgenerate
+
+    wire [LANE_BITS+14:0] merged = merge[UNIT_BITS].data;
+    wire [LANE_BITS+14:0] candidate;
+
+    generate
+        if (MERGE_REG) begin : merge_registered
+            reg [LANE_BITS+14:0] held;
+
+            always @(posedge lane_clk or negedge rst_n) begin
+                if (!rst_n)
+                    held <= {(LANE_BITS+15){1'b0}};
+                else
+                    held <= merged;
+            end
+
+            assign candidate = held;
+        end else begin : merge_direct
+            assign candidate = merged;
+        end
+    endgenerate
+
+    wire [13:0]          candidate_magnitude = candidate[13:0];
+    wire                 candidate_negative = candidate[14];
+    wire [LANE_BITS-1:0] candidate_lane = candidate[LANE_BITS+14:15];
 
     // BEST SO FAR
     // Steps arrive in order, so a later step replaces the best only when strictly greater.
@@ -274,9 +294,9 @@ module rm_decoder #(
     end
 
     // RESULTS
-    // A decode whose store was cleared after its start reports nothing, because its
-    // result no longer belongs to the cells in the store.
+    // A clear in the cycle before the done pulse still withholds it.
     wire [15:0] message = {best_step, best_lane, best_negative};
+    wire        report = finish && !stale && !source_clear;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -285,11 +305,11 @@ module rm_decoder #(
             fh_done <= 1'b0;
             fh_msg <= 16'd0;
         end else begin
-            l1h_done <= finish && !source_fh && !stale;
-            fh_done <= finish && source_fh && !stale;
-            if (finish && !source_fh && !stale)
+            l1h_done <= report && !source_fh;
+            fh_done <= report && source_fh;
+            if (report && !source_fh)
                 l1h_msg <= message;
-            if (finish && source_fh && !stale)
+            if (report && source_fh)
                 fh_msg <= message;
         end
     end

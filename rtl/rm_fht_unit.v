@@ -1,14 +1,41 @@
-// Correlations of one coset with the 16 linear words of one half of RM(1,5).
+// Transform unit for 16 lanes, with its own copies of both header stores and its own peak search.
 module rm_fht_unit #(
-    parameter [4:0] REGS = 5'b11111   // bit 0: after the pre-stage, bits 1 to 4: after stages 3 to 0
+    parameter [4:0] REGS = 5'b11111,        // bit 0: after the pre-stage, bits 1 to 4: after stages 3 to 0
+    parameter [6:0] PEAK_REGS = 7'b0010100  // bit 0: after the magnitudes, bit k: after compare level k
 ) (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire [287:0] combined,    // value of codeword bit i in [9i+8:9i]
-    input  wire [9:0]   coset,       // m[15:6]
-    input  wire         upper,       // m[5]
-    output wire [223:0] correlation  // m[4:1] = j in [14j+13:14j]
+    input  wire        clk,
+    input  wire        lane_clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire [24:0] l1_port,         // store write ports, from the fill state
+    input  wire [24:0] fh_port,
+    input  wire        source_fh,       // the decode reads the FEC-frame store
+    input  wire [9:0]  coset,           // m[15:6]
+    input  wire        upper,           // m[5]
+    output wire [13:0] peak_magnitude,
+    output wire        peak_negative,
+    output wire [3:0]  peak_lane        // m[4:1]
 );
+
+    // STORES
+    wire [287:0] l1_values;
+    wire [287:0] fh_values;
+
+    rm_header_store u_l1_store (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .port    (l1_port),
+        .values  (l1_values)
+    );
+
+    rm_header_store u_fh_store (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .port    (fh_port),
+        .values  (fh_values)
+    );
+
+    wire [287:0] combined = source_fh ? fh_values : l1_values;
 
     // Coset bit of the quadratic term i_low * i_high.
     function integer pair_bit;
@@ -63,7 +90,7 @@ module rm_fht_unit #(
                 if (REGS[delay]) begin : registered
                     reg [COUNT-1:0] held;
 
-                    always @(posedge clk or negedge rst_n) begin
+                    always @(posedge lane_clk or negedge rst_n) begin
                         if (!rst_n)
                             held <= {COUNT{1'b0}};
                         else
@@ -126,7 +153,7 @@ module rm_fht_unit #(
             if (REGS[index]) begin : registered
                 reg [16*WIDTH-1:0] held;
 
-                always @(posedge clk or negedge rst_n) begin
+                always @(posedge lane_clk or negedge rst_n) begin
                     if (!rst_n)
                         held <= {16*WIDTH{1'b0}};
                     else
@@ -140,6 +167,18 @@ module rm_fht_unit #(
         end
     endgenerate
 
-    assign correlation = level[4].data;
+    // PEAK SEARCH
+    rm_peak_search #(
+        .LANES     (16),
+        .LANE_BITS (4),
+        .REGS      (PEAK_REGS)
+    ) u_peak (
+        .clk            (lane_clk),
+        .rst_n          (rst_n),
+        .correlation    (level[4].data),
+        .peak_magnitude (peak_magnitude),
+        .peak_negative  (peak_negative),
+        .peak_lane      (peak_lane)
+    );
 
 endmodule

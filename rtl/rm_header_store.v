@@ -1,56 +1,55 @@
-// Soft values of the 32 cells of one signalling header, with the fill state.
+// One transform unit's copy of the 32 combined values of a header, built up as the cells arrive.
 module rm_header_store (
     input  wire         clk,
-    input  wire         rst_n,
-    input  wire         clear,
-    input  wire         valid,
-    input  wire [4:0]   index,
-    input  wire [7:0]   re,        // soft value of the I component
-    input  wire [7:0]   im,
-    output wire [255:0] soft_re,   // slot j in [8j+7:8j]
-    output wire [255:0] soft_im,
-    output reg          filled     // pulse: all 32 slots written, first cycle
+    input  wire         scan_en,
+    input  wire [24:0]  port,      // {write, index, re, im, keep_re, keep_im, flip_im}
+    output wire [287:0] values     // value of codeword bit i in [9i+8:9i]
 );
 
-    reg  [31:0] written;
-    reg  [31:0] written_next;
+    wire       write = port[24];
+    wire [4:0] index = port[23:19];
+    wire [7:0] re = port[18:11];
+    wire [7:0] im = port[10:3];
+    wire       keep_re = port[2];
+    wire       keep_im = port[1];
+    wire       flip_im = port[0];
 
-    // FILL STATE
-    always @(*) begin
-        written_next = clear ? 32'd0 : written;
-        if (valid)
-            written_next[index] = 1'b1;
-    end
+    // CLOCK GATE
+    wire store_clk;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            written <= 32'd0;
-            filled <= 1'b0;
-        end else begin
-            written <= written_next;
-            filled <= (&written_next) & ~(&written);
-        end
-    end
+    clock_gate u_gate (
+        .CLK  (clk),
+        .GATE (write),
+        .SCE  (scan_en),
+        .GCLK (store_clk)
+    );
 
-    // SOFT VALUES
+    // HALF SUMS
+    // The I of cell j goes to value j and its Q, with the scrambling sign removed, to value j + 2.
+    wire [287:0] shifted = {values[17:0], values[287:18]};   // value j + 2 at place j
+    wire [8:0]   held_re = keep_re ? values[9*index +: 9] : 9'd0;
+    wire [8:0]   held_im = keep_im ? shifted[9*index +: 9] : 9'd0;
+    wire [8:0]   sum_re = held_re + {re[7], re};
+    wire [8:0]   sum_im = held_im + ({im[7], im} ^ {9{flip_im}}) + {8'd0, flip_im};
+
+    // VALUES
+    // The values have no reset. A decode reads a value only after both of its cells were written
+    // since the last clear, and a write adds to the old value only when the other half is in it.
     genvar slot;
     generate
         for (slot = 0; slot < 32; slot = slot + 1) begin : entry
-            reg [7:0] value_re;
-            reg [7:0] value_im;
+            localparam [4:0] Q_CELL = (slot + 30) % 32;
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    value_re <= 8'd0;
-                    value_im <= 8'd0;
-                end else if (valid && index == slot) begin
-                    value_re <= re;
-                    value_im <= im;
-                end
+            reg [8:0] value;
+
+            always @(posedge store_clk) begin
+                if (write && index == slot)
+                    value <= sum_re;
+                else if (write && index == Q_CELL)
+                    value <= sum_im;
             end
 
-            assign soft_re[8*slot+7:8*slot] = value_re;
-            assign soft_im[8*slot+7:8*slot] = value_im;
+            assign values[9*slot +: 9] = value;
         end
     endgenerate
 

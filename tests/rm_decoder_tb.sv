@@ -150,6 +150,7 @@ module rm_decoder_tb #(
   int          expected_ties [2];
   int          completions [2] = '{0, 0};
   int          decisions [2] = '{0, 0};
+  int          abandoned [2] = '{0, 0};
   bit          done_before [2] = '{1'b0, 1'b0};
   logic [15:0] sent [2];
   bit          clean [2] = '{1'b0, 1'b0};
@@ -158,6 +159,8 @@ module rm_decoder_tb #(
   int          idle_max = 0;
   int          waited_max = 0;
   int          waited_count = 0;
+  int          idle_latency = 0;          // from the first decision on an idle decoder
+  int          last_latency [2];
   string       store_name [2] = '{"l1", "fh"};
 
   function automatic void decide(input int store, input logic [15:0] message);
@@ -185,9 +188,11 @@ module rm_decoder_tb #(
     end else begin
       if (latency < idle_min) idle_min = latency;
       if (latency > idle_max) idle_max = latency;
+      if (idle_latency == 0) idle_latency = latency;
     end
     $display("decision %s  msg %h  ties %5d  %4d cycles  %s%s", store_name[store], message,
              expected_ties[store], latency, case_name, waited[store] ? " (waited)" : "");
+    last_latency[store] = latency;
     outstanding[store] = 1'b0;
     decisions[store]++;
   endfunction
@@ -204,8 +209,33 @@ module rm_decoder_tb #(
     completions[store]++;
   endfunction
 
+  // A clear, or a reset, drops a completed store that has not been decided. A cell whose index
+  // was written since the last clear is dropped, so a complete store keeps its values.
+  function automatic void abandon(input int store);
+    if (outstanding[store]) begin
+      outstanding[store] = 1'b0;
+      abandoned[store]++;
+      $display("abandoned %s  %s", store_name[store], case_name);
+    end
+  endfunction
+
+  function automatic void take(input int store, input logic [4:0] index, input component_t re,
+                               input component_t im);
+    if (written[store][index]) return;
+    mirror_re[store][index] = re;
+    mirror_im[store][index] = im;
+    written[store][index] = 1'b1;
+    if (written[store] == 32'hFFFF_FFFF) complete(store);
+  endfunction
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      for (int store = 0; store < 2; store++) begin
+        abandon(store);
+        written[store] = 32'd0;
+        done_before[store] = 1'b0;
+      end
+    end else begin
       // decisions first, on the state before this edge
       if (l1h_done === 1'b1 && fh_done === 1'b1) fail("both done pulses in one cycle");
       if (l1h_done === 1'b1) decide(0, l1h_msg);
@@ -215,27 +245,26 @@ module rm_decoder_tb #(
       done_before[1] = (fh_done === 1'b1);
 
       // writes, L1 store first so that it goes first on a same-cycle completion
-      if (l1h_clear) written[0] = 32'd0;
-      if (fh_clear) written[1] = 32'd0;
-      if (l1h_valid) begin
-        mirror_re[0][l1h_index] = l1h_re;
-        mirror_im[0][l1h_index] = l1h_im;
-        if (!written[0][l1h_index] && (written[0] | (32'd1 << l1h_index)) == 32'hFFFF_FFFF) begin
-          written[0][l1h_index] = 1'b1;
-          complete(0);
-        end
-        written[0][l1h_index] = 1'b1;
+      if (l1h_clear) begin
+        abandon(0);
+        written[0] = 32'd0;
       end
-      if (fh_valid) begin
-        mirror_re[1][fh_index] = fh_re;
-        mirror_im[1][fh_index] = fh_im;
-        if (!written[1][fh_index] && (written[1] | (32'd1 << fh_index)) == 32'hFFFF_FFFF) begin
-          written[1][fh_index] = 1'b1;
-          complete(1);
-        end
-        written[1][fh_index] = 1'b1;
+      if (fh_clear) begin
+        abandon(1);
+        written[1] = 32'd0;
       end
+      if (l1h_valid) take(0, l1h_index, l1h_re, l1h_im);
+      if (fh_valid) take(1, fh_index, fh_re, fh_im);
     end
+  end
+
+  // REFILL RULE
+  // The store under decode takes no cell until the decode ends or is abandoned by a clear.
+  wire [1:0] store_write = {dut.fh_port[24], dut.l1_port[24]};
+
+  always @(posedge clk) begin
+    if (rst_n && dut.busy && !dut.stale && store_write[dut.source_fh])
+      fail($sformatf("%s store written during its own decode", store_name[dut.source_fh]));
   end
 
   // STIMULUS HELPERS
@@ -270,8 +299,9 @@ module rm_decoder_tb #(
 
   // JOBS
   // Each store has a driver that works through its own queue of headers. A job can wait before
-  // it starts, clear the store, pause after split_at writes and stop after count writes, and it
-  // can hold the queue until the store is decided.
+  // it starts, clear the store (alone, or with its first cell as the header tracker does), pause
+  // after split_at writes and stop after count writes, and it can hold the queue until the store
+  // is decided.
   typedef struct packed {
     logic [383:0] re;           // cell k in bits 12k+11:12k
     logic [383:0] im;
@@ -282,6 +312,7 @@ module rm_decoder_tb #(
     int           split_gap;
     int           count;
     logic         clear;
+    logic         clear_with_first;
     logic         hold;
     logic         clean;
     logic [15:0]  message;
@@ -305,6 +336,7 @@ module rm_decoder_tb #(
     job.split_gap = 0;
     job.count = 32;
     job.clear = 1'b1;
+    job.clear_with_first = 1'b0;
     job.hold = 1'b1;
     job.clean = 1'b0;
     job.message = '0;
@@ -412,13 +444,14 @@ module rm_decoder_tb #(
     end
   endtask
 
-  task automatic drive_idle(input int store);
-    drive(store, 1'b0, 5'($urandom), 12'($urandom), 12'($urandom));
-  endtask
-
   task automatic set_clear(input int store, input logic value);
     if (store == 0) l1h_clear <= value;
     else fh_clear <= value;
+  endtask
+
+  task automatic drive_idle(input int store);
+    drive(store, 1'b0, 5'($urandom), 12'($urandom), 12'($urandom));
+    set_clear(store, 1'b0);
   endtask
 
   task automatic run_driver(input int store);
@@ -431,19 +464,27 @@ module rm_decoder_tb #(
 
       if (job.clear) begin
         clean[store] = 1'b0;
-        @(posedge clk);
-        set_clear(store, 1'b1);
-        @(posedge clk);
-        set_clear(store, 1'b0);
+        if (!job.clear_with_first) begin
+          @(posedge clk);
+          set_clear(store, 1'b1);
+          @(posedge clk);
+          set_clear(store, 1'b0);
+        end
       end
       sent[store] = job.message;
       clean[store] = job.clean;
 
       for (int k = 0; k < job.count; k++) begin
         logic [4:0] index = job.order[5 * k +: 5];
-        if (k == job.split_at) repeat (job.split_gap) @(posedge clk);
+        if (k == job.split_at) begin
+          repeat (job.split_gap) begin
+            @(posedge clk);
+            drive_idle(store);
+          end
+        end
         @(posedge clk);
         drive(store, 1'b1, index, job.re[12 * index +: 12], job.im[12 * index +: 12]);
+        set_clear(store, job.clear && job.clear_with_first && k == 0);
         if (job.spacing > 1) begin
           @(posedge clk);
           drive_idle(store);
@@ -459,11 +500,11 @@ module rm_decoder_tb #(
       if (job.hold) begin
         int guard = 0;
         @(posedge clk);
-        while (decisions[store] != completions[store] && guard < 4 * WAITED_LIMIT) begin
+        while (decisions[store] + abandoned[store] != completions[store] && guard < 4 * WAITED_LIMIT) begin
           @(posedge clk);
           guard++;
         end
-        if (decisions[store] != completions[store])
+        if (decisions[store] + abandoned[store] != completions[store])
           fail($sformatf("%s store never decided", store_name[store]));
       end
       busy[store] = 1'b0;
@@ -567,6 +608,227 @@ module rm_decoder_tb #(
     wait_idle();
   endtask
 
+  // Each store fills while the decoder has long been idle and is decided exactly as late as the
+  // first isolated header. The header arrives cyclically wrapped, from a random cell to cell 31
+  // and then from cell 0 after a pause, as the mapper sends it when the tuning window starts
+  // inside the header. FEC-frame headers clear with their first cell, as the tracker does.
+  function automatic job_t wrapped(input job_t job, input int wrap);
+    /*verilator no_inline_task*/
+    order_t order;
+    for (int k = 0; k < 32; k++) order[k] = (wrap + k) % 32;
+    job = with_order(job, order);
+    job.split_at = 32 - wrap;
+    return job;
+  endfunction
+
+  task automatic case_idle_fill();
+    case_name = "idle_fill";
+    for (int n = 0; n < 4; n++) begin
+      int store = n % 2;
+      int decided = decisions[store];
+      job_t job = wrapped(header_job($urandom, 900, 250, store ? 1 : MAPPER_SPACING), $urandom_range(1, 31));
+      job.delay = 3 * STEPS;
+      job.split_gap = 2 * STEPS + $urandom_range(0, 500);
+      job.clear_with_first = (store == 1);
+      push(store, job);
+      wait_idle();
+      if (decisions[store] != decided + 1)
+        fail($sformatf("%s store filled while idle was not decided", store_name[store]));
+      else if (last_latency[store] != idle_latency)
+        fail($sformatf("%s decided %0d cycles after completion, an isolated header %0d", store_name[store],
+                       last_latency[store], idle_latency));
+    end
+  endtask
+
+  // The other store receives all of its cells, first to last, while a decode runs: FEC-frame cells
+  // in shuffled order every cycle during an L1 decode, then L1 cells at the mapper rate during an
+  // FEC-frame decode.
+  task automatic case_fill_during_other();
+    int waited = waited_count;
+    job_t job;
+    case_name = "fill_during_other";
+    push(0, header_job($urandom, 800, 300, MAPPER_SPACING));
+    job = with_order(header_job($urandom, 800, 300, 1), shuffled());
+    job.clear_with_first = 1'b1;
+    job.delay = 32 * MAPPER_SPACING + 40;
+    push(1, job);
+    wait_idle();
+    push(1, header_job($urandom, 800, 300, 1));
+    job = header_job($urandom, 800, 300, MAPPER_SPACING);
+    job.delay = 48;
+    push(0, job);
+    wait_idle();
+    if (waited_count != waited + 2)
+      fail($sformatf("%0d of 2 headers filled during the other decode waited", waited_count - waited));
+  endtask
+
+  // Both stores complete in the same cycle, in the same shuffled order, the FEC-frame store
+  // cleared with its first cell and so started two cycles later.
+  task automatic case_same_cycle_shuffled();
+    order_t order = shuffled();
+    job_t job;
+    case_name = "same_cycle_shuffled";
+    for (int n = 0; n < 2; n++) begin
+      push(0, with_order(header_job($urandom, 700, 400, 1), order));
+      job = with_order(header_job($urandom, 700, 400, 1), order);
+      job.clear_with_first = 1'b1;
+      job.delay = 2;
+      push(1, job);
+      wait_idle();
+      if (completed_at[0] != completed_at[1])
+        fail($sformatf("stores completed at cycles %0d and %0d", completed_at[0], completed_at[1]));
+    end
+  endtask
+
+  // An L1 header wrapped at a random cell, with a pause of one and a half decodes at the wrap,
+  // while FEC-frame headers are decoded back to back.
+  task automatic case_split_wrap();
+    job_t job;
+    case_name = "split_wrap";
+    job = wrapped(header_job($urandom, 900, 200, MAPPER_SPACING), $urandom_range(1, 31));
+    job.split_gap = 3 * STEPS / 2;
+    push(0, job);
+    repeat (3) begin
+      job = header_job($urandom, 900, 300, 1);
+      job.clear_with_first = 1'b1;
+      push(1, job);
+    end
+    wait_idle();
+  endtask
+
+  // Cells and clears for a store whose own decode runs. Cells without a clear are dropped, so the
+  // decision is the first header's. A clear abandons the decode, which then reports nothing, and
+  // the header after the clear is decided in its place. A clear in the cycle of the done pulse
+  // comes too late to withhold it.
+  task automatic expect_counts(input int store, input int decided, input int dropped);
+    if (decisions[store] != decided || abandoned[store] != dropped)
+      fail($sformatf("%s: %0d decided and %0d abandoned, expected %0d and %0d", store_name[store], decisions[store],
+                     abandoned[store], decided, dropped));
+  endtask
+
+  task automatic case_own_decode();
+    for (int store = 0; store < 2; store++) begin
+      int spacing = store ? 1 : MAPPER_SPACING;
+      int decided = decisions[store];
+      int dropped = abandoned[store];
+      job_t job;
+
+      case_name = "own_cells";
+      job = header_job($urandom, 900, 200, spacing);
+      job.hold = 1'b0;
+      push(store, job);
+      job = with_order(header_job($urandom, 900, 200, 1), shuffled());
+      job.clear = 1'b0;
+      job.delay = STEPS / 4;
+      push(store, job);
+      wait_idle();
+      expect_counts(store, decided + 1, dropped);
+
+      case_name = "repeated_cells";
+      job = with_order(header_job($urandom, 900, 200, spacing), shuffled());
+      job.count = 31;
+      job.hold = 1'b0;
+      push(store, job);
+      job = with_order(header_job($urandom, 900, 200, spacing), shuffled());
+      job.clear = 1'b0;
+      push(store, job);
+      wait_idle();
+      expect_counts(store, decided + 2, dropped);
+
+      case_name = "own_clear";
+      job = header_job($urandom, 900, 200, spacing);
+      job.hold = 1'b0;
+      push(store, job);
+      job = header_job($urandom, 900, 200, spacing);
+      job.clear_with_first = (store == 1);
+      job.delay = STEPS / 4;
+      push(store, job);
+      wait_idle();
+      expect_counts(store, decided + 3, dropped + 1);
+
+      // At a falling edge the cycle count names the rising edge that comes next, in either simulator.
+      case_name = "clear_at_done";
+      for (int offset = -2; offset <= 1; offset++) begin
+        int count = completions[store];
+        int target;
+        job = header_job($urandom, 900, 200, spacing);
+        job.hold = 1'b0;
+        push(store, job);
+        do @(negedge clk);
+        while (completions[store] == count);
+        target = completed_at[store] + idle_latency + offset;
+        do @(negedge clk);
+        while (cycle != target);
+        set_clear(store, 1'b1);
+        @(negedge clk);
+        set_clear(store, 1'b0);
+        repeat (LATENCY_MAX) @(posedge clk);
+        if (offset < 0) dropped++;
+        else decided++;
+        expect_counts(store, decided + 3, dropped + 1);
+      end
+    end
+  endtask
+
+  // A store that completes during the other decode and is cleared before its own starts is
+  // never decoded.
+  task automatic case_clear_waiting();
+    int decided = decisions[0];
+    int dropped = abandoned[0];
+    int count = completions[0];
+    job_t job;
+    case_name = "clear_waiting";
+    job = header_job($urandom, 900, 200, 1);
+    job.hold = 1'b0;
+    push(1, job);
+    job = header_job($urandom, 900, 200, 1);
+    job.hold = 1'b0;
+    job.delay = 40;
+    push(0, job);
+    do @(posedge clk);
+    while (completions[0] == count);
+    repeat (STEPS / 4) @(posedge clk);
+    set_clear(0, 1'b1);
+    @(posedge clk);
+    set_clear(0, 1'b0);
+    wait_idle();
+    repeat (WAITED_LIMIT) @(posedge clk);
+    expect_counts(0, decided, dropped + 1);
+  endtask
+
+  // A core reset in the middle of an L1 decode, with the FEC-frame store partly written. Nothing
+  // is decided from before the reset, the FEC-frame cells that follow it do not complete the
+  // store, and clean headers decode afterwards.
+  task automatic case_reset();
+    int count = completions[0];
+    int decided = decisions[0] + decisions[1];
+    job_t job;
+    case_name = "reset_in_decode";
+    job = header_job($urandom, 900, 200, MAPPER_SPACING);
+    job.hold = 1'b0;
+    push(0, job);
+    job = with_order(header_job($urandom, 900, 200, 1), shuffled());
+    job.split_at = 20;
+    job.split_gap = 32 * MAPPER_SPACING + 3 * STEPS;
+    push(1, job);
+    do @(posedge clk);
+    while (completions[0] == count);
+    repeat (STEPS / 2) @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    wait_idle();
+    repeat (WAITED_LIMIT) @(posedge clk);
+    if (decisions[0] + decisions[1] != decided) fail("a decision came from before the reset");
+
+    case_name = "after_reset";
+    push(0, header_job(16'h3C5A, 1024, 0, MAPPER_SPACING));
+    wait_idle();
+    push(1, header_job(16'hC3A5, 1024, 0, 1));
+    wait_idle();
+    if (decisions[0] + decisions[1] != decided + 2) fail("clean headers after the reset were not decided");
+  endtask
+
   task automatic case_ties();
     values_t zero;
     case_name = "ties";
@@ -577,6 +839,22 @@ module rm_decoder_tb #(
       int store = n % 2;
       push(store, tie_job(2 + (n % 5 == 4), n % 2, (n / 2) % 3, store ? 1 : MAPPER_SPACING));
       wait_idle();
+    end
+  endtask
+
+  // Combined values of +-2^k at every position leave many codewords tied at the largest
+  // magnitude. A value bit stuck at either level then moves the decision in about half of
+  // the headers, so each weight gets eight.
+  task automatic case_bit_weights();
+    case_name = "bit_weights";
+    for (int weight = 0; weight < 7; weight++) begin
+      for (int n = 0; n < 8; n++) begin
+        int store = n % 2;
+        values_t y;
+        for (int i = 0; i < 32; i++) y[i] = $urandom_range(0, 1) ? (1 << weight) : -(1 << weight);
+        push(store, value_job(y, store ? 1 : MAPPER_SPACING));
+        wait_idle();
+      end
     end
   endtask
 
@@ -618,21 +896,30 @@ module rm_decoder_tb #(
     repeat (5) @(posedge clk);
 
     case_isolated();
+    case_idle_fill();
     case_collisions();
+    case_fill_during_other();
     case_same_cycle();
+    case_same_cycle_shuffled();
     case_split();
+    case_split_wrap();
     case_back_to_back();
+    case_own_decode();
+    case_clear_waiting();
+    case_reset();
     case_ties();
+    case_bit_weights();
     case_noise();
     case_random();
     case_name = "end";
     repeat (WAITED_LIMIT) @(posedge clk);
 
-    if (completions[0] != decisions[0] || completions[1] != decisions[1])
-      fail("a completed store was never decided");
+    if (completions[0] != decisions[0] + abandoned[0] || completions[1] != decisions[1] + abandoned[1])
+      fail("a completed store was neither decided nor abandoned");
     if (tie_headers < 19) fail($sformatf("only %0d headers had tied correlations", tie_headers));
     $display("decisions: %0d L1, %0d FEC-frame, %0d waited, %0d with tied correlations", decisions[0],
              decisions[1], waited_count, tie_headers);
+    $display("abandoned: %0d L1, %0d FEC-frame, in a run of %0d cycles", abandoned[0], abandoned[1], cycle);
     $display("latency LANES %0d: idle %0d to %0d cycles (limit %0d), waited at most %0d (limit %0d)", LANES,
              idle_min, idle_max, IDLE_LIMIT, waited_max, WAITED_LIMIT);
     if (errors == 0) $display("BENCH PASS");
