@@ -44,7 +44,7 @@ module slice_buffer (
     reg  [31:0] cell_bytes;         // shifts out a byte per cycle to the channels
     reg  [3:0]  bytes_left;         // one bit per byte still to cross
     // verilator lint_off UNUSEDSIGNAL
-    reg         cell_noise;         // kept for the next stepping's ingress-noise flag, unused here
+    (* keep *) reg cell_noise;      // ingress-noise flag for the ECO revision, read by nothing here
     // verilator lint_on UNUSEDSIGNAL
     reg         token_valid;
     reg         token_end;
