@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work, against the requirements and the plan alone. Each
 finding below came with a concrete failing case. We fixed the plan for every one and eased no
 requirement. A second reading of the plan later added cases S1 to S5, which were entered in the
-specification and the test plan in the same way. L1 was found in the trial layouts and is open.
+specification and the test plan in the same way. L1 was found in the trial layouts, and the plan's
+second revision (routing the spine) answers it. That revision was reviewed in the same way, which
+gave V1 to V5.
 
 The last column names the bench run (``+test=NAME``), script or flow run that covers the case.
 Where that run is not yet passing, the miss is listed in ``tb/pending`` or ``signoff/pending``
@@ -143,10 +145,58 @@ and in the README.
      - At 48% and 1.4:1 the two rows of macros leave a spine whose rows cannot hold the logic at
        the plan's 65% after the tree and repair. With the plan's own S of 0.38 mm2 the spine is
        about 243 um high and would reach about 70%. With the measured 0.497 mm2 it is 293 um
-       high and reaches 79.7%. A channel half beyond its group holds only about 11,000 um2 at
-       65%, and no unit with a narrow interface to the spine is large enough to move.
+       high and reaches 79.7%, and the trial global route overflows by 19,785 horizontal tracks
+       there (r27).
      - high
-     - None yet. The outline and utilization are the specification's, so closing it needs a
-       decision on the plan (the 65% limit, the macro arrangement or the decoder and parser
-       sizes).
-     - Runs r05, r10, r18 and r22, ``spine_density`` in ``signoff/pending``.
+     - The arrangement, outline and utilization stay. The criterion becomes the specification's
+       own (no global-route overflow in the spine, the channel halves and the feedthroughs), with
+       65% as the aim. Repair growth, crossings per spine cut, channel rows and port stages in
+       the feedthroughs bring the spine down (the plan, routing the spine).
+     - Overflow per region after the tree and repair (``make check-overflow``) and region
+       densities, in the run records from r29 on.
+   * - V1
+     - A budget of about 170 crossing nets per cut from met3 alone cannot be met. At x = 2,100 um
+       the fixed traffic (slice read merges 96, 5B write 44, 5T about 50, active set 24) already
+       takes 214, and no cut through a 16-lane transform unit carries fewer than 160 nets. r05
+       also shows overflow that comes with local density, not only with long nets.
+     - high
+     - The budget counts met1 at 55% and met3 at 80% (about 820 tracks), leaves the cells' own
+       share and charges the fixed traffic first. 65% stays the aim beside it.
+     - ``scripts/net_traffic.py`` on every placed design: crossings of every cut against the
+       budget, and region densities, before and after the RTL changes.
+   * - V2
+     - Comparisons beside a table that the parser writes in mid-symbol: a notch moved from bins
+       600-647 to 800-847 and written at bin 700 drops both notches in that symbol (96 carriers for
+       48), leaving 46 stale cells unmarked. A block refused after its notch records changes the
+       mapping for 448 symbols.
+     - high
+     - The mapper compares against a copy of the set in use beside its comparators, switched only
+       at a data symbol start. A refused block never reaches it.
+     - ``l1_change`` with a notch moved by a block that arrives in mid-symbol and a block refused
+       after its notch records, cell for cell against the model.
+   * - V3
+     - Moving whole narrowed units into the channel halves names units that do not fit: a half
+       holds about 11,000 to 14,000 um2 beyond its group, against 85,000 um2 for a narrowed
+       decoder unit and 132,000 for the parser, and the units that fit took their mouths to 113
+       to 183% (r22).
+     - medium
+     - The channel rows are won by freeing mouth nets first (write data crossing a few bits at a
+       time), then placing units whose interfaces were counted at the mouth before the run.
+     - Net traffic per mouth before and after, and the channel count on the repaired layout.
+   * - V4
+     - Keeping repair buffers inside the groups does not help (r25: 447 buffers moved, 279 nets
+       still crossing ch34 bottom against about 105), because buffers that split load by load
+       send every branch across the mouth.
+     - high
+     - Each net's loads beyond a mouth get one buffer standing at the mouth, so that repair
+       splits them on the far side (``flow/mouths.tcl``).
+     - Channel count on the repaired layout in CI, and mouths at 75% or less after the tree and
+       repair (r29: ch34 bottom from 186% to 82%).
+   * - V5
+     - With each transform unit holding its store copies on the decoder's lane clock, which runs
+       only during a decode, L1 cells that arrive while the decoder is idle are never written and
+       no decode ever starts.
+     - high
+     - Each store has its own clock gate, enabled by its write and clear.
+     - Decoder unit bench at 16, 32 and 64 lanes: a store filled while the decoder is idle, and
+       one filled during the other source's decode.

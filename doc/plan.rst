@@ -175,16 +175,87 @@ field names of the standard's clause on L1 part 2 signalling data (layout and wi
 
 Bytes after the last record are ignored. A block with NUM_DSLICE of 0 or above 8, NUM_NOTCH
 above 16, more than 32 PLPs, GUARD_INTERVAL above 1, or too few bytes for its records is refused
-as unsupported. A block that the FEC decoder marks failed is discarded whole. The parser builds
-the tables in a staging copy and commits a good block to the visible tables in one cycle, so the
-ring always reads a complete block.
+as unsupported. A block that the FEC decoder marks failed is discarded whole. The parser keeps
+one copy of the tables and writes each entry as its record arrives. A block refused after its
+head may have overwritten entries, so its refusal clears the table counts, and the ring reads
+the tables only while STATE.L1_VALID is 1. The tables are read where they are kept, one entry at
+a time, by the ring's TABLE_SELECT copy and by the set search, and no other unit sees them.
 
-After a commit the parser derives the active set: the slice whose DSLICE_ID equals SEL_SLICE and
-the PLP whose PLP_ID equals SEL_PLP within it. It walks the slice's carriers once, with four
+After a good block the parser derives the active set: the slice whose DSLICE_ID equals SEL_SLICE
+and the PLP whose PLP_ID equals SEL_PLP within it. It walks the slice's carriers once, with four
 counters in parallel, to count the cells of each scattered-pilot phase, and takes the frame
-length, GUARD_INTERVAL and all notches. A set equal to the current one changes nothing. A new set
-is taken by the cell mapper and the slice buffer together at the next data symbol start, and by
-the header tracker when the first cell mapped under it returns from the time de-interleaver.
+length, GUARD_INTERVAL and all notches. A set equal to the one offered last changes nothing. A
+new set is taken by the cell mapper and the slice buffer together at a data symbol start, and by
+the header tracker when the first cell mapped under it returns from the time de-interleaver. The
+interface note gives the exact timing under *Active set*.
+
+Active set delivery
+~~~~~~~~~~~~~~~~~~~
+
+The set is 566 bits, of which the mapper needs 529 for its slice, pilot and notch tests. Sent in
+parallel it would cross the spine from the parser at the west end to the tracker at the east
+end, so the parser sends it over a narrow port of 18 nets instead: a 3-bit operation and a
+14-bit word from the parser, and one reply wire from the mapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - op
+     - name
+     - meaning
+   * - 0
+     - idle
+     -
+   * - 1
+     - word
+     - the next of the 41 words of a set, one per cycle, paused while the ring reads a table
+   * - 2
+     - check
+     - all 41 words are sent, and the mapper offers the set if it differs from the one
+       offered last, answering on the reply wire two cycles later
+   * - 3
+     - cancel
+     - a delivery was cut short
+   * - 4
+     - drop
+     - the selected slice or PLP is missing while the set offered last was valid, so mapper
+       and tracker are offered an invalid set
+   * - 5
+     - offer
+     - to the tracker, after a reply: the checked set is offered, and the word holds PLP_START
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - words
+     - content
+   * - 0 to 31
+     - notch n as NOTCH_START in bits 15:0 and NOTCH_WIDTH in bits 27:16, bits 13:0 in word 2n
+       and bits 27:14 in word 2n + 1, zero at and past NUM_NOTCH
+   * - 32 to 38
+     - from bit 0 up: slice start 16, slice end 16, counts N_0 to N_3 of 12 each, GUARD_INTERVAL
+       1, NUM_NOTCH 5, C2_FRAME_LENGTH 10, two zero bits
+   * - 39
+     - PLP_START
+   * - 40
+     - PLP_ID in bits 7:0
+
+The words shift through a shadow copy in the mapper, and each word is compared with the word of
+the previous set that leaves the shadow at the same time. A full delivery therefore both loads
+the shadow and tells whether anything changed, with one 14-bit comparator. The mapper keeps the
+set in use in registers beside its comparators and loads them from the shadow only at a data
+symbol start. The tracker takes PLP_ID from the last word and PLP_START from the offer. Zero
+notches never match, so the mapper needs no notch valid bits, and NUM_NOTCH is sent for the
+comparison alone.
+
+The parser sends the words after the count walk, from its candidate registers and from the notch
+table through its read port. A block that writes a table entry, is refused after its head or
+ends good during the search stops it. If words were already sent, the parser also
+sends a cancel, because the shadow then holds parts of two sets. The mapper then withdraws any
+set that was waiting, and it treats the next set as new whatever it compares to. While a
+delivery is in progress the mapper does not take a waiting set.
 
 Slice de-interleaving
 ---------------------
@@ -248,9 +319,88 @@ transform, whose output l gives m[5:1]. The largest magnitude wins, the first in
 then l on a tie, and m0 is 1 when that correlation is negative. ``LANES`` outputs are formed per
 cycle (16, 32 or 64, default 32).
 
-Each source has its own combine store. A started decode finishes, then the store that completed
-first goes next, the L1 store first on a tie (review finding R2). A decision therefore follows a
-completed store within 2 x 32,768 / ``LANES`` cycles.
+The lanes are built as ``LANES`` / 16 transform units of 16 lanes each. In every step a unit
+forms one half (m5) of the transform of one coset and searches its own 16 correlations, so only
+the largest magnitude, its sign and its 4-bit lane leave the unit, 19 signals in all. A merge
+across the units keeps the lower unit on a tie, and a register holds the best result of the
+decode so far.
+Registers follow transform stages 3, 1 and 0, compare levels 2 and 4 inside each unit, and the
+merge when there are two or four units.
+
+Stores
+~~~~~~
+
+Each transform unit keeps its own copy of both stores, one for L1 headers and one for FEC-frame
+headers. A copy holds the 32 combined values of 9 bits (288 flops), and its values feed only its
+own unit. The cells reach every copy over a write port of 25 nets per source (valid, index, both
+soft values and three flags), driven by a fill state that the decoder keeps once per source:
+
+- The I of cell j is added to value j and its Q, with the scrambling sign removed, to value
+  j + 2. The fill state marks whether the value already holds its other half. If it does, the
+  half is added to it, otherwise the half replaces it, so a clear never writes the copies and
+  the values need no reset.
+- A cell whose index was already written since the last clear is dropped, so a complete store
+  keeps its values until the next clear.
+- A store is complete in the cycle its 32nd distinct index is written. The last cell is written
+  into every copy at the end of the cycle after it reaches the decoder, one cycle before the
+  first step can read the store.
+
+Each copy has its own clock gate, enabled by a write from its port. Because a clear changes only
+the fill state, the gate has no clear term. The copies run from the core clock and not from the
+lane clock, because the lane clock runs only from a decode's start until its last step has left
+the pipeline, and cells arrive at any time. With 32 lanes the decoder has five gates, the lane
+gate and four store gates.
+
+Decode order
+~~~~~~~~~~~~
+
+A store waits from the cycle it completes until its decode starts. When the decoder is free, the
+store that completed first goes next, the L1 store first on a tie (review finding R2).
+
+A store is not refilled while a decode reads it:
+
+- Cells for that source without a clear are dropped, because the store is complete.
+- A clear of that source abandons the decode at once, and no result is given for it. The decoder
+  stays busy until the steps already issued have left the pipeline, and is free again eight
+  cycles after the clear at most. The store takes the next header from the clear on, including a
+  cell in the same cycle as the clear.
+- A clear in the cycle before the done pulse still withholds the result. A clear in the cycle of
+  the pulse comes too late, and the result stands.
+- A clear of a store that waits drops it without a decode.
+
+A core reset abandons a decode and empties both stores.
+
+Decode time
+~~~~~~~~~~~
+
+A decode takes 32,768 / ``LANES`` steps. Counted from the cycle that completes the store, a
+decision follows within 32,768 / ``LANES`` + 64 cycles on an idle decoder, and within
+2 x 32,768 / ``LANES`` + 64 cycles when the other store's decode comes first. The unit bench
+holds every decision to these limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - transform units
+     - steps
+     - completion to decision, idle decoder
+     - longest wait seen in the unit bench
+   * - 16
+     - 1
+     - 2,048
+     - 2,057 cycles
+     - 4,112 cycles
+   * - 32
+     - 2
+     - 1,024
+     - 1,034 cycles
+     - 2,066 cycles
+   * - 64
+     - 4
+     - 512
+     - 522 cycles
+     - 1,042 cycles
 
 Header tracking
 ---------------
@@ -276,7 +426,7 @@ Memories
 All ten macros use port 0 only, with port 1 tied off. Read data appears after the falling edge
 and is captured at the next rising edge by flops placed at the macro's pins. The two macros of a
 facing pair share address and write data, and their captured read data is merged in the channel,
-so about 80 wires leave a pair's channel instead of 140.
+so that the two macros' wires cross the channel's mouth once.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +454,72 @@ reader likewise selects its 10-bit cell in a register per channel (3T and 4T in 
 east channel), so only the chosen cell leaves each channel. Trial placements showed that a
 single merge of all banks left two to three times as many read wires crossing the channel
 mouths.
+
+Write data crosses each mouth a few bits per cycle into a write register beside the macros, and
+the macros are written from there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - channel half
+     - lane
+     - cycles
+   * - ``u_slice_buffer.wr_1t2t_data``
+     - ch12 top
+     - 8 bits
+     - 4
+   * - ``u_slice_buffer.wr_1b2b_data``
+     - ch12 bottom
+     - 8 bits
+     - 4
+   * - ``u_slice_buffer.wr_3b4b_data``
+     - ch34 bottom
+     - 8 bits
+     - 4
+   * - ``u_slice_buffer.wr_5b_data``
+     - east bottom
+     - 8 bits
+     - 4
+   * - ``u_preamble_reader.wr_3t4t_data``
+     - ch34 top
+     - 10 bits
+     - 3
+   * - ``u_preamble_reader.wr_5t_data``
+     - east top
+     - 10 bits
+     - 3
+
+Slice buffer writes
+~~~~~~~~~~~~~~~~~~~
+
+Write data crosses each slice mouth eight bits at a time. From the cycle after a cell arrives,
+the cell register in the spine shifts it out a byte per cycle for four cycles, and the write
+register of every pair shifts the byte in, so all four hold the cell from the fifth cycle on. The
+walk places the cell as before, but the macro write issues only once the last byte is on its
+way, up to three cycles after the placement. Reads retry against the write when it issues, so
+the conflict rule and the four-cycle read path are unchanged.
+
+This is safe at one cell in nine cycles. A placed cell issues at the latest in the cycle in
+which the next cell arrives, and that cell's first byte reaches the write registers a cycle
+later, so a write register never changes before its write. The walk, the overrun check
+and the end of a symbol keep their timing. The first read of a finished symbol can come in the
+cycle in which its last write issues, and it then retries if it is for the same pair.
+
+Preamble store writes
+~~~~~~~~~~~~~~~~~~~~~
+
+A store word crosses its mouth one 10-bit cell per cycle. The port stage shifts the word out over
+three cycles into the write registers of ch34 top and east top, and the write issues with the
+last cell.
+
+Words are usually 27 cycles apart, but not always. The held first word of a wrapped symbol is
+completed nine cycles after the word before it, and a symbol that ends with open words (after
+CONTROL.RUN goes low, or at a break in the store addresses) flushes two words on consecutive
+cycles. The writer therefore leaves at least three cycles between words. A cell then waits for
+at most two writes and is taken within six cycles, and the two flushes at a symbol's end are done
+before the first cell of the next symbol, which the mapper sends eight cycles after the symbol
+start. A longer transfer would need a queue in the spine.
 
 Floorplan
 ---------
@@ -342,6 +558,66 @@ outline is too small; channel traffic is then reduced, and the utilization is ne
   south ports' buffers in ch34 bottom (run r19). The clk_core root sits in the south port rows.
 
 The measured S, the outline and the channel counts of each run are in ``runs/``.
+
+Routing the spine
+~~~~~~~~~~~~~~~~~
+
+The first trial layouts of the full netlist (36,200 cells at 32 lanes, S = 0.497 mm2) placed the
+spine at 72% and reached about 80% with the tree and repair, and the trial global route overflowed
+by about 19,800 horizontal tracks there (run r27). Two loads share the spine's horizontal tracks:
+the short nets of its own cells at that density, and the nets that cross each vertical cut of the
+spine. With the channels opened to logic (run r05) the spine fell to 65% and its overflow to about
+2,000, while every channel mouth went above 120%.
+
+We keep the two rows of five rotated macros, because no other arrangement of the ten macros does
+better at this outline:
+
+- The core is about 2,334 by 1,662 um, and the macros cover 73% of it.
+- Unrotated, three macros fit across the core, and four rows would need 1,666 um of height, so
+  at most nine fit. Rows that mix rotated and unrotated macros hold eight, or turn pin edges
+  against macro backs.
+- Two rows of five rotated macros fit. The core height less 2 x 683.1 um fixes the spine height,
+  and the core width less 5 x 416.54 um fixes the sum of the channel widths, each on its own.
+- A smaller S does not help. At 48% the free area is S / 0.48, so it shrinks about twice as fast
+  as the logic, and the channels fall below their counted widths.
+
+The criterion is the specification's own: after the tree and repair the global route has no
+overflow in the spine, in any channel half or in gap23 and gap45, and the detailed route has no
+DRC. Region density stays a reported figure, with 65% in the spine as the aim, since r05 shows
+that density nearly routing.
+
+The spine's horizontal capacity comes from met1 and met3. At 293 um the spine has 862 met1 and
+431 met3 tracks, and after the global route's adjustments (0.45 on met1, 0.2 on met3) about 820
+remain. In r05 the worst cut used 70% of its tracks at 65% density and the spine still overflowed
+by 2,028, so the cells' own nets take at least 30% of the tracks there. We leave them 40% and
+budget 490 crossing nets per cut. The fixed traffic is charged first: at x = 2,100 um the slice
+read merges (96), the 5B write (44), the 5T read (about 50) and the active set (24) already take
+214. No cut through a 16-lane transform unit carries fewer than 160 nets, so the decoder units
+must keep their wide buses inside. ``scripts/net_traffic.py`` counts every cut of a placed
+design, 25 um apart, against this budget.
+
+Four measures bring the spine down, each judged at placement and global route with a run record:
+
+1. Repair growth. Repair added 9% of S in r27, mostly for the design-wide 0.5 ns transition
+   limit, which came from the SRAM inputs. The SRAM inputs keep 0.5 ns and clock nets keep
+   0.5 ns, and data nets get 1.0 ns, derived in the timing budgets. Repair crosses each channel
+   mouth once per net: a net with two or more loads beyond a mouth gets one buffer there, and
+   the loads are split on the far side.
+2. Crossings. Each transform unit of the decoder keeps its own copy of each header store and
+   searches its own lanes, so only a magnitude, a sign and a lane leave it. The parser's tables
+   are read where they are kept, one entry at a time, and the mapper's slice and notch
+   comparisons run against a copy of the set in use beside the comparators, switched only at a
+   data symbol start.
+3. Channel rows. Cells reach the slice buffer at most once in nine cycles, and the preamble
+   writer leaves at least three cycles between store words, so the write data crosses each mouth
+   a byte or a cell at a time into a register in the channel group (see the slice buffer and
+   preamble store writes). The nets freed at each mouth make room in the free rows beyond the groups for
+   units with narrow interfaces, each counted at its mouth before the run.
+4. Feedthroughs. The port rows in gap23 and gap45 hold the fec and dmp port stages, where their
+   spine side is no wider than the port.
+
+Three different attempts that miss the criterion leave it listed with its best figure and cause,
+and the full pass then goes on from the best routed layout.
 
 Clocking and resets
 -------------------
@@ -384,6 +660,12 @@ The SRAM read path starts at the falling edge (6.08 ns) plus 0.58 ns clock to da
 view derated by 10%), which leaves about 4.3 ns to a capture flop within 100 um of the pins. The
 macros' 0.04 ns slew limit on address and mask pins is met by no cell, so it stands under
 ``[[timing.macro_pin]]`` with the constraints' own limit.
+
+Data nets may reach a transition of 1.0 ns. The cell library is characterized to 1.5 ns, and we
+keep a third of that for extracted wire beyond the placement estimate. At ss a gate driven at
+1.0 ns is about 0.25 ns slower than one driven at 0.5 ns (buf_4 and nand2_2 at a light load), a
+fifth of a full-adder delay, and setup repair buffers the few critical nets anyway. Clock nets
+keep 0.5 ns for skew and hold, and the SRAM inputs keep the 0.5 ns of their view.
 
 .. list-table::
    :header-rows: 1

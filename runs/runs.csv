@@ -32,3 +32,8 @@ r24,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64
 r25,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,repair,497483,48.13,72.6,79.8,544356,,,,,,,ch12 top,69.6,not run,,,,,r23 with repair buffers joined to the group of their loads; no fewer nets across the mouths (not kept)
 r26,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,497483,48.13,72.4,79.6,544695,-0.240,-0.593,-1.741,0.100,25042,2820,ch12 top,70.4,not run,3.97,3.650,,561838,r23 with the output registers in the spine at the gap ends; regions kept the tree's buffers out (not kept)
 r27,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,497483,48.13,72.4,79.6,542009,0.377,0.000,1.659,0.103,19785,2008,ch12 top,70.4,not run,3.37,0.216,-0.110,557889,r26 with the port and output regions removed after global placement; port buffers in the port rows
+r28,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off (whole run),497483,48.13,72.4,79.6,542009,-0.740,-2.0,1.058,0.073,19785,2008,ch34 bottom,185.8,0,3.23,0.339,,557889,r27 taken through detailed route (0 violations in 6 minutes); extracted timing from the sign-off run
+r29,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,497483,48.13,72.4,79.6,517342,0.392,0.000,,0.106,22870,2485,ch34 bottom,81.9,not run,,,,526410,mouth buffers at the mouth line; data nets at 1.0 ns transition
+r30,commit f7fcb65,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,70.6,77.7,504237,0.392,0.000,,0.100,10633,816,ch34 bottom,51.2,not run,,,,512966,write data across the mouths a byte or a cell at a time
+r31,commit 3c96ed8,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,68.5,75.3,,0.398,0.000,,0.103,9638,566,gap23 bottom,66.0,not run,,,,499958,active set delivered a word at a time; parser without its set copy
+r33,commit 183e82f,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,70.5,77.6,524449,0.398,0.000,,0.102,22522,7249,gap45 top,65.0,not run,,,,531805,decoder store copies in each transform unit; widest spine cut 1085 nets (not kept as the layout base)

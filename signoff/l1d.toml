@@ -1,4 +1,4 @@
-include = "signoff/l1d.limits.toml"
+include = ["signoff/l1d.limits.toml", "signoff/l1d_power.toml"]
 design = "design.json"
 
 [files]
