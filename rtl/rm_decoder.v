@@ -52,33 +52,35 @@ module rm_decoder #(
     // FILL STATE
     // The 12-bit component shifted right by four already lies in -128..127, so its
     // saturation to eight bits reduces to taking the upper bits.
-    wire [24:0] l1_port;
+    wire [23:0] l1_port;
     wire        l1_filled;
-    wire [24:0] fh_port;
+    wire [23:0] fh_port;
     wire        fh_filled;
 
     rm_header_fill u_l1_fill (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .clear  (l1h_clear),
-        .valid  (l1h_valid),
-        .index  (l1h_index),
-        .re     (l1h_re[11:4]),
-        .im     (l1h_im[11:4]),
-        .port   (l1_port),
-        .filled (l1_filled)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .clear   (l1h_clear),
+        .valid   (l1h_valid),
+        .index   (l1h_index),
+        .re      (l1h_re[11:4]),
+        .im      (l1h_im[11:4]),
+        .port    (l1_port),
+        .filled  (l1_filled)
     );
 
     rm_header_fill u_fh_fill (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .clear  (fh_clear),
-        .valid  (fh_valid),
-        .index  (fh_index),
-        .re     (fh_re[11:4]),
-        .im     (fh_im[11:4]),
-        .port   (fh_port),
-        .filled (fh_filled)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .clear   (fh_clear),
+        .valid   (fh_valid),
+        .index   (fh_index),
+        .re      (fh_re[11:4]),
+        .im      (fh_im[11:4]),
+        .port    (fh_port),
+        .filled  (fh_filled)
     );
 
     // DECODE ORDER

@@ -7,8 +7,8 @@ module rm_fht_unit #(
     input  wire        lane_clk,
     input  wire        rst_n,
     input  wire        scan_en,
-    input  wire [24:0] l1_port,         // store write ports, from the fill state
-    input  wire [24:0] fh_port,
+    input  wire [23:0] l1_port,         // store write ports, from the fill state
+    input  wire [23:0] fh_port,
     input  wire        source_fh,       // the decode reads the FEC-frame store
     input  wire [9:0]  coset,           // m[15:6]
     input  wire        upper,           // m[5]

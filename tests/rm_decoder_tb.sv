@@ -260,7 +260,7 @@ module rm_decoder_tb #(
 
   // REFILL RULE
   // The store under decode takes no cell until the decode ends or is abandoned by a clear.
-  wire [1:0] store_write = {dut.fh_port[24], dut.l1_port[24]};
+  wire [1:0] store_write = {dut.fh_port[23], dut.l1_port[23]};
 
   always @(posedge clk) begin
     if (rst_n && dut.busy && !dut.stale && store_write[dut.source_fh])
