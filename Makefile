@@ -145,20 +145,26 @@ equiv: $(EQUIV_DIR)/place.pass
 equiv-synth: $(EQUIV_DIR)/synth.pass
 
 # SIGN-OFF
-# SIGNOFF_CHECKS lists the project's own checks that the sign-off command does not make. ECO_TARGETS names what
-# the ECO revision builds, and its configuration runs when it exists.
+# SIGNOFF_CHECKS lists the project's own checks that the sign-off command does not make, and ECO_CHECKS those of
+# the ECO revision, whose configuration runs when it exists. The two revisions' sign-off runs go side by side,
+# the ECO revision's after its own layout, each with its log in the build folder.
 SIGNOFF_CHECKS := rm-bench xcheck check-floorplan check-channels check-overflow check-power-sources
-ECO_TARGETS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
+ECO_CHECKS := $(if $(ECO_CONFIG),eco-count eco-equiv eco-scan)
 .PHONY: signoff power-sources check-power-sources ci
 
 # The scan flush runs on the routed netlist, whose chains follow the stitch report.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF) $(ECO_TARGETS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF)
+	@mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) || status=1; \
-	$(if $(ECO_CONFIG),$(MAKE) eco-signoff || status=1;) \
+	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
+	$(if $(ECO_CONFIG),$(MAKE) eco-signoff > $(BUILD)/logs/signoff_eco.log 2>&1 & eco=$$!;) \
+	wait $$base || status=1; \
+	$(if $(ECO_CONFIG),wait $$eco || status=1;) \
+	tail -3 $(BUILD)/logs/signoff_base.log; \
+	$(if $(ECO_CONFIG),tail -3 $(BUILD)/logs/signoff_eco.log;) \
 	$(MAKE) scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Feed points for the IR-drop check, where the chip's met5 straps cross the block's met4 straps. The committed

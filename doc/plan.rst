@@ -61,7 +61,8 @@ Units
      - de-interleaves the wanted slice in place in seven macros and sends it east
      - core
    * - ``rm_decoder``
-     - soft RM(32,16) decoder for L1 and FEC-frame headers, two combine stores
+     - soft RM(32,16) decoder for L1 and FEC-frame headers, a combine fill per header source and a
+       copy of both stores in each transform unit
      - core
    * - ``header_tracker``
      - finds FEC-frame headers in the returned cells and forwards the selected PLP
@@ -146,7 +147,7 @@ codeword, and the block is refused as unsupported.
 
 The demapper works on v = 2 x + 1 for x = i4 or q4, so v is odd in -15..15. The CSI weight w is
 0, 2, 3 or 4 for codes 0 to 3, so code 0 is an erasure. A sign bit uses y = v, an amplitude bit
-y = 9 - |v|, and the LLR is sign(y) min(15, (|y| w) >> 2), positive for bit 0. The reader sends
+y = 9 - ``|v|``, and the LLR is sign(y) min(15, (``|y|`` w) >> 2), positive for bit 0. The reader sends
 the 16,200 LLRs as 4,050 beats of four, once the L1 header of preamble symbol 0 is decoded and
 the preamble has ended. A new preamble abandons a stream in progress.
 
@@ -331,25 +332,63 @@ Stores
 ~~~~~~
 
 Each transform unit keeps its own copy of both stores, one for L1 headers and one for FEC-frame
-headers. A copy holds the 32 combined values of 9 bits (288 flops), and its values feed only its
-own unit. The cells reach every copy over a write port of 25 nets per source (valid, index, both
-soft values and three flags), driven by a fill state that the decoder keeps once per source:
+headers. A copy holds the 32 combined values of 9 bits (288 flops) and is only written. Its
+register outputs go to its own unit's transform and nowhere else, and only the unit's peak leaves
+the unit. The sums are formed once per source, in a fill state that the decoder keeps centrally:
 
-- The I of cell j is added to value j and its Q, with the scrambling sign removed, to value
-  j + 2. The fill state marks whether the value already holds its other half. If it does, the
-  half is added to it, otherwise the half replaces it, so a clear never writes the copies and
-  the values need no reset.
+- The I of cell j belongs to value j and its Q, with the scrambling sign removed, to value
+  j + 2. For every value the fill state keeps the half that came first, as 8 bits before the
+  sign is removed (256 flops per source), and a mark for every cell written since the last
+  clear.
+- In the cycle after a cell is accepted, the fill state reads the held halves of values j and
+  j + 2 at the cell's index and adds the new halves to them where the partner cell is marked.
+  A half without its partner is sent alone, and the sum replaces it when the partner arrives. A
+  clear changes only the marks, so neither the halves nor the copies need a reset.
+- The values go to every copy over a write port of 24 nets per source (write, index, value j,
+  value j + 2). A copy decodes the index locally and loads the two values into entries j and
+  j + 2.
 - A cell whose index was already written since the last clear is dropped, so a complete store
   keeps its values until the next clear.
-- A store is complete in the cycle its 32nd distinct index is written. The last cell is written
-  into every copy at the end of the cycle after it reaches the decoder, one cycle before the
-  first step can read the store.
+- A store is complete in the cycle its 32nd distinct index is written. That cell's values reach
+  the port register one cycle later and every copy at the end of the cycle after that, which is
+  the last cycle before the first step reads the store. The unit bench fails on any copy write
+  during the decode of that store, so a last write that comes one cycle late is caught there.
 
-Each copy has its own clock gate, enabled by a write from its port. Because a clear changes only
-the fill state, the gate has no clear term. The copies run from the core clock and not from the
-lane clock, because the lane clock runs only from a decode's start until its last step has left
-the pipeline, and cells arrive at any time. With 32 lanes the decoder has five gates, the lane
-gate and four store gates.
+We add once, centrally, because the earlier copies each read their own 32 values back through a
+32-to-1 multiplexer and a 9-bit adder. In the placed design those read-back structures spread
+along the logic spine between the macro rows. A vertical cut through the decoder carried up to
+1,085 nets there, against 575 with the older central stores, and the trial global route
+overflowed. A copy is now a bank of registers with an index decode, and the central add costs
+one register stage on the way to the copies.
+
+Each copy has its own clock gate, enabled by the write from its port, and the held halves of
+each source have one enabled by an accepted cell. The port's data registers sit behind the
+source's gate, so its long nets stay quiet between cells. Because a clear changes only the
+marks, no gate has a clear term. The halves and copies run from the core clock and not from
+the lane clock, because the lane clock runs only from a decode's start until its last step has
+left the pipeline, and cells arrive at any time. With 32 lanes the decoder has seven gates: the
+lane gate, two for the halves and four for the copies.
+
+Hierarchical synthesis at 32 lanes gives these figures for the decoder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - copies reading back
+     - write-only copies
+   * - one store copy (four)
+     - 1,126 to 1,155 cells
+     - 706 to 718 cells
+   * - fill state (two)
+     - 217 and 225 cells
+     - 1,271 and 1,304 cells
+   * - decoder
+     - 15,687 cells, 171,618 um2
+     - 16,152 cells, 185,143 um2
+
+The decoder grows by 465 cells, most of them the 512 flops of the held halves. The nets across
+the spine have not yet been counted on a placement with write-only copies.
 
 Decode order
 ~~~~~~~~~~~~
@@ -642,8 +681,8 @@ The clk_core tree starts at the south pin under gap23, rises to the spine centre
 east and west along it. We aim at 3.0 ns of insertion delay at ss and 0.3 ns of skew, and balance
 each macro's clk0 against its capture flops within 0.15 ns. clk_ring stays local to the ring
 node. Clock gates (sdlclkp behind ``clock_gate``, scan_en on the test enable) switch off the
-decoder lanes between headers, the preamble reader while idle, and each parser table except
-at a commit.
+decoder lanes between headers, each decoder store copy and combine fill except on a write, the
+preamble reader while idle, and each parser table except at a commit.
 
 Both resets are asserted asynchronously and released through ``reset_sync`` in their own domain.
 In test mode each domain's reset comes straight from its port. The block has one level, so no
@@ -693,7 +732,9 @@ The grid is met1 rails and met4 straps, and the block's supply pins are the met4
 chip's met5 straps join them, and static IR drop is computed with the feed points where the
 chip's straps cross ours, at the pitch in ``doc/integration.rst``. Each macro is taken at its
 Liberty power plus 5 mW. Logic is expected at 20 to 40 mW and the macros at about 70 mW, so a
-rail carries about 60 mA. The limit of 3% is 54 mV at the typical corner.
+rail carries about 60 mA. The limit of 3% is 54 mV at the typical corner. The chip's grid drops
+on the way to our feed points and the two drops add, so the block takes half: 1.5% (27 mV), held
+by the sign-off configuration, and the chip keeps the other half (the integration notes).
 
 Test
 ----

@@ -395,10 +395,29 @@ dict for {half boxes} $channel_free {
 
 # PORT ROWS
 # The first register of every input of a pin group at a feedthrough's end is placed in the port
-# rows beside the pins, so that only its output crosses the mouth. Output registers stay in the
-# spine with their hold gates, whose loop would otherwise cross the mouth twice, but in a box at the
-# gap's end of the spine. Placed anywhere along the spine, their long wires were buffered on the
-# way up the nearest channel.
+# rows beside the pins, so that only its output crosses the mouth. Where the settings name a port
+# row in port_stage_rows, the output registers go there too, each with its hold gate, so that only
+# their new data and enable cross. Elsewhere they stay in the spine, in a box at the gap's end,
+# because the hold loop of a register placed alone in the rows crossed the mouth twice (r23), and
+# placed anywhere along the spine their long wires were buffered on the way up the nearest channel.
+proc hold_gate {cell} {
+    set d_pin [$cell findITerm D]
+    set q_pin [$cell findITerm Q]
+    if {$d_pin eq "NULL" || $q_pin eq "NULL" || [$d_pin getNet] eq "NULL" || [$q_pin getNet] eq "NULL"} {
+        return ""
+    }
+    set driver [[$d_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || [sequential [$driver getInst]]} {
+        return ""
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq [$q_pin getNet]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
 set at_ports {}
 set output_boxes {}
 set port_rows [port_row_boxes]
@@ -429,13 +448,9 @@ foreach {key box} $port_rows {
             set area [expr {$area + [cell_area $cell]}]
         }
     }
-    if {$members ne ""} {
-        add_region port_$key [list $box] $members
-        puts [format "Region %-14s %6d cells, %8.0f um2 on %6.0f um2 of rows" port_$key [llength $members] $area [row_area $box]]
-    }
 
-    set members {}
-    set area 0.0
+    set outputs {}
+    set output_area 0.0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getIoType] ne "OUTPUT" || [regsub {\[\d+\]$} [$bterm getName] {}] ni $names || $net eq "NULL"} {
@@ -448,15 +463,31 @@ foreach {key box} $port_rows {
                 continue
             }
             dict set at_ports $cell $key
-            lappend members $cell
-            set area [expr {$area + [cell_area $cell]}]
+            lappend outputs $cell
+            set output_area [expr {$output_area + [cell_area $cell]}]
+            set gate [hold_gate $cell]
+            if {$key in $port_stage_rows && $gate ne "" && ![dict exists $at_ports $gate]} {
+                dict set at_ports $gate $key
+                lappend outputs $gate
+                set output_area [expr {$output_area + [cell_area $gate]}]
+            }
         }
     }
+    if {$key in $port_stage_rows} {
+        lappend members {*}$outputs
+        set area [expr {$area + $output_area}]
+        set outputs {}
+    }
     if {$members ne ""} {
+        add_region port_$key [list $box] $members
+        puts [format "Region %-14s %6d cells, %8.0f um2 on %6.0f um2 of rows" port_$key [llength $members] $area [row_area $box]]
+    }
+
+    if {$outputs ne ""} {
         # The box is widened beyond the gap where the registers need it. They are packed to three
         # quarters of the fill share, since the legalizer failed on a box this narrow at the full share.
         lassign $box x1 - x2 -
-        set width [expr {max($x2 - $x1, $area / (0.75 * $fill_share) / ($port_register_depth - $row_halo_y))}]
+        set width [expr {max($x2 - $x1, $output_area / (0.75 * $fill_share) / ($port_register_depth - $row_halo_y))}]
         set x1 [expr {($x1 + $x2 - $width) / 2.0}]
         set x2 [expr {$x1 + $width}]
         if {$edge eq "north"} {
@@ -465,8 +496,8 @@ foreach {key box} $port_rows {
             set output_box [list $x1 $spine_y1 $x2 [expr {$spine_y1 + $port_register_depth}]]
         }
         lappend output_boxes $output_box
-        add_region outputs_$key [list $output_box] $members
-        puts [format "Region %-14s %6d cells, %8.0f um2 on %6.0f um2 of rows" outputs_$key [llength $members] $area [row_area $output_box]]
+        add_region outputs_$key [list $output_box] $outputs
+        puts [format "Region %-14s %6d cells, %8.0f um2 on %6.0f um2 of rows" outputs_$key [llength $outputs] $output_area [row_area $output_box]]
     }
 }
 

@@ -118,6 +118,7 @@ set place_regions {}
 # Each unit tried took its mouth far above the limit, so none are set.
 set channel_units {}
 set port_register_depth 60.0           ;# um of spine at a feedthrough's end for its output registers
+set port_stage_rows {gap45_north}           ;# port rows that take the output stages too (fec stage: gap23 top at 96%, r34)
 
 # REPAIR
 set tie_ports {HI LO}
@@ -143,6 +144,7 @@ set min_routing_layer met1
 set max_routing_layer met4
 set route_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
 set channel_max_use 0.75
+set route_setup_margin 0.1             ;# ns, for extraction after the detailed route
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30                  ;# percent kept below the antenna ratios
 set route_threads 8                    ;# detailed route only, pinned so that runs repeat

@@ -67,7 +67,8 @@ $(eval $(call layout_stage,9_cts,cts,$(call settings,CTS) $(LAYOUT_DIR)/8_repair
 $(eval $(call layout_stage,10_cts_repair,cts_repair,$(call settings,REPAIR CTS) $(LAYOUT_DIR)/9_cts.odb \
     $(wildcard constraints/*.sdc) tools/tools.mk))
 $(eval $(call layout_stage,11_groute,groute,$(call settings,ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb))
-$(eval $(call layout_stage,12_route,route,$(call settings,ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb tools/tools.mk))
+$(eval $(call layout_stage,12_route,route,$(call settings,REPAIR CTS ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb \
+    $(wildcard constraints/*.sdc) tools/tools.mk))
 
 # FINAL LAYOUT
 # The routed stage writes the DEF and netlist beside its database. KLayout streams the DEF with the

@@ -1,6 +1,11 @@
 include = ["signoff/l1d.limits.toml", "signoff/l1d_power.toml"]
 design = "design.json"
 
+# The block takes half of the specification's 3% static IR drop, since the chip's drop to the feed points adds.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
 [files]
 synth = "build/synth/l1d.v"
 def = "build/layout/final.def"
