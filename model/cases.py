@@ -37,6 +37,15 @@ def changed(tables, **fields):
     return Tables(**{**tables.__dict__, **fields})
 
 
+def tied_halves(seed, pinned):
+    """Soft Q values of a tied header, small enough to leave room for the I parts."""
+    rng = random.Random(seed)
+    halves = [rng.randrange(-40, 41) for _ in range(32)]
+    for cell, value in pinned.items():
+        halves[cell] = value
+    return halves
+
+
 # BASE
 
 def base():
@@ -60,6 +69,9 @@ def base():
 
 # WORKLOAD
 
+FRAME_TIE = (0xCA34, tied_halves(7, {23: -112}), {27: -1})     # rival, Q halves, tweaks
+
+
 def workload():
     case = Case("workload", 101, 11112, 1, 20)
     tables = Tables(guard_interval=0, frame_length=448, change_counter=5)
@@ -78,6 +90,13 @@ def workload():
     items = [("frame", 10, 0, 3, 2)]
     for group in range(10):
         items += [wanted, wanted, other] if group in (0, 3, 6) else [wanted, other, other]
+
+    # The wanted header of the second group ties with 0xCA34 (lane 26, later in
+    # the decoder's order, PLP_MOD 5). Both codewords disagree on values 25 and
+    # 30, and value 27 is odd. A Q half of cell 23 at -112 makes any wrong first
+    # half of value 25 favour the rival. Value 27 one lower in lanes 0 to 15, or
+    # value 30 one higher in lanes 16 to 31, is enough to lose the tie.
+    items[4] = ("tied_frame", 20, 0, 4, 5) + FRAME_TIE
     case.tdi.segment(items, set_start=True)
     return case
 
@@ -300,6 +319,9 @@ def csi():
 
 # ERRORS
 
+L1_TIE = (0x100, tied_halves(9, {7: 20, 8: -112, 9: 30}))      # rival, Q halves
+
+
 def errors():
     case = Case("errors", 707, 30000, 0x40, 41)
     tables = Tables(guard_interval=0, frame_length=300, change_counter=0x10)
@@ -308,11 +330,16 @@ def errors():
     good = l1_tables.build_block(tables, padding=case.rng.randbytes(40))
     no_slices = l1_tables.build_block(changed(tables, change_counter=0x11, slices=[]), padding=case.rng.randbytes(40))
 
+    # The unsupported first header ties with the supported 0x100, which comes
+    # later in the decoder's order. They disagree on values 9 and 10. Value 9
+    # takes the Q half of cell 7, which has bit 2 set, and the Q half of cell 8
+    # is the lowest of the header, so any other Q in value 10 favours the rival.
     # The set of the second frame is taken at data symbol 0 of the third. The
     # fourth frame's block then finds the selected slice missing, so its
     # second data symbol is dropped.
     case.frames = [
-        Frame(tables, 1, block=good, header=l1_code.header_message(100, 0)),
+        Frame(tables, 1, block=good, header=l1_code.header_message(100, 0), header_rival=L1_TIE[0],
+              header_halves=L1_TIE[1]),
         Frame(tables, 1, block=good),
         Frame(tables, 1, block=no_slices),
         Frame(tables, 2, block=good),

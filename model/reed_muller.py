@@ -58,20 +58,32 @@ def header_cells(message, amplitude):
     return cells
 
 
-def tied_cells(message, rival, amplitude):
+def tied_cells(message, rival, amplitude, halves=None, tweaks=None):
     """Header cells on which the message and a rival codeword correlate equally.
 
-    The I components carry the sum of both codewords and the Q components are
-    zero, so both reach the same |W| and, where no third word does better, the
-    decoder's (q, l) order decides. The amplitude is a multiple of 16 so that
+    The combined values carry the sum of both codewords, so both reach the same
+    |W| and, where no third word does better, the decoder's (q, l) order
+    decides. Without halves the I components carry the sums and the Q
+    components are zero. With halves (soft Q of every cell) the I components
+    make up the rest of each value. Tweaks add to chosen values and keep the
+    tie where both codewords agree. The amplitude is a multiple of 16 so that
     every soft value is exact.
     """
     ours = encode_word(message)
     theirs = encode_word(rival)
+    half = amplitude // 16
+    values = []
+    for i in range(32):
+        value = (-half if (ours >> i) & 1 else half) + (-half if (theirs >> i) & 1 else half)
+        values.append(value + (tweaks or {}).get(i, 0))
+    q = halves if halves is not None else [0] * 32
     cells = []
     for j in range(32):
-        level = (-amplitude if (ours >> j) & 1 else amplitude) + (-amplitude if (theirs >> j) & 1 else amplitude)
-        cells.append((level, 0))
+        sign = -1 if pn_bit((j - 2) % 32) else 1
+        i_soft = values[j] - sign * q[(j - 2) % 32]
+        if not (-128 <= i_soft <= 127 and -128 <= q[j] <= 127):
+            raise ValueError("tied header value out of the soft range at cell %d" % j)
+        cells.append((16 * i_soft, 16 * q[j]))
     return cells
 
 

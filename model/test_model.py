@@ -108,6 +108,62 @@ class ReedMuller(unittest.TestCase):
         self.assertEqual(combined, [-128 if bit else 128 for bit in code])
 
 
+def _decode_by_unit(low_lanes, high_lanes):
+    """Decision when lanes 0 to 15 and lanes 16 to 31 see different values."""
+    best = -1
+    message = None
+    for q in range(1024):
+        row = reed_muller.correlations(low_lanes, q)[:16] + reed_muller.correlations(high_lanes, q)[16:]
+        for l, w in enumerate(row):
+            if abs(w) > best:
+                best = abs(w)
+                message = (q << 6) | (l << 1) | (1 if w < 0 else 0)
+    return message
+
+
+def _tied_parts(message, rival, halves, tweaks=None):
+    cells = reed_muller.tied_cells(message, rival, 640, halves, tweaks)
+    re = [c[0] for c in cells]
+    im = [c[1] for c in cells]
+    return reed_muller.combine(re, im), [x >> 4 for x in re], [x >> 4 for x in im]
+
+
+class NearTies(unittest.TestCase):
+    def test_frame_header_tie(self):
+        message = 0x5814
+        values, re, im = _tied_parts(message, *cases.FRAME_TIE)
+        self.assertEqual(reed_muller.decode(values), message)
+        self.assertEqual(_decode_by_unit(values, values), message)
+
+        self.assertEqual(values[27] & 1, 1)
+        self.assertEqual(values[30] & 1, 0)
+        lower = list(values)
+        lower[27] -= 1
+        self.assertNotEqual(_decode_by_unit(lower, values), message)
+        higher = list(values)
+        higher[30] += 1
+        self.assertNotEqual(_decode_by_unit(values, higher), message)
+        for wrong_half in range(-100, 101, 10):
+            changed = list(values)
+            changed[25] = re[25] + wrong_half
+            self.assertNotEqual(reed_muller.decode(changed), message)
+
+    def test_l1_header_tie(self):
+        message = l1_code.header_message(100, 0)
+        values, re, im = _tied_parts(message, *cases.L1_TIE)
+        self.assertEqual(reed_muller.decode(values), message)
+        self.assertEqual(im[7] & 4, 4)
+
+        changed = list(values)
+        changed[9] = re[9] + (im[7] & ~4)
+        self.assertNotEqual(reed_muller.decode(changed), message)
+        changed = list(values)
+        changed[10] = re[10] + im[9]
+        self.assertNotEqual(reed_muller.decode(changed), message)
+        self.assertTrue(l1_code.header_supported(cases.L1_TIE[0]))
+        self.assertFalse(l1_code.header_supported(message))
+
+
 class LlrStream(unittest.TestCase):
     def _stream(self, info_bytes, ti_mode):
         rng = random.Random(3)

@@ -18,10 +18,11 @@ class Frame:
     """One C2 frame as sent: its L1 part 2 block and symbol counts."""
 
     def __init__(self, tables, data_symbols, ti_mode=0, padding=b"", block=None,
-                 header=None, fec_error=False, data_tables=None, header_rival=None):
+                 header=None, fec_error=False, data_tables=None, header_rival=None, header_halves=None):
         self.tables = tables
         self.data_tables = data_tables or tables
         self.header_rival = header_rival    # sent tied with this message, without noise
+        self.header_halves = header_halves  # soft Q of each tied cell
         self.block = block if block is not None else l1_tables.build_block(tables, padding=padding)
         self.header = header if header is not None else l1_code.header_message(8 * len(self.block), ti_mode)
         info_size, self.ti_mode = l1_code.header_fields(self.header)
@@ -84,7 +85,7 @@ class Transmitter:
         if frame.header_rival is None:
             header = reed_muller.header_cells(frame.header, HEADER_LEVEL)
         else:
-            header = reed_muller.tied_cells(frame.header, frame.header_rival, TIED_LEVEL)
+            header = reed_muller.tied_cells(frame.header, frame.header_rival, TIED_LEVEL, frame.header_halves)
         flagged = self._flagged_bins(None, None, None)
         for s in range(frame.preamble_symbols):
             for bin_index in range(CARRIERS):
@@ -217,14 +218,22 @@ class TdiBuilder:
             im = clip12(im + round(self.rng.gauss(0.0, self.noise)))
             self._put(cell_word(re, im, self.rng.getrandbits(8)))
 
+    def tied_header(self, message, rival, halves, tweaks):
+        for re, im in reed_muller.tied_cells(message, rival, TIED_LEVEL, halves, tweaks):
+            self._put(cell_word(re, im, self.rng.getrandbits(8)))
+
     def segment(self, items, set_start=False):
         """A C2 frame of the slice: frame start on its first cell, then the items."""
         self._marks = (1, int(set_start))
         for item in items:
             kind = item[0]
-            if kind == "frame":
-                _, plp_id, fec_type, mod, cod = item
-                self.header(frame_header_message(plp_id, fec_type, mod, cod))
+            if kind in ("frame", "tied_frame"):
+                _, plp_id, fec_type, mod, cod = item[:5]
+                message = frame_header_message(plp_id, fec_type, mod, cod)
+                if kind == "frame":
+                    self.header(message)
+                else:
+                    self.tied_header(message, *item[5:])
                 words = [self.rng.getrandbits(32) for _ in range(frame_cells(fec_type, mod))]
                 for word in words:
                     self._put(word)
