@@ -29,6 +29,8 @@ CLOCK_TREE_ARGS := -max_skew 0.3
 # Options of the layout tool's own for its detailed router. A route that has not closed after an hour of
 # wall time stops with its violations written out.
 ROUTE_ARGS := -droute_time_limit 3600
+# The repair of the routed design is the layout tool's own command, sourced by the flow's last stage.
+ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
 
 # SIMULATION
 # Every run of the bench that design.json lists, each from a fresh elaboration.
