@@ -78,7 +78,7 @@ $(ECO_PATCH): $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_NETLIST) scripts/e
 	python3 scripts/eco_patch.py --base $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --eco $(ECO_NETLIST) \
 	    --lib $(SLOW_LIB) --out $@ | tee $(@D)/patch.log
 
-$(ECO_DB) $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_CHAINS) &: $(ECO_PATCH) $(ECO_BASE)/12_route.odb $(ECO_BASE)/scan_chains.tsv \
+$(ECO_DB) $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_CHAINS) &: $(ECO_PATCH) $(ECO_BASE)/13_timing.odb $(ECO_BASE)/scan_chains.tsv \
     flow/eco.tcl $(FLOW_COMMON) $(call settings,ROUTING) tools/tools.mk
 	LAYOUT_DIR=$(ECO_LAYOUT_DIR) BASE_LAYOUT=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) SRAM_LEF=$(SRAM_LEF) \
 	    SRAM_LIB=$(SRAM_TIMING) FLOW_SDC=$(FLOW_SDC) ROUTE_ARGS="$(ROUTE_ARGS)" \

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set base_dir $::env(BASE_LAYOUT)
 set ::clock_tree_built 1
-read_db $base_dir/12_route.odb
+read_db $base_dir/13_timing.odb
 read_timing_libraries
 read_sdc $::env(FLOW_SDC)
 set_dont_use $dont_use

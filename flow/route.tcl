@@ -61,5 +61,4 @@ check_placement -verbose
 global_connect
 
 save_stage 12_route
-write_def $results_dir/final.def
-write_verilog -remove_cells [list $tap_master {*}$fill_masters] $results_dir/final.v
+write_def $results_dir/route.def

@@ -14,7 +14,8 @@ SRAM_TIMING := $(LAYOUT_DIR)/sram/$(SRAM_NAME)_TT_1p8V_25C.lib
 FLOW_SDC := constraints/flow.sdc
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_TIMING) \
     FLOW_SDC=$(FLOW_SDC) REPAIR_TIMING_ARGS="$(REPAIR_TIMING_ARGS)" CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" \
-    ROUTE_ARGS="$(ROUTE_ARGS)"
+    ROUTE_ARGS="$(ROUTE_ARGS)" ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
+    RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 $(SRAM_LEF): scripts/sram_lef.py
 	@mkdir -p $(@D)
@@ -69,14 +70,16 @@ $(eval $(call layout_stage,10_cts_repair,cts_repair,$(call settings,REPAIR CTS) 
 $(eval $(call layout_stage,11_groute,groute,$(call settings,ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb))
 $(eval $(call layout_stage,12_route,route,$(call settings,REPAIR CTS ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb \
     $(wildcard constraints/*.sdc) tools/tools.mk))
+$(eval $(call layout_stage,13_timing,timing,$(call settings,CTS ROUTING) $(LAYOUT_DIR)/12_route.odb \
+    $(wildcard constraints/*.sdc) tools/tools.mk tools/routed_repair.tcl))
 
 # FINAL LAYOUT
-# The routed stage writes the DEF and netlist beside its database. KLayout streams the DEF with the
+# The routed repair writes the final DEF and netlist beside its database. KLayout streams the DEF with the
 # cells' and macros' own layouts.
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
-$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/12_route.odb ;
+$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/13_timing.odb ;
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 	python3 scripts/gds_merge.py $(FINAL_DEF) $@ --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \

@@ -3,7 +3,7 @@
 REVISION ?= base
 VIEWS_DIR ?= $(BUILD)/views/$(REVISION)
 VIEWS_WORK := $(VIEWS_DIR)/work
-VIEWS_STAGE ?= 12_route
+VIEWS_STAGE ?= 13_timing
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 
