@@ -163,7 +163,8 @@ foreach name $removed_cells {
 }
 
 # PLACEMENT
-set_placement_padding -masters $tie_master -left 1 -right 1
+# No tie padding here: the ECO adds no tie cell, and the routed repair of the base already placed
+# cells beside some ties, which a padded check would refuse.
 place_new_cells $base_cells
 
 dict for {name inst} $new_cells {

@@ -118,7 +118,7 @@ set place_regions {}
 # Each unit tried took its mouth far above the limit, so none are set.
 set channel_units {}
 set port_register_depth 60.0           ;# um of spine at a feedthrough's end for its output registers
-set port_stage_rows {gap45_north}           ;# port rows that take the output stages too (fec stage: gap23 top at 96%, r34)
+set port_stage_rows {}                    ;# port rows that also take the output stages (none, r34 and r38)
 
 # REPAIR
 set tie_ports {HI LO}
