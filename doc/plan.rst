@@ -629,7 +629,7 @@ The spine's horizontal capacity comes from met1 and met3. At 293 um the spine ha
 431 met3 tracks, and after the global route's adjustments (0.45 on met1, 0.2 on met3) about 820
 remain. In r05 the worst cut used 70% of its tracks at 65% density and the spine still overflowed
 by 2,028, so the cells' own nets take at least 30% of the tracks there. We leave them 40% and
-budget 490 crossing nets per cut. The fixed traffic is charged first: at x = 2,100 um the slice
+budget about 490 crossing nets per cut. The fixed traffic is charged first: at x = 2,100 um the slice
 read merges (96), the 5B write (44), the 5T read (about 50) and the active set (24) already take
 214. No cut through a 16-lane transform unit carries fewer than 160 nets, so the decoder units
 must keep their wide buses inside. ``scripts/net_traffic.py`` counts every cut of a placed
@@ -638,10 +638,9 @@ design, 25 um apart, against this budget.
 Four measures bring the spine down, each judged at placement and global route with a run record:
 
 1. Repair growth. Repair added 9% of S in r27, mostly for the design-wide 0.5 ns transition
-   limit, which came from the SRAM inputs. The SRAM inputs keep 0.5 ns and clock nets keep
-   0.5 ns, and data nets get 1.0 ns, derived in the timing budgets. Repair crosses each channel
-   mouth once per net: a net with two or more loads beyond a mouth gets one buffer there, and
-   the loads are split on the far side.
+   limit, which came from the SRAM inputs. The SRAM inputs keep 0.5 ns, and data nets get
+   1.0 ns, derived in the timing budgets. Repair crosses each channel mouth once per net: the
+   loads of a net beyond a mouth get one buffer there, and the loads are split on the far side.
 2. Crossings. Each transform unit of the decoder keeps its own copy of each header store and
    searches its own lanes, so only a magnitude, a sign and a lane leave it. The parser's tables
    are read where they are kept, one entry at a time, and the mapper's slice and notch
@@ -703,8 +702,9 @@ macros' 0.04 ns slew limit on address and mask pins is met by no cell, so it sta
 Data nets may reach a transition of 1.0 ns. The cell library is characterized to 1.5 ns, and we
 keep a third of that for extracted wire beyond the placement estimate. At ss a gate driven at
 1.0 ns is about 0.25 ns slower than one driven at 0.5 ns (buf_4 and nand2_2 at a light load), a
-fifth of a full-adder delay, and setup repair buffers the few critical nets anyway. Clock nets
-keep 0.5 ns for skew and hold, and the SRAM inputs keep the 0.5 ns of their view.
+fifth of a full-adder delay, and setup repair buffers the few critical nets anyway. The SRAM
+inputs keep the 0.5 ns of their view. The clock tree is built to the cell library's own pace
+(about 160 ps at the leaves at ss), which keeps it within sign-off's 150 ps clock slew at tt.
 
 .. list-table::
    :header-rows: 1

@@ -171,7 +171,8 @@ timing: $(TIMING_REPORTS)
 clocks: $(CLOCK_REPORTS)
 
 # PICTURE
-$(LAYOUT_PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
-	LAYOUT_DIR=$(LAYOUT_DIR) SRAM_LEF=$(SRAM_LEF) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+$(LAYOUT_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) SRAM_LEF=$(SRAM_LEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+	    scripts/layout_picture.tcl
 
 layout-picture: $(LAYOUT_PICTURE)

@@ -3,12 +3,11 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $::env(SRAM_LEF)
-read_def $::env(LAYOUT_DIR)/place.def
+read_def $::env(LAYOUT_DIR)/final.def
 
-# Supply wires would hide the cells, so only cells, macros and pins are drawn.
+# The routed layout, without the supply wires, which would hide the signal routing.
 save_image -width 600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Regions false} \
-    -display_option {{Heat Maps/Placement Density} true} \
-    doc/layout.png
+    $::env(PICTURE)

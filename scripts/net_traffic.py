@@ -8,6 +8,7 @@ from layout_files import placed_size, read_def, read_lef, settings, tcl_dict, tr
 
 WIDE = 64          # nets with more terminals are clocks, resets and enables, left out
 CUT_STEP = 25.0    # um between the vertical cut lines of the spine profile
+OWN_SHARE = 0.4    # of the spine's horizontal tracks left to the cells' own nets (the plan, routing the spine)
 
 
 # UNITS
@@ -138,10 +139,15 @@ def main():
             xs = [p[0] for p in spine_points]
             spine_nets[net] = (min(xs), max(xs), members)
     die = layout["die"]
-    print(f"\nSPINE CUTS ({height:.0f} um high, {capacity:.0f} horizontal tracks after adjustment on met1 and met3)")
+    budget = capacity * (1.0 - OWN_SHARE)
+    print(f"\nSPINE CUTS ({height:.0f} um high, {capacity:.0f} horizontal tracks after adjustment on met1 and met3, "
+          f"budget {budget:.0f} crossing nets)")
+    print("Every cut is counted; those over the budget and every fourth are listed.")
     print(f"{'x um':>7} {'nets':>6} {'use':>6}  largest unit pairs")
     cut = die[0] + CUT_STEP
     worst = (0, None)
+    over = 0
+    cuts = 0
     while cut < die[2]:
         pairs = Counter()
         count = 0
@@ -151,11 +157,14 @@ def main():
                 pairs[" / ".join(sorted(members))] += 1
         if count > worst[0]:
             worst = (count, cut)
-        if round(cut / CUT_STEP) % 4 == 0:
-            print(f"{cut:7.0f} {count:6d} {100 * count / capacity:5.0f}%  "
+        cuts += 1
+        over += count > budget
+        if round(cut / CUT_STEP) % 4 == 0 or count > budget:
+            print(f"{cut:7.0f} {count:6d} {100 * count / capacity:5.0f}%  {'over ' if count > budget else ''}"
                   + ", ".join(f"{pair} {number}" for pair, number in pairs.most_common(3)))
         cut += CUT_STEP
-    print(f"worst cut at x {worst[1]:.0f} um: {worst[0]} nets, {100 * worst[0] / capacity:.0f}% of the tracks")
+    print(f"worst cut at x {worst[1]:.0f} um: {worst[0]} nets, {100 * worst[0] / capacity:.0f}% of the tracks; "
+          f"{over} of {cuts} cuts over the budget")
 
     # SPINE WIRE BY UNIT PAIR
     length = Counter()
