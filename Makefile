@@ -149,6 +149,8 @@ equiv-synth: $(EQUIV_DIR)/synth.pass
 # the ECO revision, whose configuration runs when it exists. The two revisions' sign-off runs go side by side,
 # the ECO revision's after its own layout, each with its log in the build folder.
 SIGNOFF_CHECKS := rm-bench xcheck check-floorplan check-channels check-overflow check-power-sources
+# SIGNOFF_ARGS may add --record, which renews runs/signoff.csv from the base revision's run.
+SIGNOFF_ARGS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
 ECO_CHECKS := $(if $(ECO_CONFIG),eco-count eco-equiv eco-scan)
 .PHONY: signoff power-sources check-power-sources ci
@@ -157,7 +159,7 @@ ECO_CHECKS := $(if $(ECO_CONFIG),eco-count eco-equiv eco-scan)
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF)
 	@mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
+	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
 	$(if $(ECO_CONFIG),$(MAKE) eco-signoff > $(BUILD)/logs/signoff_eco.log 2>&1 & eco=$$!;) \
 	wait $$base || status=1; \
 	$(if $(ECO_CONFIG),wait $$eco || status=1;) \

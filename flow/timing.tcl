@@ -9,7 +9,9 @@ set_thread_count $route_threads
 
 # ROUTED REPAIR
 # The last setup, hold and transition misses are mended on the routed database, a few cells at a
-# time, with the changed nets routed again. The tool layer names the commands.
+# time, with the changed nets routed again. The tool layer names the commands. Tie cells keep their
+# free sites, as in every other legalization, since some neighbours break the kit's npc.2 rule.
+set_placement_padding -masters $tie_master -left 1 -right 1
 source $::env(ROUTED_REPAIR_HOOK)
 check_placement -verbose
 global_connect
