@@ -24,8 +24,9 @@ PNR := laypnr -no_splash -exit -threads $(TOOL_THREADS)
 # repair resizes cells along every path for slack and area, which upsized 15,000 cells (11% more
 # cell area) to mend one failing endpoint.
 REPAIR_TIMING_ARGS := -few_cells
-# Options of the layout tool's own for its tree builder. Without a skew limit it spends skew on timing.
-CLOCK_TREE_ARGS := -max_skew 0.3
+# Options of the layout tool's own for its tree builder. Without a skew limit it spends skew on timing. At the
+# libraries' own slew aim (about 163 ps at ss) 12 routed clock pins reached 157 ps at tt, against sign-off's 150.
+CLOCK_TREE_ARGS := -max_skew 0.3 -max_slew 0.13
 # Options of the layout tool's own for its detailed router. A route that has not closed after an hour of
 # wall time stops with its violations written out.
 ROUTE_ARGS := -droute_time_limit 3600
