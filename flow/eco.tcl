@@ -167,6 +167,38 @@ foreach name $removed_cells {
 # cells beside some ties, which a padded check would refuse.
 place_new_cells $base_cells
 
+# LIMITS ON THE NEW NETS
+# The copied gates keep their synthesized sizes, and some now drive wires across the block. Repair may
+# buffer and size only the new cells' nets: every other net is held as routed.
+proc new_cell_nets {cells} {
+    set nets {}
+    dict for {name inst} $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+estimate_parasitics -placement
+set held [get_nets *]
+set_dont_touch $held
+foreach name [new_cell_nets $new_cells] {
+    unset_dont_touch [get_nets $name]
+}
+set before_repair [cell_names]
+repair_design
+unset_dont_touch $held
+foreach inst [$block getInsts] {
+    if {![dict exists $before_repair [$inst getName]]} {
+        dict set new_cells [$inst getName] $inst
+    }
+}
+place_new_cells $before_repair
+puts "ECO cells after the repair of their nets [dict size $new_cells]"
+
 dict for {name inst} $new_cells {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {

@@ -48,7 +48,7 @@ proc insert_mouth_buffers {buffer_master} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [list iterm $iterm [terminal_point $iterm]]
-            } elseif {[$iterm isInputSignal]} {
+            } elseif {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
                 lappend loads [list iterm $iterm [terminal_point $iterm]]
             }
         }

@@ -17,6 +17,55 @@ foreach port $tie_ports {
     repair_tie_fanout $tie_library/$tie_master/$port
 }
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, which later repairs keep. A port that met its first
+# register directly lost the buffer that repair had given its wire, once the routed repair found the
+# wire short enough (r39).
+set before_ports [lmap inst [$block getInsts] {$inst getName}]
+buffer_ports -buffer_cell $port_buffer
+foreach inst [$block getInsts] {
+    if {[$inst getName] ni $before_ports} {
+        set_dont_touch $inst
+    }
+}
+
+# SRAM INPUT BUFFERS
+# An SRAM input whose driver stands far from it gets a buffer at the pin, so that the long wire ends on a
+# cell's gate. The sign-off antenna check gives a macro input no credit for the driver's diffusion, and it
+# found the long met4 wires of five write data nets to the macro pins over the rule, where the router's own
+# check, which gives that credit, saw none (r39).
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] getMaster] eq [[ord::get_db] findMaster $tie_master]} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set driver_box [$driver getBBox]
+        set reach [to_um [expr {abs([$pin_box xMin] - [$driver_box xMin]) + abs([$pin_box yMin] - [$driver_box yMin])}]]
+        if {$reach <= $sram_pin_reach} {
+            continue
+        }
+        set macro_box [$inst getBBox]
+        set x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        set y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        set x [expr {[$pin_box xMin] <= [$macro_box xMin] ? $x - $row_halo_x - 1.0 : $x + $row_halo_x + 1.0}]
+        set buffer [insert_buffer -buffer_cell $sram_pin_buffer -load_pins [get_pins [$iterm getName]] \
+            -location [list $x $y] -buffer_name sram_pin -net_name sram_pin_net]
+        set_dont_touch $buffer
+        incr sram_buffers
+    }
+}
+puts "SRAM input buffers: $sram_buffers"
+
 insert_mouth_buffers $mouth_buffer
 
 # BUFFER TREES AND LIMITS

@@ -124,6 +124,9 @@ set port_stage_rows {}                    ;# port rows that also take the output
 set tie_ports {HI LO}
 set max_fanout 20                      ;# flow limit, builds the reset and scan enable trees
 set max_wire_length 1000               ;# um, slew limits cut most wires well before this
+set port_buffer sky130_fd_sc_hd__buf_4
+set sram_pin_buffer sky130_fd_sc_hd__buf_2
+set sram_pin_reach 40.0                ;# um from driver to SRAM input beyond which the pin gets a buffer
 set mouth_buffer sky130_fd_sc_hd__buf_4
 set mouth_offset 8.0                   ;# um from the mouth line to a mouth buffer
 set setup_margin 0.0

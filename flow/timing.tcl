@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 # Setup at the slow corner and hold at the fast one, on extracted parasitics.
 set ::clock_tree_built 1
 open_stage 12_route $repair_corners
+set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_thread_count $route_threads
@@ -12,7 +13,40 @@ set_thread_count $route_threads
 # time, with the changed nets routed again. The tool layer names the commands. Tie cells keep their
 # free sites, as in every other legalization, since some neighbours break the kit's npc.2 rule.
 set_placement_padding -masters $tie_master -left 1 -right 1
+remove_fillers
 source $::env(ROUTED_REPAIR_HOOK)
+
+# ANTENNAS
+# Nets that the repair routed again can break the antenna rules anew (five into SRAM inputs in r39).
+# Diodes are placed with every other cell locked, and their nets routed again.
+proc place_added_cells {old} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+set antenna_nets [check_antennas -report_file $results_dir/13_timing_antennas.rpt]
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+    set placed {}
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] 1
+    }
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    place_added_cells $placed
+    detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/13_timing_drc.rpt -verbose 1
+    set antenna_nets [check_antennas -report_file $results_dir/13_timing_antennas.rpt]
+}
+puts "Antenna violations after the routed repair: $antenna_nets"
+
+# FILL
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 

@@ -9,6 +9,7 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 SEGMENTS = 8                            # pattern segments, each with its own share of ones
 SEGMENT = WIDTH // SEGMENTS
+RARE = 64                               # fewer ones or zeros than this, and a signature proves nothing
 SCAN_PINS = {'SCD', 'SCE'}
 SCAN_ENABLE = 'scan_en'
 SCAN_OUTPUT = 'scan_out'              # carries the chains in the layout only
@@ -520,10 +521,14 @@ def main():
         if net in resolved:
             return resolved[net]
         value = eco.value(net)
-        if value in by_value:
+        # A net that is almost always 0 or 1 under random leaves (an address decode, a write strobe)
+        # shares its signature with unrelated base nets, so its gate is copied instead.
+        ones = bin(value).count('1')
+        informative = RARE <= ones <= WIDTH - RARE
+        if informative and value in by_value:
             resolved[net] = ('base', value)
             return resolved[net]
-        if value ^ MASK in by_value:
+        if informative and value ^ MASK in by_value:
             output = fresh(f'eco_not{net}')
             new_nets.add(output)
             add_cell(f'eco_inv{net}', INVERTER, {'A': ('base', value ^ MASK), 'Y': ('new', output)})
