@@ -461,6 +461,8 @@ def main():
     parser.add_argument('--eco', required=True, help='synthesized netlist of the ECO revision')
     parser.add_argument('--lib', required=True, help='Liberty of the standard cells')
     parser.add_argument('--out', required=True, help='edit list for the layout script')
+    parser.add_argument('--whole-cones', action='store_true',
+                        help='copy every gate of a changed cone, reusing only register, macro and port nets')
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -476,11 +478,46 @@ def main():
             fail(f'{name} is in the base netlist but not placed in {args.layout}')
 
     # Base nets by value
+    # Only a net whose whole cone switches often under the random leaves stands for its value: a hold
+    # multiplexer in front of a register, whose write enable almost never fires, has the register's own
+    # signature and would otherwise stand in for its output.
+    base_informative = {}
+
+    def informative_in(design, cache, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in cache:
+                stack.pop()
+                continue
+            ones = bin(design.value(top)).count('1')
+            if not RARE <= ones <= WIDTH - RARE:
+                cache[top] = False
+                stack.pop()
+                continue
+            driver = design.driver.get(top)
+            inputs = []
+            if driver is not None and driver[0] == 'assign':
+                inputs = [driver[1]]
+            elif driver is not None and driver[0] != 'port':
+                instance = design.netlist.instances[driver[0]]
+                if not design.is_state(instance):
+                    inputs = [instance.pins.get(name, 'undriven') for name in design.cells[instance.master].inputs]
+            inputs = [name for name in inputs if not name.startswith("1'b")]
+            missing = [name for name in inputs if name not in cache]
+            if missing:
+                stack.extend(missing)
+                continue
+            cache[top] = all(cache[name] for name in inputs)
+            stack.pop()
+        return cache[net]
+
     by_value = defaultdict(list)
     for net in set(base.driver) | set(base.loads):
         if net.startswith("1'b"):
             continue
-        by_value[base.value(net)].append(net)
+        if informative_in(base, base_informative, net):
+            by_value[base.value(net)].append(net)
 
     base_points = base.endpoints()
     eco_points = eco.endpoints()
@@ -517,14 +554,27 @@ def main():
         new_cells[name] = [master, pins]
         return name
 
+    informative_cache = {}
+
+    def is_leaf(net):
+        driver = eco.driver.get(net)
+        if driver is None or driver[0] == 'port':
+            return True
+        if driver[0] == 'assign':
+            return is_leaf(driver[1])
+        return eco.is_state(eco.netlist.instances[driver[0]])
+
+    def cone_informative(net):
+        return informative_in(eco, informative_cache, net)
+
     def resolve(net):
         if net in resolved:
             return resolved[net]
         value = eco.value(net)
-        # A net that is almost always 0 or 1 under random leaves (an address decode, a write strobe)
-        # shares its signature with unrelated base nets, so its gate is copied instead.
-        ones = bin(value).count('1')
-        informative = RARE <= ones <= WIDTH - RARE
+        # A net whose cone holds a net that is almost always 0 or 1 under random leaves (an address
+        # decode, a write strobe) can share its signature with a base net that differs from it only when
+        # that rare net switches, so its gate is copied instead.
+        informative = cone_informative(net) and (not args.whole_cones or is_leaf(net))
         if informative and value in by_value:
             resolved[net] = ('base', value)
             return resolved[net]
