@@ -751,4 +751,26 @@ carries the flag with every cell to the slice write stage, in flops that synthes
 STATUS bit 4 is reserved and reads 0. The ECO will force the CSI to zero on the slice-buffer
 write of a flagged cell and count the flagged cells of the wanted slice per symbol, setting the
 sticky status bit above 64. It needs about 60 gates and eight flops beside the slice write stage
-at the west end of the spine, where the placement density is kept below the average.
+at the west end of the spine. No placement room is held back there: the spine has none to spare,
+so the ECO's cells take the nearest free sites, and a few land tens of microns from their
+neighbours (the ECO's run record).
+
+Freeze
+------
+
+The RTL is frozen at commit ``ff0e0b9``. After it, an RTL change needs a reason from a report, a
+review or a failing test, given in its commit message. The outline froze with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 2,343.24 by 1,672.80 um, 3,919,772 um2
+   * - core box
+     - (4.60, 5.44) to (2,338.64, 1,667.36) um, 3,878,988 um2
+   * - macros
+     - ten of 683.1 by 416.54 um, 2,845,385 um2
+   * - utilization as defined under Floorplan
+     - 48.11% (runs r39 and r40)

@@ -169,7 +169,9 @@ place_new_cells $base_cells
 
 # LIMITS ON THE NEW NETS
 # The copied gates keep their synthesized sizes, and some now drive wires across the block. Repair may
-# buffer and size only the new cells' nets: every other net is held as routed.
+# buffer and size only the new cells' nets: every other net is held as routed. It keeps a margin, since
+# the routes around the crowded spine came out 15% over the placement estimate (1.15 ns, r40).
+set eco_slew_margin 30
 proc new_cell_nets {cells} {
     set nets {}
     dict for {name inst} $cells {
@@ -189,7 +191,7 @@ foreach name [new_cell_nets $new_cells] {
     unset_dont_touch [get_nets $name]
 }
 set before_repair [cell_names]
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 unset_dont_touch $held
 foreach inst [$block getInsts] {
     if {![dict exists $before_repair [$inst getName]]} {
