@@ -149,7 +149,8 @@ equiv-synth: $(EQUIV_DIR)/synth.pass
 # the ECO revision, whose configuration runs when it exists. The two revisions' sign-off runs go side by side,
 # the ECO revision's after its own layout, each with its log in the build folder.
 SIGNOFF_CHECKS := rm-bench xcheck check-floorplan check-channels check-overflow check-power-sources
-# SIGNOFF_ARGS may add --record, which renews runs/signoff.csv from the base revision's run.
+# SIGNOFF_ARGS may add --record, which renews runs/signoff.csv from each revision's run (the ECO revision's in
+# its copy of the project).
 SIGNOFF_ARGS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
 ECO_CHECKS := $(if $(ECO_CONFIG),eco-count eco-equiv eco-scan)

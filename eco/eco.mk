@@ -54,7 +54,7 @@ eco-synth: eco-rtl $(SYNTH_NETLIST)
 eco-signoff: eco-layout
 	ln -sfn $(abspath $(ECO_BASE))/sram $(ECO_LAYOUT_DIR)/sram
 	ln -sfn $(abspath $(ECO_LAYOUT_DIR)) $(ECO_TREE)/build/layout
-	cd $(ECO_TREE) && signoff run signoff/$(TOP)_eco.toml -j $(TOOL_THREADS)
+	cd $(ECO_TREE) && signoff run signoff/$(TOP)_eco.toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS)
 
 # ECO LAYOUT
 # The ECO netlist is patched into the routed base layout: the cones that changed are copied in, dead
