@@ -9,6 +9,7 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 SEGMENTS = 8                            # pattern segments, each with its own share of ones
 SEGMENT = WIDTH // SEGMENTS
+CLOCK_SINKS_PER_LEAF = 2                # new flops that one clock leaf net may take
 RARE = 64                               # fewer ones or zeros than this, and a signature proves nothing
 SCAN_PINS = {'SCD', 'SCE'}
 SCAN_ENABLE = 'scan_en'
@@ -699,10 +700,16 @@ def main():
     def tree_places(net, pin):
         return [places[load] for load, load_pin in base.loads.get(net, []) if load_pin == pin and load in places]
 
+    # A clock leaf takes at most CLOCK_SINKS_PER_LEAF new flops, because eight new flops on one leaf
+    # took its slew to 151 ps at tt against 150 (r41).
+    added_sinks = defaultdict(int)
+
     def nearest(reference, place, pin):
         candidates = by_value[reference[1]]
         if pin in TREE_PINS:
             candidates = [net for net in candidates if tree_places(net, pin)] or candidates
+        if pin == 'CLK':
+            candidates = [net for net in candidates if added_sinks[net] < CLOCK_SINKS_PER_LEAF] or candidates
         best = None
         for net in sorted(candidates):
             points = tree_places(net, pin) if pin in TREE_PINS else []
@@ -712,6 +719,8 @@ def main():
                     best = (distance, net)
         if best is None:
             fail(f'no placed cell on any of {candidates[:3]}')
+        if pin == 'CLK':
+            added_sinks[best[1]] += 1
         return best[1]
 
     def connection(reference, place, pin):
