@@ -247,9 +247,9 @@ kept in the repository.
    * - ``l1d_func.sdc``, ``l1d_shift.sdc``
      - the block's constraints in each mode
 
-``make views`` builds them from ``build/layout``. The ECO revision uses the same target with its
-own folder, ``make views LAYOUT_DIR=FOLDER REVISION=eco``. The folder must hold the routed
-database and its GDS (``make route gds``), and the target never runs a layout stage itself. It
+``make views`` builds them from ``build/layout``, running the layout stages that are out of date.
+The ECO revision uses the same target on its own layout, ``make views REVISION=eco
+LAYOUT_DIR=build/eco/layout VIEWS_STAGE=eco``, after ``make eco-layout``. The target
 ends with a check against the routed database. The abstract must have every port and both
 supplies, each model every port, each SPEF every net of two pins or more and the netlist every
 cell but taps and fill, and the GDS must span exactly the abstract's outline. The report, with the
@@ -282,7 +282,10 @@ The ECO revision changes the function behind ``eq_noise`` and nothing of the int
        by writing 1
    * - pins, macros, power grid, clock tree
      - as placed
-     - unchanged
+     - unchanged; eight new flops on existing clock leaf nets and scan chains
+   * - VERSION
+     - 0x01
+     - 0x01
 
 The chip takes the ECO revision's GDS, netlist, models and SPEF, since these change with the
 logic. Its abstract matches the base revision's, so the chip's floorplan, routing to the pins and

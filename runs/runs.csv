@@ -37,3 +37,13 @@ r29,21af2ab60bbc70ee,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64
 r30,commit f7fcb65,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,70.6,77.7,504237,0.392,0.000,,0.100,10633,816,ch34 bottom,51.2,not run,,,,512966,write data across the mouths a byte or a cell at a time
 r31,commit 3c96ed8,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,68.5,75.3,,0.398,0.000,,0.103,9638,566,gap23 bottom,66.0,not run,,,,499958,active set delivered a word at a time; parser without its set copy
 r33,commit 183e82f,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,70.5,77.6,524449,0.398,0.000,,0.102,22522,7249,gap45 top,65.0,not run,,,,531805,decoder store copies in each transform unit; widest spine cut 1085 nets (not kept as the layout base)
+r34,commit 1c8a76c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,68.1,74.9,,,,,,5795,491,gap23 top,96.1,not run,,,,,fec and dmp output stages in the port rows (not kept: gap23 top over its tracks)
+r35,commit 1c8a76c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,68.5,75.4,,,,,,10460,512,gap45 top,71.8,not run,,,,,dmp output stage alone in the port rows
+r36,commit ff0e0b9,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,72.3,79.5,517229,0.411,0.000,,0.117,13187,2841,gap45 top,70.5,not run,,,,526700,decoder store copies write-only (frozen RTL)
+r37,commit ff0e0b9,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,80.0,88.0,,,,,,25854,4478,,,not run,,,,,each transform unit in a region under columns 4 and 5 (not kept)
+r38,commit ff0e0b9,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair,,,72.3,79.5,517229,0.058,0.000,,0.145,13187,2841,,,0,,,,,repair on the global routes and of the routed design (flow cf659a0); figures from the repair's own extraction
+r39,commit 4930d3a,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off (stopped),,48.11,72.5,79.8,517164,0.059,0.000,,0.126,,,ch34 bottom,67.4,,,,,531634,first make signoff from a clean checkout; antenna and port buffer and clock slew findings
+r40,commit 1edfe6e,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,497278,48.11,72.5,79.8,520005,0.428,0.000,1.751,0.119,19169,2458,ch34 bottom,74.0,0,3.14,0.375,,541728,make signoff from a clean checkout: base SIGNOFF PASS; overflow miss
+r41,commit d469e95,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off (stopped),497278,48.11,72.5,79.8,520005,0.428,0.000,1.751,0.119,19169,2458,ch34 bottom,74.0,0,3.14,0.375,,541728,base layout as r40; ECO clock slew 151 ps at tt on one leaf
+r42,commit 231c22f,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,layout (stopped),,,,,,,,,,,,,,,,,,,stopped for the ECO clock leaf fix
+r43,commit fdf5458,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,497278,48.11,72.5,79.8,520005,0.428,0.000,1.751,0.119,19169,2458,ch34 bottom,74.0,0,3.14,0.375,,541728,release 1.0: make signoff from a clean checkout; SIGNOFF PASS for l1d and l1d_eco; overflow miss
