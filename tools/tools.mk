@@ -26,7 +26,9 @@ PNR := laypnr -no_splash -exit -threads $(TOOL_THREADS)
 REPAIR_TIMING_ARGS := -few_cells
 # Options of the layout tool's own for its tree builder. Without a skew limit it spends skew on timing. At the
 # libraries' own slew aim (about 163 ps at ss) 12 routed clock pins reached 157 ps at tt, against sign-off's 150.
-CLOCK_TREE_ARGS := -max_skew 0.3 -max_slew 0.13
+# At 130 ps the tree had 14 to 18 levels and up to 3.8 ns of insertion at ss; 150 ps with a 0.1 ns skew limit
+# gave 3.3 ns and 0.27 ns of routed skew, with 142 ps at the worst clock pin at tt (run r44).
+CLOCK_TREE_ARGS := -max_skew 0.1 -max_slew 0.15
 # Options of the layout tool's own for its detailed router. A route that has not closed after an hour of
 # wall time stops with its violations written out.
 ROUTE_ARGS := -droute_time_limit 3600
