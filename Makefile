@@ -148,7 +148,8 @@ equiv-synth: $(EQUIV_DIR)/synth.pass
 # SIGNOFF_CHECKS lists the project's own checks that the sign-off command does not make, and ECO_CHECKS those of
 # the ECO revision, whose configuration runs when it exists. The two revisions' sign-off runs go side by side,
 # the ECO revision's after its own layout, each with its log in the build folder.
-SIGNOFF_CHECKS := rm-bench xcheck check-floorplan check-channels check-overflow check-power-sources
+SIGNOFF_CHECKS := rm-bench xcheck check-floorplan check-channels check-overflow check-power-sources check-clocks \
+    read-paths check-eco-room
 # SIGNOFF_ARGS may add --record, which renews runs/signoff.csv from each revision's run (the ECO revision's in
 # its copy of the project).
 SIGNOFF_ARGS ?=

@@ -494,6 +494,10 @@ east channel), so only the chosen cell leaves each channel. Trial placements sho
 single merge of all banks left two to three times as many read wires crossing the channel
 mouths.
 
+The read path report (``make read-paths``) times each macro's inputs, its read data from the
+falling edge into the capture flops, and the four stages of the slice read path and the tdi_out
+port, on the routed design at ss and ff.
+
 Write data crosses each mouth a few bits per cycle into a write register beside the macros, and
 the macros are written from there:
 
@@ -679,7 +683,17 @@ Clocking and resets
 The clk_core tree starts at the south pin under gap23, rises to the spine centre and branches
 east and west along it. We aim at 3.0 ns of insertion delay at ss and 0.3 ns of skew, and balance
 each macro's clk0 against its capture flops within 0.15 ns. clk_ring stays local to the ring
-node. Clock gates (sdlclkp behind ``clock_gate``, scan_en on the test enable) switch off the
+node.
+
+The clock check (``make check-clocks``) measures these on the routed design, on its own
+extraction at ss, tt and ff and without derates. In run r47 the skew is 0.285 ns at ss and every
+macro's clk0 lies within 0.07 ns of its capture flops, but the latest register sees 3.48 ns of
+insertion at ss, 0.48 ns over the aim. The tree builder climbs from the pin to the spine through
+ch34, where it finds rows for its buffers, rather than through gap23, which has rows only at its
+ends, and then spreads over up to 1.2 mm of spine in 14 to 17 levels. Other slew aims, skew
+limits, cluster sizes and buffer distances gave no tree under 3.3 ns (runs r44 to r47). The
+insertion stays a listed miss. The block's own timing is signed off with this tree, and the chip's
+tree must start earlier by the latency that the timing views give. Clock gates (sdlclkp behind ``clock_gate``, scan_en on the test enable) switch off the
 decoder lanes between headers, each decoder store copy and combine fill except on a write, the
 preamble reader while idle, and each parser table except at a commit.
 
@@ -751,9 +765,23 @@ carries the flag with every cell to the slice write stage, in flops that synthes
 STATUS bit 4 is reserved and reads 0. The ECO will force the CSI to zero on the slice-buffer
 write of a flagged cell and count the flagged cells of the wanted slice per symbol, setting the
 sticky status bit above 64. It needs about 60 gates and eight flops beside the slice write stage
-at the west end of the spine. No placement room is held back there: the spine has none to spare,
-so the ECO's cells take the nearest free sites, and a few land tens of microns from their
-neighbours (the ECO's run record).
+at the west end of the spine.
+
+Placement holds room for them there. After the first global placement, a square of 110 um
+centred on the registers that the ECO changes or reads (the cell register, the noise flag, the
+write walk, and the status and read data registers of the register bank) gets a placement density
+cap of 40%, and placement goes on from where the cells stand. The spine around it runs at about
+77%, so the cap moves about 4,500 um2 of cells elsewhere in the spine. Three things are checked on
+every routed base:
+
+- the cells in the room, fill aside, stay below the block's average over its rows
+  (``make check-eco-room``),
+- at least four leaves of the free-running core tree with a register in the room keep their
+  clock slew at tt at or under 120 ps, so that each can take two new flops under sign-off's
+  150 ps (the clock check at tt),
+- at least one scan chain has flops in the room.
+
+The ECO's new flops join those leaves, at most two on one leaf, and the nearest chain.
 
 Freeze
 ------

@@ -543,6 +543,47 @@ if {$timing} {
 } else {
     global_placement -density $place_density
 }
+
+# ECO ROOM
+# The ECO revision adds its cells beside the slice write stage, in the densest part of the spine. A partial
+# blockage centred on the stage's registers caps the density there, and placement goes on from where the
+# cells stand. The legalizer counts the taps under a blockage as misplaced, so it goes again afterwards, and
+# the box is written beside the database for the room check.
+set room_x 0.0
+set room_y 0.0
+set anchors 0
+foreach inst [$block getInsts] {
+    set inst_name [string map {/ .} [$inst getName]]
+    foreach pattern $eco_room_registers {
+        if {[string match $pattern $inst_name]} {
+            set bbox [$inst getBBox]
+            set room_x [expr {$room_x + [to_um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]}]
+            set room_y [expr {$room_y + [to_um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]}]
+            incr anchors
+            break
+        }
+    }
+}
+if {!$anchors} {
+    error "ECO room: no register matches $eco_room_registers"
+}
+set half [expr {$eco_room_size / 2.0}]
+set room_x [expr {$room_x / $anchors}]
+set room_y [expr {min(max($room_y / $anchors, $spine_y1 + $row_halo_y + $half), $spine_y2 - $row_halo_y - $half)}]
+set eco_room [list [expr {$room_x - $half}] [expr {$room_y - $half}] [expr {$room_x + $half}] [expr {$room_y + $half}]]
+set room_blockage [create_blockage -region $eco_room -max_density $eco_room_density]
+if {$timing} {
+    global_placement -incremental -density $place_density -timing_driven -keep_resize_below_overflow 0
+} else {
+    global_placement -incremental -density $place_density
+}
+puts [format "ECO room %.1f %.1f %.1f %.1f um around %d registers, density at most %d %%" {*}$eco_room $anchors \
+    $eco_room_density]
+odb::dbBlockage_destroy $room_blockage
+set room_file [open $results_dir/eco_room.txt w]
+puts $room_file "$eco_room $eco_room_density"
+close $room_file
+
 # The port and output register regions go too, since the legalizer keeps every other cell out of a
 # region, and the buffers of the port wires belong in the port rows.
 foreach region [$block getRegions] {

@@ -119,6 +119,12 @@ set place_regions {}
 set channel_units {}
 set port_register_depth 60.0           ;# um of spine at a feedthrough's end for its output registers
 set port_stage_rows {}                    ;# port rows that also take the output stages (none, r34 and r38)
+# Room for the ECO revision at the slice write stage: the registers that it changes or reads, and the
+# density cap of a square centred on them.
+set eco_room_registers {u_slice_buffer.cell_bytes* u_slice_buffer.cell_noise* u_slice_buffer.write_* u_reg_bank.status*
+    u_reg_bank.rdata*}
+set eco_room_size 110.0               ;# um
+set eco_room_density 40               ;# percent, against about 53% for the whole block after repair
 
 # REPAIR
 set tie_ports {HI LO}

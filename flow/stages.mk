@@ -132,6 +132,11 @@ check-channels: $(CHANNEL_DEFS)
 check-overflow: $(LAYOUT_DIR)/11_groute.odb
 	python3 scripts/check_overflow.py $(LAYOUT_DIR)/11_groute_channels.txt
 
+# Room held for the ECO revision at the slice write stage, on the routed base.
+.PHONY: check-eco-room
+check-eco-room: $(FINAL_DEF)
+	python3 scripts/eco_room.py $(FINAL_DEF) $(LAYOUT_DIR)/scan_chains.tsv $(LAYOUT_DIR)/eco_room.txt
+
 # Which units the nets across each mouth and along the spine join.
 net-traffic: $(PLACED_DEF)
 	python3 scripts/net_traffic.py $(PLACED_DEF)
@@ -165,6 +170,43 @@ $(TIMING_DIR)/clocks_%.rpt: $(LAYOUT_DIR)/$(TIMING_STAGE).odb scripts/clock_repo
 	    $(PNR) scripts/clock_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	sed -n '/^Stage /,$$p' $@.log > $@
 	@cat $@
+
+# ROUTED CLOCKS AND READ PATHS
+# Each corner in a session of its own, on the routed database's own extraction. The clock check holds insertion,
+# skew and each macro's clk0 to the plan's budgets; the read path report times the macros and the slice read path
+# stage by stage.
+ROUTED_STAGE := 13_timing
+CHECKS_DIR := $(LAYOUT_DIR)/checks
+CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_CORNER_ss_100C_1v60 := max
+RC_CORNER_tt_025C_1v80 := nom
+RC_CORNER_ff_n40C_1v95 := min
+ROUTED_ENV = CORNER=$(1) STAGE=$(ROUTED_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) SRAM_LIB=$(KIT_SRAM)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib \
+    CELL_LIB=$(KIT_CELLS)/lib/sky130_fd_sc_hd__$(1).lib SPEF=$(CHECKS_DIR)/$(2).spef \
+    RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(RC_CORNER_$(1)).calibre
+CLOCK_CHECKS := $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clocks_$(corner).rpt)
+READ_PATH_REPORTS := $(addprefix $(CHECKS_DIR)/read_paths_,func_ss_100C_1v60_max.rpt func_ff_n40C_1v95_min.rpt \
+    func_ss_100C_1v60_min.rpt)
+.PHONY: check-clocks read-paths
+
+$(CHECKS_DIR)/clocks_%.rpt: $(LAYOUT_DIR)/$(ROUTED_STAGE).odb scripts/clock_check.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	$(call ROUTED_ENV,$*,clocks_$*) $(PNR) scripts/clock_check.tcl > $@.log 2>&1; status=$$?; \
+	sed -n '/^Routed stage /,$$p' $@.log > $@; cat $@; \
+	grep -q '^Clock check at .*: every budget met' $@ && [ $$status -eq 0 ] || { tail -5 $@.log; mv $@ $@.failed; exit 1; }
+
+# read_paths_MODE_CORNER_DELAY.rpt
+$(CHECKS_DIR)/read_paths_%.rpt: $(LAYOUT_DIR)/$(ROUTED_STAGE).odb scripts/read_path_report.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	$(call ROUTED_ENV,$(word 2,$(subst _, ,$*))_$(word 3,$(subst _, ,$*))_$(word 4,$(subst _, ,$*)),read_paths_$*) \
+	    MODE=$(word 1,$(subst _, ,$*)) DELAY=$(word 5,$(subst _, ,$*)) \
+	    $(PNR) scripts/read_path_report.tcl > $@.log 2>&1; status=$$?; \
+	sed -n '/^Routed stage /,$$p' $@.log > $@; cat $@; \
+	grep -q '^Read path report, .*: every group timed and met' $@ && [ $$status -eq 0 ] || { tail -5 $@.log; mv $@ $@.failed; exit 1; }
+
+check-clocks: $(CLOCK_CHECKS)
+
+read-paths: $(READ_PATH_REPORTS)
 
 timing: $(TIMING_REPORTS)
 
