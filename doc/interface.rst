@@ -2,7 +2,7 @@ l1d interface
 =============
 
 This note specifies what is seen at the ports and registers of ``l1d``, fully enough to verify the
-block from. The function behind the ports is in ``doc/plan.rst``.
+block from. The function behind the ports is in the l1d specification.
 
 Every output is driven by a flop and every input lands on a flop before any logic, except clocks,
 resets, ``scan_en`` and ``test_mode``. All flow-controlled links use credits, never a

@@ -10,9 +10,9 @@ PLP's cells go north to the demapper, tagged with modulation and code rate. A re
 the south side configures the block and reads its tables.
 
 It is one hardened level in sky130hd, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros and about
-35,000 standard cells, clocked at 82.3 MHz. Ports, registers and link protocols are in
-``doc/interface.rst``, the chip-level view in ``doc/integration.rst`` and the review of this plan
-in ``doc/design_review.rst``.
+35,000 standard cells, clocked at 82.3 MHz. Ports, registers and link protocols are in the l1d
+interface, the chip-level view in the l1d integration notes and the review of this plan in the
+design review.
 
 The rules below follow the DVB-C2 standard, *Frame structure, channel coding and modulation for a
 second generation digital transmission system for cable systems*. That text was not available
@@ -744,7 +744,7 @@ Power
 
 The grid is met1 rails and met4 straps, and the block's supply pins are the met4 straps. The
 chip's met5 straps join them, and static IR drop is computed with the feed points where the
-chip's straps cross ours, at the pitch in ``doc/integration.rst``. Each macro is taken at its
+chip's straps cross ours, at the pitch in the integration notes (Power). Each macro is taken at its
 Liberty power plus 5 mW. Logic is expected at 20 to 40 mW and the macros at about 70 mW, so a
 rail carries about 60 mA. The limit of 3% is 54 mV at the typical corner. The chip's grid drops
 on the way to our feed points and the two drops add, so the block takes half: 1.5% (27 mV), held

@@ -20,7 +20,7 @@ CI, function group::
             note: survivor 108 (control): rtl/l1d.v:135: fec_link_up stuck at 1 in 'fec_link_up && fec_peer_sync' ...
     figures: bench_header_cycles=1037
 
-The survivors are explained in ``tb/mutants.rst``.
+The survivors are explained in "Mutants the bench cannot catch".
 
 CI, early sign-off on the placed design::
 

@@ -96,7 +96,7 @@ patched RTL and the flush of its restitched chains all pass. ``check-overflow`` 
 The buffers that r40 puts at the ports (243) and at SRAM inputs with a far driver (367) raised the
 trial route's overflow from 13,187 (r38) to 19,169 in the spine and brought some to ch12 and ch34
 bottom, where there was almost none. They mend two sign-off failures of r39, so they stay, and the
-overflow stays listed (``runs/r34_spine_overflow.rst``).
+overflow stays listed (run record r34).
 
 The hand-off views of both revisions build from the r40 layouts (``make views``): 247 LEF pins,
 245 ports in each timing model, 43,112 nets in each SPEF of the base and 43,178 of the ECO.
