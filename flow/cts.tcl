@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
     puts [format "Clock gate %s, %d registers, moved %.0f um" [$inst getName] $loads \
         [to_um [expr {abs($x - $old_x) + abs($y - $old_y)}]]]
 }
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 

@@ -36,7 +36,7 @@ set cells_before [cell_count]
 # LIMITS
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 report_stage "After repair_design"

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 6_stitch
 
 # DETAILED PLACEMENT
-# A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side.
-set_placement_padding -masters $tie_master -left 1 -right 1
+# Cells that break the kit's npc.2 rule beside some neighbours keep a site free on each side.
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

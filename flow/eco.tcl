@@ -163,8 +163,8 @@ foreach name $removed_cells {
 }
 
 # PLACEMENT
-# No tie padding here: the ECO adds no tie cell, and the routed repair of the base already placed
-# cells beside some ties, which a padded check would refuse.
+# The new cells keep clear of the padded cells, as in the base, since some neighbours break npc.2.
+set_placement_padding -masters $padded_masters -left 1 -right 1
 place_new_cells $base_cells
 
 # LIMITS ON THE NEW NETS

@@ -74,8 +74,8 @@ insert_mouth_buffers $mouth_buffer
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length
 
-# The tie cells keep a free site on each side, as in detailed placement.
-set_placement_padding -masters $tie_master -left 1 -right 1
+# The padded cells keep a free site on each side, as in detailed placement.
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 

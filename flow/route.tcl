@@ -27,7 +27,7 @@ if {[info exists ::env(REPAIR_TIMING_ARGS)]} {
 }
 repair_timing -setup -setup_margin $route_setup_margin {*}$repair_args
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_route -allow_congestion -congestion_report_file $results_dir/12_route_congestion.rpt
 estimate_parasitics -global_routing
@@ -40,7 +40,7 @@ report_check_types -max_slew -max_capacitance -violators
 # ANTENNAS
 # The macro LEF copy gives each SRAM input a gate area, so nets into the macros are repaired too.
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

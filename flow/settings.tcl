@@ -10,6 +10,9 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lib $kit_dir/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
 set site_name unithd
 set tie_master sky130_fd_sc_hd__conb_1
+# The npc layer of these cells breaks the kit's npc.2 rule beside some neighbours (conb_1 beside
+# o21ai_0 or and3_1, and2_0 beside buf_1 in run r48), so each keeps a free site on either side.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set threads 4
 # The clock_gate wrapper holds sdlclkp_1 or _2, so the tree builder may not size a gate beyond that.
 set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdlclkp_4}

@@ -14,11 +14,79 @@ set_max_transition $routed_max_transition [current_design]
 
 # ROUTED REPAIR
 # The last setup, hold and transition misses are mended on the routed database, a few cells at a
-# time, with the changed nets routed again. The tool layer names the commands. Tie cells keep their
-# free sites, as in every other legalization, since some neighbours break the kit's npc.2 rule.
-set_placement_padding -masters $tie_master -left 1 -right 1
+# time, with the changed nets routed again. The tool layer names the commands. The padded cells keep
+# their free sites, as in every other legalization, since some neighbours break the kit's npc.2 rule.
+set_placement_padding -masters $padded_masters -left 1 -right 1
 remove_fillers
 source $::env(ROUTED_REPAIR_HOOK)
+
+# PADDING AFTER THE REPAIR
+# The routed repair places and sizes its cells without the padding: in r48 one of its buffers abutted
+# an and2_0 and broke npc.2. Every cell that now touches a padded cell, or is one and touches another
+# cell, is placed again with the padding and every other cell locked, and its nets are routed again.
+proc padded {inst} {
+    return [expr {[[$inst getMaster] getName] in $::padded_masters}]
+}
+set rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+}
+set crowded {}
+dict for {y entries} $rows {
+    set entries [lsort -integer -index 0 $entries]
+    foreach left [lrange $entries 0 end-1] right [lrange $entries 1 end] {
+        lassign $left - left_x2 left_inst
+        lassign $right right_x1 - right_inst
+        if {$left_x2 != $right_x1 || !([padded $left_inst] || [padded $right_inst])} {
+            continue
+        }
+        # The plain cell of the pair moves, or the padded ones where there is no movable plain cell.
+        set movers {}
+        foreach cell [list $left_inst $right_inst] {
+            if {![$cell isFixed] && ![padded $cell]} {
+                lappend movers $cell
+            }
+        }
+        if {![llength $movers]} {
+            foreach cell [list $left_inst $right_inst] {
+                if {![$cell isFixed]} {
+                    lappend movers $cell
+                }
+            }
+        }
+        foreach cell $movers {
+            dict set crowded [$cell getName] $cell
+        }
+    }
+}
+puts "Cells beside a padded cell after the routed repair: [dict size $crowded]"
+if {[dict size $crowded]} {
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $crowded [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    dict for {name inst} $crowded {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/13_timing_drc.rpt -verbose 1
+}
 
 # ANTENNAS
 # Nets that the repair routed again can break the antenna rules anew (five into SRAM inputs in r39).
