@@ -1,6 +1,6 @@
 --- a/model/l1d_model.py
 +++ b/model/l1d_model.py
-@@ -204,7 +204,7 @@
+@@ -211,7 +211,7 @@
      parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                        "..", "tests", "cases"))
      parser.add_argument("--case", action="append", help="only this case (repeatable)")
@@ -11,7 +11,28 @@
  
 --- a/tb/l1d_tb.sv
 +++ b/tb/l1d_tb.sv
-@@ -221,6 +221,7 @@
+@@ -17,10 +17,19 @@
+     forever #(period_ns / 2.0) clk_core = ~clk_core;
+   end
+ 
++  // A later rising edge can be asked for, which stretches one low phase.
++  real         ring_rise_ns;              // time of the next rising edge of clk_ring, 0 for none
++
+   initial begin
+     clk_ring = 1'b0;
++    ring_rise_ns = 0.0;
+     #(7.3);
+-    forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
++    forever begin
++      #(RING_PERIOD_NS / 2.0);
++      if (!clk_ring && ring_rise_ns > $realtime) #(ring_rise_ns - $realtime);
++      if (!clk_ring) ring_rise_ns = 0.0;
++      clk_ring = ~clk_ring;
++    end
+   end
+ 
+   always @(posedge clk_core) cycle++;
+@@ -221,6 +230,7 @@
    localparam logic [7:0] REG_STATE        = 8'h08;
    localparam logic [7:0] REG_TABLE_SELECT = 8'h10;
    localparam logic [7:0] STATUS_OVERRUN   = 8'h04;
@@ -19,8 +40,8 @@
  
    logic [7:0] writable [0:5];
    logic [7:0] implemented [0:5];          // bits that hold a field
-@@ -594,12 +595,13 @@
-   //   tables_max      largest tables over the ring, interleaver mode 1024
+@@ -595,12 +605,13 @@
+   //                   that loses a cell to the write walk
    //   l1_change       R7 superseded symbols and failed block, S3 set marks, seven-cell slice,
    //                   a notch moved in mid-symbol, a block refused after its notch records
 -  //   fec_stalls      R4, ingress-noise flag at random
@@ -29,24 +50,46 @@
    //   reset_partners  R5 partner resets, S2
    //   ring_resets     R6, S4
    //   conflict        S5, slice overrun
--  //   csi             S1, then the ingress-noise flag on every kind of carrier
-+  //   csi             S1, then the ingress-noise flag on every kind of carrier, NOISE against
-+  //                   a core reset and against clearing writes
+-  //   csi             S1
++  //   csi             the ingress-noise flag on every kind of carrier, NOISE against RUN at 0,
++  //                   clearing writes and a core reset, then S1
    //   errors          refused headers and blocks, header errors, register map
  
    task automatic run_workload();
-@@ -704,6 +706,97 @@
-     open_case("noise");
-     core_reset(6);
-     play_noise_case();
-+    noise_core_reset();
-+    noise_clear_sweep();
+@@ -698,10 +709,130 @@
+     reg_expect(REG_STATUS, 8'h00, STATUS_OVERRUN);
+   endtask
+ 
++  // No tdi_out credit from the start of the given data symbol until just after
++  // the next one starts.
++  task automatic hold_data_symbol(int number);
++    while (eq.data_symbols_started < number) @(posedge clk_core);
++    tdi.hold = 1'b1;
++    while (eq.data_symbols_started == number && eq.running) @(posedge clk_core);
++    wait_cycles(40);
++    tdi.hold = 1'b0;
 +  endtask
 +
++  // The fifth data symbol of the noise case is held so that it leaves
++  // superseded. The case ends with RUN at 0.
+   task automatic run_csi();
++    open_case("noise");
++    start_case();
++    fork
++      hold_data_symbol(5);
++    join_none
++    run_later_ops();
++    check_links_up();
++    noise_clear_sweep();
++    noise_core_reset();
+     play_case("csi");
+   endtask
+ 
 +  // NOISE AFTER THE NOISE CASE
 +  // The last data symbol of the noise case has 65 flagged cells that are
 +  // slice cells under either set and in every pilot phase, so every replay of
-+  // it sets NOISE. Replayed cells lie beyond the expected tdi_out stream.
++  // it with RUN set sets NOISE. Replayed cells lie beyond the expected tdi_out
++  // stream.
 +  function automatic int flagged_bin(int first_word, int number);
 +    int seen;
 +    seen = 0;
@@ -57,68 +100,62 @@
 +    return -1;
 +  endfunction
 +
-+  task automatic replay_last_symbol();
-+    int started;
-+    started = eq.data_symbols_started;
++  // A clearing write swept across the 65th flagged cell, with clk_ring moved
++  // against clk_core by less than a core cycle from one replay to the next,
++  // so that the writes land in consecutive core cycles around the setting. A
++  // write up to the cycle of the setting must leave NOISE set and a later one
++  // clear, so the reads must show the bit set and then clear, each at least
++  // once, and never set again once clear. Which write met the setting is not
++  // seen at the ports, so the priority in that cycle is not decided here. The
++  // edge count and lead place the writes in the cycle before, the cycle of
++  // and the cycle after the setting in this design, at least 2 ns from the
++  // point where a write moves to the next cycle.
++  localparam int SWEEP_TRIALS = 5;
++  localparam real SWEEP_STEP_NS = 6.0;
++  localparam int SWEEP_RING_EDGES = 1275;       // from the moved edge to the write
++  localparam real SWEEP_LEAD_NS = 68.5;         // from the replay's start to the moved edge, 40 ns at least
++
++  task automatic sweep_trial(int trial, output logic noise);
++    real rise_ns;
++    logic [7:0] value;
++    logic [7:0] status;
++    @(posedge clk_core);
++    #(1.0);
++    rise_ns = $realtime + SWEEP_LEAD_NS + trial * SWEEP_STEP_NS;
++    ring_rise_ns = rise_ns;
 +    eq.start_at(data_symbol_from_end(1));
-+    while (eq.data_symbols_started == started) @(posedge clk_core);
++    do @(posedge clk_ring); while ($realtime < rise_ns - 0.01);
++    repeat (SWEEP_RING_EDGES) @(posedge clk_ring);
++    #(1.0);
++    ring.access(1'b1, REG_STATUS, STATUS_NOISE, value, status);
++    expect_equal("status of a clearing write in the sweep", status, 8'h00);
++    while (!eq.finished()) @(posedge clk_core);
++    reg_read(REG_STATUS, value);
++    noise = value[4];
++    info($sformatf("clearing write %.1f ns later: NOISE %b", trial * SWEEP_STEP_NS, noise));
 +  endtask
-+
-+  // A core reset in the middle of a symbol that has set NOISE clears the
-+  // bit, and the whole case then passes again from the reset, its probes
-+  // seeing the count start afresh.
-+  task automatic noise_core_reset();
-+    int last_flagged;
-+    last_flagged = flagged_bin(data_symbol_from_end(1), 65);
-+    tdi.allow_overrun = 1'b1;
-+    replay_last_symbol();
-+    while (eq.last_bin <= last_flagged + 20) @(posedge clk_core);
-+    reg_expect(REG_STATUS, STATUS_NOISE, STATUS_NOISE);
-+    core_reset(6);
-+    tdi.allow_overrun = 1'b0;
-+    reg_expect(REG_STATUS, 8'h00, STATUS_NOISE);
-+    play_noise_case();
-+  endtask
-+
-+  // A clearing write that reaches the core in the cycle of the 65th flagged
-+  // cell leaves NOISE set, one before it is overtaken by the setting, and one
-+  // after it clears the bit. The write is issued a few cycles later in every
-+  // replay, so the reads must show the bit set and then clear, each at least
-+  // once and never set again once clear. A sweep in steps of 8 cycles placed
-+  // the setting between 64 and 72 cycles after the 57th flagged cell, so
-+  // steps of one cycle around it make one write meet the setting. Which one
-+  // does is not seen at the ports, so the bit's priority in that cycle is
-+  // not decided here.
-+  localparam int SWEEP_TRIALS = 8;
-+  localparam int SWEEP_START = 8;         // cells before the 65th flagged cell
-+  localparam int SWEEP_FIRST = 63;        // cycles
-+  localparam int SWEEP_STEP = 1;          // cycles
 +
 +  task automatic noise_clear_sweep();
-+    int start_bin;
 +    int set_count;
 +    int clear_count;
-+    logic [7:0] value;
++    int gap_max;
++    logic noise;
 +    logic cleared;
-+    start_bin = flagged_bin(data_symbol_from_end(1), 65 - SWEEP_START);
 +    set_count = 0;
 +    clear_count = 0;
 +    cleared = 1'b0;
++    reg_write(REG_CONTROL, 8'h01);
 +    tdi.allow_overrun = 1'b1;
++    ring.foreign_percent = 0;
++    gap_max = eq.gap_max;
++    eq.gap_max = 0;
 +    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
-+      replay_last_symbol();
-+      while (eq.last_bin < start_bin) @(posedge clk_core);
-+      wait_cycles(SWEEP_FIRST + trial * SWEEP_STEP);
-+      reg_write(REG_STATUS, STATUS_NOISE);
-+      while (!eq.finished()) @(posedge clk_core);
-+      reg_read(REG_STATUS, value);
-+      info($sformatf("clearing write %0d cycles after bin %0d: NOISE %b", SWEEP_FIRST + trial * SWEEP_STEP, start_bin,
-+                     value[4]));
++      sweep_trial(trial, noise);
 +      checks++;
-+      if (value[4] && cleared)
-+        fail($sformatf("clearing write %0d cycles after bin %0d leaves NOISE set after a sooner write cleared it",
-+                       SWEEP_FIRST + trial * SWEEP_STEP, start_bin));
-+      if (value[4]) set_count++;
++      if (noise && cleared)
++        fail($sformatf("clearing write %.1f ns later leaves NOISE set after a sooner write cleared it",
++                       trial * SWEEP_STEP_NS));
++      if (noise) set_count++;
 +      else begin
 +        clear_count++;
 +        cleared = 1'b1;
@@ -128,20 +165,29 @@
 +    if (set_count == 0 || clear_count == 0)
 +      fail($sformatf("clearing writes: NOISE set after %0d and clear after %0d of %0d, both must occur",
 +                     set_count, clear_count, SWEEP_TRIALS));
-+    wait_cycles(2000);
++    ring.foreign_percent = 3;
++    eq.gap_max = gap_max;
++  endtask
++
++  // A core reset in the middle of a symbol that has set NOISE clears the
++  // bit. The csi case then passes from the reset.
++  task automatic noise_core_reset();
++    int last_flagged;
++    int started;
++    last_flagged = flagged_bin(data_symbol_from_end(1), 65);
++    started = eq.data_symbols_started;
++    eq.start_at(data_symbol_from_end(1));
++    while (eq.data_symbols_started == started || eq.last_bin <= last_flagged + 20) @(posedge clk_core);
++    reg_expect(REG_STATUS, STATUS_NOISE, STATUS_NOISE);
++    core_reset(6);
 +    tdi.allow_overrun = 1'b0;
-   endtask
- 
++    reg_expect(REG_STATUS, 8'h00, STATUS_NOISE);
++  endtask
++
    task automatic run_errors();
-@@ -967,6 +1060,7 @@
-         tdi.send_percent = 60;
-       end
-       "slice_notch": tdi.credit_percent = 70;
-+      "csi": cycle_limit = 1_200_000;
-       "l1_change": begin
-         tdi.credit_limit = 48;
-         // Only the five symbols of the second to fourth frame may leave
-@@ -984,8 +1078,6 @@
+     logic [7:0] value;
+ 
+@@ -980,8 +1111,6 @@
          fec.stalls = 1'b1;
          fec.credit_limit = 7;
          fec.delay_max = 1000;

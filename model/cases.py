@@ -23,6 +23,9 @@ class Case:
         self.payload_sent_whole = True   # every selected frame reaches dmp
         self.superseding = False         # a set may find the last symbol unread
         self.noise_probes = {}           # data symbol number: clear STATUS.NOISE after reading it
+        self.run_writes = {}             # data symbol number: (bin, CONTROL.RUN written there)
+        self.walk_either = False         # the faster pace of the write walk decides a loss
+        self.revisions = ("base", "eco")
 
     def transmitter(self):
         return Transmitter(self.rng, self.window_start, self.sel_slice, self.sel_plp,
@@ -57,12 +60,12 @@ def base():
     ]
     tables.notches = [(25000, 24)]
     padding = case.padding(tables, 96)
-    case.frames = [Frame(tables, 2, padding=padding), Frame(tables, 2, padding=padding)]
+    case.frames = [Frame(tables, 2, padding=padding), Frame(tables, 1, padding=padding)]
     case.transmitter_options = {"cycle_data_csi": True}
 
     other = ("frame", 8, 0, 2, 2)
     wanted = ("frame", 9, 0, 4, 5)
-    case.tdi.segment([other, wanted, wanted, other, wanted, wanted], set_start=True)
+    case.tdi.segment([other, wanted, wanted, other, wanted], set_start=True)
     case.tdi.segment([other, wanted, wanted])
     return case
 
@@ -149,6 +152,20 @@ def slice_notch():
 
 # LARGEST TABLES
 
+# The second block selects a five-carrier slice near the top of the window.
+# Its second symbol is written in H order, where the fourth cell's position
+# lies 502 positions past the third's, so the fifth cell arrives before the
+# walk has placed the fourth, at either pace. A symbol of fewer than 63 cells
+# cannot reach 65 flagged cells, so the ECO revision's rule for cells lost to
+# the walk has no effect at the ports.
+NARROW_SLICE = (0x18, 51001, 51006)
+NARROW_FLAGS = {3001, 3003, 3004}           # bins of the first, third and lost fourth cell
+
+
+def _narrow_noise(frame, data_index, active, phase):
+    return NARROW_FLAGS if frame == 1 and data_index in (1, 2) else set()
+
+
 def tables_max():
     case = Case("tables_max", 404, 48000, 0x13, 0x99)
     bounds = [45600, 46560, 48480, 49440, 51408, 52800, 54000, 60000, 65520]
@@ -166,11 +183,20 @@ def tables_max():
     tables.notches = [(48700, 24), (49400, 100), (20000, 0xFFF), (65300, 400)]
     tables.notches += [(1000 * t + 100, 12 * t + 1) for t in range(12)]
 
-    second = changed(tables, change_counter=0xFF)
-    # One data symbol a frame: the first set is taken at data symbol 0 of the
-    # second frame.
-    case.frames = [Frame(tables, 1, ti_mode=1, padding=case.padding(tables, 700)),
-                   Frame(second, 1, ti_mode=0, padding=case.padding(second, 700))]
+    narrow_id, narrow_start, narrow_end = NARROW_SLICE
+    slices = list(tables.slices)
+    slices[3] = Slice(slices[3].slice_id, slices[3].start, narrow_start, slices[3].plps)
+    slices[7] = Slice(narrow_id, narrow_start, narrow_end, slices[7].plps)
+    second = changed(tables, change_counter=0xFF, slices=slices)
+
+    # The first block gives the set of data symbol 0 of the second frame, and
+    # the second block, after the selection moves to the narrow slice, that
+    # of data symbol 1. The stream stops early in data symbol 3, whose start
+    # ends data symbol 2.
+    case.frames = [Frame(tables, 1, ti_mode=1, padding=case.padding(tables, 560)),
+                   Frame(second, 4, ti_mode=0, padding=case.padding(second, 700))]
+    case.register_writes = {1: {"sel_slice": narrow_id, "sel_plp": slices[7].plps[0].plp_id}}
+    case.transmitter_options = {"noise_profile": _narrow_noise, "last_symbol_cells": 40}
     case.checkpoint_entries = {1: "all"}
     case.final_entries = [(0, 0), (0, 7), (1, 0), (1, 9), (1, 31), (2, 0), (2, 15)]
     return case
@@ -206,7 +232,7 @@ def l1_change():
     # block fails and its frame keeps the narrow set.
     case.frames = [Frame(first, 1, padding=case.padding(first, 120)),
                    Frame(moved, 1, padding=case.padding(moved, 120), data_tables=first),
-                   Frame(narrow, 3, padding=case.padding(narrow, 120), data_tables=moved),
+                   Frame(narrow, 2, padding=case.padding(narrow, 120), data_tables=moved),
                    Frame(lost, 1, padding=case.padding(lost, 120), fec_error=True, data_tables=narrow)]
 
     # The fifth block puts a notch on bins 600 to 647 of slice 3. The sixth
@@ -226,6 +252,11 @@ def l1_change():
                              7: [(0, 0), (2, 0), (2, 1)]}
     case.checks = [_notch_move_check]
     case.superseding = True
+    # The seven cells keep up with the walk only if its eight positions a cycle
+    # step over the odd positions of the H order, which all lie above the
+    # count. Counted over every position, as the gap figures of the
+    # specification are, the walk would lose the fifth cell.
+    case.walk_either = True
 
     other = ("frame", 1, 0, 4, 2)
     wanted = ("frame", 2, 0, 3, 3)
@@ -311,8 +342,11 @@ def csi():
     tables = Tables(guard_interval=1, frame_length=32, change_counter=3)
     tables.slices = [Slice(9, 8400, 9240, [Plp(0x31, 0, 0, 0, 0, 0)])]
     tables.notches = [(6400, 160)]
+    # The data symbol only ends the preamble, and no set is in use, so the
+    # stream stops 40 cells into it.
     case.frames = [Frame(tables, 1, ti_mode=1, padding=case.padding(tables, 700))]
-    case.transmitter_options = {"csi_profile": _csi_profile, "gain_profile": _gain_profile}
+    case.transmitter_options = {"csi_profile": _csi_profile, "gain_profile": _gain_profile,
+                                "last_symbol_cells": 40}
     case.checks = [_unweighted_check]
     return case
 
@@ -356,9 +390,11 @@ def errors():
 
 
 # INGRESS-NOISE FLAG
-# The base revision ignores the flag. The ECO revision zeroes the CSI of
-# flagged slice cells and sets STATUS.NOISE for a data symbol with more than
-# 64 of them, which the probes read early in the following symbol.
+# The ECO revision zeroes the CSI of flagged slice cells and sets
+# STATUS.NOISE for a data symbol with more than 64 of them, which the probes
+# read early in the following symbol. The case is written for that revision
+# only, since the base revision's bench draws the flag at random in
+# fec_stalls.
 
 NOISE_WINDOW = 20000
 NOISE_NOTCHES = ((21000, 60), (21500, 60))
@@ -386,6 +422,7 @@ def _noise_profile(frame, data_index, active, phase):
         (1, 2): set(slice_bins[::step][:65]),
         (2, 0): set(robust[:65]),
         (2, 1): set(robust[:65]),
+        (2, 2): set(robust[:65]),
     }
     return flagged[(frame, data_index)]
 
@@ -405,12 +442,15 @@ def noise():
     #   4  65 slice cells spread over the symbol
     #   5  65 slice cells, superseded by the set that the third block brings
     #   6  65 slice cells, first symbol under that set
+    #   7  65 slice cells while RUN is 0, written to 0 at bin 3000 of symbol 6
     # Every preamble cell is flagged.
     case.frames = [Frame(tables, 1, padding=case.padding(tables, 120)),
                    Frame(tables, 3, padding=case.padding(tables, 120)),
-                   Frame(moved, 2, padding=case.padding(moved, 120), data_tables=tables)]
+                   Frame(moved, 3, padding=case.padding(moved, 120), data_tables=tables)]
     case.transmitter_options = {"noise_profile": _noise_profile}
-    case.noise_probes = {2: False, 3: False, 4: False, 5: True, 6: True}
+    case.noise_probes = {2: False, 3: False, 4: False, 5: True, 6: True, 7: True}
+    case.run_writes = {6: (3000, 0)}
+    case.revisions = ("eco",)
     case.superseding = True
     return case
 

@@ -7,10 +7,21 @@ import reed_muller
 
 EQ_CELL_CYCLES = 9
 READ_MARGIN = 64
+CARRIERS = 3408
+
+# write walk
+WALK_POSITIONS = 8          # positions of the order tested per cycle
+WALK_SAFE_COUNT = 63        # no gap of more than 72 positions from this count up
+WALK_MARGIN = 3             # cycles between a placement and the next cell, either way
+
+# CONTROL writes in the middle of a data symbol
+RUN_WRITE_MARGIN = 16       # bins after the last slice cell
+RUN_WRITE_LATEST = 3343     # bin, so that the write lands before the next symbol
 
 # status bits
 L1_FEC_ERROR = 0x01
 L1_UNSUPPORTED = 0x02
+SLICE_OVERRUN = 0x04
 HEADER_ERROR = 0x08
 NOISE = 0x10                # ECO revision only
 SET_MISSING = 0x20
@@ -54,9 +65,10 @@ class TdoCell:
     frame_start: int = 0
     set_start: int = 0
     bad: int = 0
+    unknown: int = 0        # the specification leaves the data open, marks are compared
 
     def word(self):
-        return ((self.bad << 35) | (self.set_start << 34) | (self.frame_start << 33)
+        return ((self.unknown << 36) | (self.bad << 35) | (self.set_start << 34) | (self.frame_start << 33)
                 | (self.symbol_start << 32) | self.cell)
 
 
@@ -123,13 +135,35 @@ def symbols_of(cells):
         yield symbol
 
 
+def walk_losses(indices, bins, positions):
+    """First write lost by a walk that tests the given number of order positions
+    a cycle, the cell for write w arriving at bin bins[w] and wanting position
+    indices[w], or None. Also tells whether a placement came within the margin
+    of the next cell's arrival before that."""
+    placed = 0
+    close = False
+    for write, index in enumerate(indices):
+        previous = indices[write - 1] if write else 0
+        placed = max(placed + -(-(index - previous) // positions), bins[write] * EQ_CELL_CYCLES)
+        if write + 1 < len(bins):
+            following = bins[write + 1] * EQ_CELL_CYCLES
+            close = close or abs(following - placed) < WALK_MARGIN
+            if following < placed:
+                return write, close
+    return None, close
+
+
 class Receiver:
-    def __init__(self, registers, superseding=False, revision="base", noise_probes=None):
+    def __init__(self, registers, superseding=False, revision="base", noise_probes=None, run_writes=None,
+                 walk_either=False):
         self.registers = registers
         self.superseding = superseding      # sets may be taken before the old symbol is read
         self.eco = revision == "eco"
         self.noise_probes = noise_probes or {}  # data symbol number: clear NOISE after the read
-        self.events = []            # ("block", snapshot index) and ("probe", symbol, NOISE, clear) in time order
+        self.run_writes = run_writes or {}      # data symbol number: (bin, CONTROL.RUN written there)
+        self.walk_either = walk_either          # the walk's pace decides a loss, and the faster pace is taken
+        self.events = []            # ("block", snapshot index), ("probe", symbol, NOISE, clear) and
+                                    # ("run", symbol, bin, value) in time order
 
         # preamble side
         self.store = [None] * l1_code.STORE_CELLS
@@ -290,6 +324,14 @@ class Receiver:
         if self.data_symbols in self.noise_probes:
             self._probe(symbol)
 
+        if not self.registers.run:
+            # RUN at 0 drops every cell. Set take-over and the codeword's start
+            # at such a symbol are left out of the cases.
+            if self.offered is not None or after_preamble:
+                raise ValueError("data symbol %d starts a set or a codeword while RUN is 0" % self.data_symbols)
+            self.previous_data = None
+            return
+
         if self.offered is not None:
             self._check_buffer_empty()
             self.active = self.offered[0]
@@ -306,36 +348,85 @@ class Receiver:
         active = self.active
         if active is None:
             self.previous_data = None
+            self._run_write(None)
             return
 
         phase = self.data_index % 4
-        slice_cells = []
-        last_bin = None
-        flagged = 0
-        for cell in symbol:
-            k = self._carrier(cell.bin)
-            if l1_tables.is_slice_cell(k, active, phase):
-                csi = 0 if self.eco and cell.noise else cell.csi
-                slice_cells.append(cell_word(cell.re, cell.im, csi))
-                last_bin = cell.bin
-                flagged += cell.noise
-        if self.eco and flagged > NOISE_LIMIT:
-            self.status |= NOISE
+        cells = [cell for cell in symbol if l1_tables.is_slice_cell(self._carrier(cell.bin), active, phase)]
         count = active.counts[phase]
-        if len(slice_cells) != count:
-            raise ValueError("slice outside the window: %d cells for a count of %d" % (len(slice_cells), count))
+        if len(symbol) < CARRIERS:
+            # The last symbol of a case may stop before its slice. It is never
+            # complete, so it never leaves.
+            if cells or self.data_symbols in self.run_writes:
+                raise ValueError("data symbol %d stops inside its slice" % self.data_symbols)
+            return
+        if len(cells) != count:
+            raise ValueError("slice outside the window: %d cells for a count of %d" % (len(cells), count))
+        self._run_write(cells[-1].bin)
 
         size = orders.mode_for(max(active.counts))
-        output = orders.deinterleave(slice_cells, size, self.parity)
+        write_order = orders.write_order(size, count, self.parity)
+        lost = self._walk(size, count, [cell.bin for cell in cells])
+        memory = [None] * count
+        written = cells if lost is None else cells[:lost]
+        for cell, address in zip(written, write_order):
+            csi = 0 if self.eco and cell.noise else cell.csi
+            memory[address] = cell_word(cell.re, cell.im, csi)
+        flagged = sum(cell.noise for cell in written)
+        if lost is not None:
+            # A symbol that lost a cell to the write walk leaves marked bad with
+            # its full count. Where the cells after the loss are placed is not
+            # specified, so from there on only the marks are compared. The
+            # checkpoint of a block returned in this symbol could see the
+            # overrun or not, so such a symbol never follows a preamble.
+            self.status |= SLICE_OVERRUN
+            if after_preamble:
+                raise ValueError("data symbol %d loses a cell while its block is returned" % self.data_symbols)
+        if self.eco and flagged > NOISE_LIMIT:
+            self.status |= NOISE
+
+        output = [memory[address] for address in orders.read_order(size, count, self.parity)]
         for index, word in enumerate(output):
             first = index == 0
-            self.tdo.append(TdoCell(word, symbol_start=int(first),
+            self.tdo.append(TdoCell(word or 0, symbol_start=int(first),
                                     frame_start=int(first and self.data_index == 0),
-                                    set_start=int(first and self.first_under_set)))
-        self.symbol_log.append((self.frame_number, self.data_index, active, self.parity, output))
+                                    set_start=int(first and self.first_under_set),
+                                    bad=int(lost is not None), unknown=int(word is None)))
+        if lost is None:
+            self.symbol_log.append((self.frame_number, self.data_index, active, self.parity, output))
         self.first_under_set = False
         self.parity ^= 1
-        self.previous_data = (count, last_bin)
+        self.previous_data = (count, cells[-1].bin)
+
+    def _walk(self, size, count, bins):
+        """First write lost to the walk, or None. The linear order has no gaps.
+        The specification counts its gaps in positions of the whole order, but
+        with a count of at most half the mode every odd position lies above the
+        count, and a walk that steps over those tests 16 positions a cycle. A
+        loss is predicted only where both paces give it."""
+        if self.parity == 0 or count >= WALK_SAFE_COUNT:
+            return None
+        order = orders.h_order(size)
+        indices = [index for index, address in enumerate(order) if address < count]
+        slow, slow_close = walk_losses(indices, bins, WALK_POSITIONS)
+        fast_positions = 2 * WALK_POSITIONS if count <= size // 2 else WALK_POSITIONS
+        fast, fast_close = walk_losses(indices, bins, fast_positions)
+        if fast_close or (not self.walk_either and (slow_close or slow != fast)):
+            raise ValueError("data symbol %d: whether the write walk loses a cell depends on its pace"
+                             % self.data_symbols)
+        return fast
+
+    def _run_write(self, last_slice_bin):
+        """A CONTROL write in this symbol, after its last slice cell, takes
+        effect from the next symbol on."""
+        if self.data_symbols not in self.run_writes:
+            return
+        bin_index, value = self.run_writes[self.data_symbols]
+        earliest = 0 if last_slice_bin is None else last_slice_bin + RUN_WRITE_MARGIN
+        if not earliest <= bin_index <= RUN_WRITE_LATEST:
+            raise ValueError("CONTROL write at bin %d of data symbol %d" % (bin_index, self.data_symbols))
+        self.events.append(("run", self.data_symbols, bin_index, value))
+        self.registers.run = value
 
     def _probe(self, symbol):
         """A STATUS read early in a data symbol, which sees NOISE as the symbols

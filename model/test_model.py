@@ -272,7 +272,7 @@ class Cases(unittest.TestCase):
         streams, model = l1d_model.run_case(case)
         self.assertEqual(streams["counts"]["llr"], 2)
         self.assertEqual(len(model.set_takeovers), 1)
-        self.assertEqual(len(model.dmp), 6 * 1350)
+        self.assertEqual(len(model.dmp), 5 * 1350)
         self.assertEqual(model.frame_headers[0] & 0xFF, 9)
         self.assertTrue(all(cell.bad == 0 for cell in model.tdo))
 
@@ -305,10 +305,40 @@ class Cases(unittest.TestCase):
             streams, model = l1d_model.run_case(cases.noise(), revision)
             probes[revision] = [event[2] for event in model.events if event[0] == "probe"]
             zero_csi[revision] = sum(1 for cell in model.tdo if cell.cell >> 24 == 0)
-            self.assertEqual(bool(model.status & receiver.NOISE), revision == "eco")
-        self.assertEqual(probes["base"], [0, 0, 0, 0, 0])
-        self.assertEqual(probes["eco"], [0, 0, 0, 1, 1])
+            self.assertFalse(model.status & receiver.NOISE)
+            self.assertEqual(model.registers.run, 0)
+        self.assertEqual(probes["base"], [0, 0, 0, 0, 0, 0])
+        self.assertEqual(probes["eco"], [0, 0, 0, 1, 1, 1])
         self.assertGreater(zero_csi["eco"] - zero_csi["base"], 300)
+
+    def test_flagged_cells_with_run_set_would_count(self):
+        case = cases.noise()
+        case.run_writes = {}
+        _, model = l1d_model.run_case(case, "eco")
+        self.assertTrue(model.status & receiver.NOISE)
+
+    def test_cell_lost_to_the_write_walk(self):
+        for revision in ("base", "eco"):
+            _, model = l1d_model.run_case(cases.tables_max(), revision)
+            lost = model.tdo[-5:]
+            self.assertTrue(all(cell.bad for cell in lost))
+            self.assertEqual([cell.unknown for cell in lost], [0, 1, 1, 0, 0])
+            self.assertEqual(lost[0].symbol_start, 1)
+            self.assertTrue(model.status & receiver.SLICE_OVERRUN)
+            zero_csi = [cell.cell >> 24 == 0 for cell in lost if not cell.unknown]
+            self.assertEqual(zero_csi, [revision == "eco", revision == "eco", False])
+            self.assertTrue(all(not cell.bad for cell in model.tdo[:-5]))
+
+    def test_walk_pace(self):
+        order = orders.h_order(1024)
+        seven = [index for index, address in enumerate(order) if address < 7]
+        bins = [0, 1, 2, 3, 5, 6, 8]
+        self.assertEqual(receiver.walk_losses(seven, bins, 8), (4, False))
+        self.assertEqual(receiver.walk_losses(seven, bins, 16), (None, False))
+        case = cases.l1_change()
+        case.walk_either = False
+        with self.assertRaises(ValueError):
+            l1d_model.run_case(case)
 
 
 if __name__ == "__main__":

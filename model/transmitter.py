@@ -36,7 +36,7 @@ class Frame:
 class Transmitter:
     def __init__(self, rng, window_start, sel_slice, sel_plp, noise=30.0,
                  csi_profile=None, gain_profile=None, noise_flag_rate=0.0, cycle_data_csi=False,
-                 noise_profile=None):
+                 noise_profile=None, last_symbol_cells=None):
         self.rng = rng
         self.window_start = window_start
         self.sel_slice = sel_slice
@@ -48,6 +48,7 @@ class Transmitter:
         self.noise_profile = noise_profile  # (frame, data index or None, set, phase) -> flagged bins
         self.gain_profile = gain_profile
         self.cycle_data_csi = cycle_data_csi
+        self.last_symbol_cells = last_symbol_cells  # the stream stops this far into its last symbol
         self.data_csi = 0
         self.cells = []
         self.fec_blocks = []
@@ -183,6 +184,8 @@ class Transmitter:
                 self.data_symbol(layout, data_index, parity, active is not None)
                 if active is not None:
                     parity ^= 1
+        if self.last_symbol_cells is not None:
+            del self.cells[len(self.cells) - CARRIERS + self.last_symbol_cells:]
 
 
 # TIME DE-INTERLEAVER OUTPUT

@@ -374,12 +374,22 @@ module l1d_tb;
     wait_cycles(PROBE_DELAY);
   endtask
 
+  task automatic wait_data_bin(int number, int bin);
+    while ((eq.data_symbols_started < number || eq.data_symbols_started == number && eq.last_bin < bin)
+           && !eq.finished()) @(posedge clk_core);
+    checks++;
+    if (eq.data_symbols_started < number || eq.data_symbols_started == number && eq.last_bin < bin)
+      fail($sformatf("ring.hex waits for bin %0d of data symbol %0d, the case ends before", bin, number));
+  endtask
+
   task automatic script_op(int index);
     logic [35:0] word;
     logic [7:0] value;
     word = ring_vec[index];
     if (word[27:24] == 4'd3) begin
       wait_data_symbol(int'(word[23:8]));
+    end else if (word[27:24] == 4'd4) begin
+      wait_data_bin(int'(word[23:12]), int'(word[11:0]));
     end else if (word[27:24] == 4'd1) begin
       reg_write(word[23:16], word[15:8]);
     end else if (word[27:24] == 4'd2) begin
@@ -538,16 +548,6 @@ module l1d_tb;
     end
   endtask
 
-  // No tdi_out credit from the start of the given data symbol until just after
-  // the next one starts.
-  task automatic hold_data_symbol(int number);
-    while (eq.data_symbols_started < number) @(posedge clk_core);
-    tdi.hold = 1'b1;
-    while (eq.data_symbols_started == number && eq.running) @(posedge clk_core);
-    wait_cycles(40);
-    tdi.hold = 1'b0;
-  endtask
-
   // MID-SYMBOL BLOCK
   // The run is only meaningful when the block reaches the parser while the
   // mapper is between the two notch positions of a data symbol.
@@ -591,7 +591,8 @@ module l1d_tb;
   //   slice_narrow    R1, interleaver mode 4096, L1 header decided by the tie rule
   //   slice_notch     R1, notches, Dx 12, interleaver mode 4096, header peaks below 4096,
   //                   block refused after its head
-  //   tables_max      largest tables over the ring, interleaver mode 1024
+  //   tables_max      largest tables over the ring, interleaver mode 1024, a five-cell slice
+  //                   that loses a cell to the write walk
   //   l1_change       R7 superseded symbols and failed block, S3 set marks, seven-cell slice,
   //                   a notch moved in mid-symbol, a block refused after its notch records
   //   fec_stalls      R4, ingress-noise flag at random
@@ -599,7 +600,7 @@ module l1d_tb;
   //   reset_partners  R5 partner resets, S2
   //   ring_resets     R6, S4
   //   conflict        S5, slice overrun
-  //   csi             S1, then the ingress-noise flag on every kind of carrier
+  //   csi             S1
   //   errors          refused headers and blocks, header errors, register map
 
   task automatic run_workload();
@@ -650,60 +651,55 @@ module l1d_tb;
     `WAIT_FOR(fec.returning && fec.return_byte >= 3, 200_000, "block being returned")
     core_reset(12);
 
-    // mid-traffic on every link
+    // mid-traffic on every link, with tdi_out credits slowed so that the
+    // first slice symbol is still leaving once the demapper has cells
+    tdi.credit_percent = 20;
     start_case();
     `WAIT_FOR(tdi.cells_seen > 400 && dmp.cells_seen > 50 && tdi_out_valid && tdi_in_valid, 400_000,
               "cells moving on every link")
     core_reset(3);
     `WAIT_FOR(tdi.in_credit_pulses > 0, 2000, "tdi_in credit after the release")
 
+    tdi.credit_percent = 100;
     start_case();
     run_later_ops();
     check_links_up();
   endtask
 
+  // Bin by which a replayed base symbol has written well into its slice
+  localparam int OVERRUN_BIN = 600;
+
   task automatic run_conflict();
     int start_word;
+    int started;
     int cells_before;
+    int waited;
     play_case("base");
 
-    // overrun: replay the last data symbols with no tdi_out credit
+    // overrun: the last data symbol is replayed with no tdi_out credit, then
+    // replayed again over it until well into its slice
     tdi.allow_overrun = 1'b1;
     tdi.hold = 1'b1;
     tdi.credit_limit = 255;
-    start_word = data_symbol_from_end(2);
+    start_word = data_symbol_from_end(1);
     eq.start_at(start_word);
     while (!eq.finished()) @(posedge clk_core);
+    started = eq.data_symbols_started;
+    eq.start_at(start_word);
+    `WAIT_FOR(eq.data_symbols_started > started && eq.last_bin >= OVERRUN_BIN, 20_000, "replay into the slice")
+    eq.stop();
     reg_expect(REG_STATUS, STATUS_OVERRUN, STATUS_OVERRUN);
     cells_before = tdi.cells_seen;
     tdi.hold = 1'b0;
-    wait_cycles(30_000);
-    checks++;
-    if (tdi.cells_seen == cells_before) fail("conflict: no tdi_out cell after credits returned");
+    `WAIT_FOR(tdi.cells_seen > cells_before + 100, 5000, "tdi_out cells after credits returned")
     checks++;
     if (tdi.extra_bad == 0) fail("conflict: no cell marked bad after the overrun");
     reg_write(REG_STATUS, STATUS_OVERRUN);
     reg_expect(REG_STATUS, 8'h00, STATUS_OVERRUN);
   endtask
 
-  // The fifth data symbol of the noise case is held so that it leaves
-  // superseded.
-  task automatic play_noise_case();
-    start_case();
-    fork
-      hold_data_symbol(5);
-    join_none
-    run_later_ops();
-    check_links_up();
-  endtask
-
-  // The noise case starts from a core reset, so that the set of the csi
-  // case is never taken.
   task automatic run_csi();
     play_case("csi");
-    open_case("noise");
-    core_reset(6);
-    play_noise_case();
   endtask
 
   task automatic run_errors();
@@ -969,9 +965,9 @@ module l1d_tb;
       "slice_notch": tdi.credit_percent = 70;
       "l1_change": begin
         tdi.credit_limit = 48;
-        // Only the five symbols of the second to fourth frame may leave
+        // Only the four symbols of the second to fourth frame may leave
         // superseded, so the notch changes after them are compared in full.
-        tdi.supersede_symbols = 5;
+        tdi.supersede_symbols = 4;
         // The shortest symbol gap puts the third frame's take-over right
         // behind the last slice cell of its data symbol 0.
         eq.gap_max = 0;

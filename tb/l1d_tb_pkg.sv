@@ -13,7 +13,7 @@ package l1d_tb_pkg;
   localparam int LLR_BEATS  = 4050;
 
   logic [47:0] eq_vec   [0:EQ_WORDS-1];
-  logic [35:0] tdo_vec  [0:TDO_WORDS-1];
+  logic [36:0] tdo_vec  [0:TDO_WORDS-1];
   logic [35:0] tdi_vec  [0:TDI_WORDS-1];
   logic [19:0] llr_vec  [0:LLR_WORDS-1];
   logic [11:0] fec_vec  [0:FEC_WORDS-1];
@@ -95,7 +95,7 @@ package l1d_tb_pkg;
     $readmemh({dir, "dmp.hex"}, dmp_vec);
     $readmemh({dir, "ring.hex"}, ring_vec);
     eq_count    = word_count({dir, "eq.hex"}, eq_vec[0], 48, EQ_WORDS);
-    tdo_count   = word_count({dir, "tdo.hex"}, 48'(tdo_vec[0]), 36, TDO_WORDS);
+    tdo_count   = word_count({dir, "tdo.hex"}, 48'(tdo_vec[0]), 37, TDO_WORDS);
     tdi_count   = word_count({dir, "tdi.hex"}, 48'(tdi_vec[0]), 36, TDI_WORDS);
     llr_streams = word_count({dir, "llr.hex"}, 48'(llr_vec[0]), 20, LLR_WORDS / LLR_BEATS);
     fec_blocks  = word_count({dir, "fec.hex"}, 48'(fec_vec[0]), 12, MAX_BLOCKS + 1);

@@ -176,7 +176,7 @@ module tdi_partner (
   endfunction
 
   task automatic check_cell(logic [35:0] got);
-    logic [35:0] want;
+    logic [36:0] want;
     if (hunting && got[32]) begin
       hunting = 1'b0;
       if (!pick_up(got)) begin
@@ -199,13 +199,16 @@ module tdi_partner (
     end
     if (got[34]) set_starts_seen++;
     if (got[34:32] != want[34:32]) begin
-      fail($sformatf("tdi: cell %0d marks: got %s, expected %s", expected, show(got), show(want)));
+      fail($sformatf("tdi: cell %0d marks: got %s, expected %s", expected, show(got), show(want[35:0])));
+    end else if (want[36]) begin
+      // data left open by the specification
+      if (!got[35]) fail($sformatf("tdi: cell %0d is not marked bad: %s", expected, show(got)));
     end else if (want[35]) begin
-      if (got != want) fail($sformatf("tdi: cell %0d: got %s, expected %s", expected, show(got), show(want)));
+      if (got != want[35:0]) fail($sformatf("tdi: cell %0d: got %s, expected %s", expected, show(got), show(want[35:0])));
     end else if (!got[35]) begin
       if (tail) fail($sformatf("tdi: cell %0d after a superseded cell is not bad: %s", expected, show(got)));
       else if (got[31:0] != want[31:0])
-        fail($sformatf("tdi: cell %0d: got %s, expected %s", expected, show(got), show(want)));
+        fail($sformatf("tdi: cell %0d: got %s, expected %s", expected, show(got), show(want[35:0])));
     end else if (got[31:0] == 32'h0
                  && (tail || (before_set_start(expected) && symbols_seen <= supersede_symbols))) begin
       if (!tail) begin
@@ -217,7 +220,7 @@ module tdi_partner (
     end else if (allow_overrun) begin
       overrun_cells++;
     end else begin
-      fail($sformatf("tdi: cell %0d marked bad: got %s, expected %s", expected, show(got), show(want)));
+      fail($sformatf("tdi: cell %0d marked bad: got %s, expected %s", expected, show(got), show(want[35:0])));
     end
     expected++;
   endtask
