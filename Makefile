@@ -157,7 +157,8 @@ ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
 ECO_CHECKS := $(if $(ECO_CONFIG),eco-count eco-equiv eco-scan)
 .PHONY: signoff power-sources check-power-sources ci
 
-# The scan flush runs on the routed netlist, whose chains follow the stitch report.
+# The scan flush runs on the routed netlist, whose chains follow the stitch report. Each own check runs all its
+# parts (-k), so that a miss at one corner still leaves the reports of the others.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF)
 	@mkdir -p $(BUILD)/logs
 	status=0; \
@@ -168,7 +169,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF)
 	tail -3 $(BUILD)/logs/signoff_base.log; \
 	$(if $(ECO_CONFIG),tail -3 $(BUILD)/logs/signoff_eco.log;) \
 	$(MAKE) scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS); do $(MAKE) $$check || status=1; done; \
+	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS); do $(MAKE) -k $$check || status=1; done; \
 	exit $$status
 
 # Feed points for the IR-drop check, where the chip's met5 straps cross the block's met4 straps. The committed
