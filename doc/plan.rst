@@ -686,13 +686,13 @@ each macro's clk0 against its capture flops within 0.15 ns. clk_ring stays local
 node.
 
 The clock check (``make check-clocks``) measures these on the routed design, on its own
-extraction at ss, tt and ff and without derates. In run r47 the skew is 0.285 ns at ss and every
-macro's clk0 lies within 0.07 ns of its capture flops, but the latest register sees 3.48 ns of
-insertion at ss, 0.48 ns over the aim. The tree builder climbs from the pin to the spine through
+extraction at ss, tt and ff and without derates. In run r52 the skew is 0.280 ns at ss and every
+macro's clk0 lies within 0.135 ns of its capture flops, but the latest register sees 3.71 ns of
+insertion at ss, 0.71 ns over the aim. The tree builder climbs from the pin to the spine through
 ch34, where it finds rows for its buffers, rather than through gap23, which has rows only at its
 ends, and then spreads over up to 1.2 mm of spine in 14 to 17 levels. Other slew aims, skew
-limits, cluster sizes and buffer distances gave no tree under 3.3 ns (runs r44 to r47). The
-insertion stays a listed miss. The block's own timing is signed off with this tree, and the chip's
+limits, cluster sizes and buffer distances gave no tree under 3.3 ns, and the same settings gave
+3.3 to 3.8 ns as the placement changed (runs r44 to r51). The insertion stays a listed miss. The block's own timing is signed off with this tree, and the chip's
 tree must start earlier by the latency that the timing views give. Clock gates (sdlclkp behind ``clock_gate``, scan_en on the test enable) switch off the
 decoder lanes between headers, each decoder store copy and combine fill except on a write, the
 preamble reader while idle, and each parser table except at a commit.
@@ -781,7 +781,10 @@ every routed base:
   150 ps (the clock check at tt),
 - at least one scan chain has flops in the room.
 
-The ECO's new flops join those leaves, at most two on one leaf, and the nearest chain.
+The ECO's new flops join those leaves, at most two on one leaf, and the nearest chain. On the
+routed base of run r52 the room holds 36.4% against the block's 62.3%, with nine such leaves at 87
+to 95 ps and three chains. The room is centred west of the write walk, beside which the ECO's
+noise counter goes, so that counter lands at the room's east edge.
 
 Freeze
 ------

@@ -145,7 +145,8 @@ repair's own figure at ss.
      - 0.285, 0.180, 0.130
      - +0.389, +0.109
 
-The flow keeps r47's settings: skew within budget at every corner, the most setup slack of the
+The flow keeps r47's tree options and room (r48 to r52 then mended slew and npc.2 on the same
+settings, which moved the layout, see run record r48): skew within budget at every corner, the most setup slack of the
 runs with a 150 ps aim, and the room sized for the write walk's registers, which the ECO's counter
 sits beside (in r45 its patch moved five cells up to 67 um, to free sites outside a 90 um room).
 The worst clock pin at tt reads 142 ps in r46 against sign-off's 150 ps, where release 1.0 read
@@ -187,5 +188,5 @@ Checks of the checks
 - The room check failed on r43 (77.4% against 63.4%), on a DEF from before the tree (no clock
   leaf in the room), and on a missing room file.
 
-Not checked here: the sign-off command's own clock slew on r46 and r47, which the release run
-measures.
+The sign-off command's own clock slew was not run on r46. On r47's layout (run r48) its clocks
+check passed.

@@ -47,3 +47,12 @@ r40,commit 1edfe6e,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.1
 r41,commit d469e95,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off (stopped),497278,48.11,72.5,79.8,520005,0.428,0.000,1.751,0.119,19169,2458,ch34 bottom,74.0,0,3.14,0.375,,541728,base layout as r40; ECO clock slew 151 ps at tt on one leaf
 r42,commit 231c22f,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,layout (stopped),,,,,,,,,,,,,,,,,,,stopped for the ECO clock leaf fix
 r43,commit fdf5458,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,497278,48.11,72.5,79.8,520005,0.428,0.000,1.751,0.119,19169,2458,ch34 bottom,74.0,0,3.14,0.375,,541728,release 1.0: make signoff from a clean checkout; SIGNOFF PASS for l1d and l1d_eco; overflow miss
+r44,commit 942d953,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,497278,48.11,73.2,80.6,,0.367,0.000,,0.118,,,,,,3.824,0.305,0.064,,ECO room 90 um at 40%; tree as release 1.0 (skew 0.3 ns; slew 130 ps)
+r45,commit 942d953,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,497278,48.11,73.2,80.6,,0.096,0.000,,0.103,,,,,,3.334,0.333,0.148,,ECO room 90 um; tree slew 150 ps
+r46,commit 942d953,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,497278,48.11,73.2,80.6,,0.299,0.000,,0.112,,,,,,3.324,0.267,0.121,,ECO room 90 um; tree skew 0.1 ns and slew 150 ps
+r47,commit 942d953,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,497278,48.11,73.4,80.8,,0.389,0.000,,0.109,,,ch34 bottom,78.3,,3.475,0.285,0.068,,ECO room 110 um with the write walk; tree skew 0.1 ns and slew 150 ps
+r48,commit 942d953,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off (fail),497278,48.11,73.4,80.8,,0.451,0.000,,0.112,,,ch34 bottom,78.3,1,3.475,0.285,0.068,,make signoff from a clean checkout: one slew pin at 1.068 ns and one npc.2 space in both revisions
+r49,commit 8b5107e,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,slack and electrical,497278,48.11,73.4,80.8,,0.394,0.000,,0.109,,,,,,,,,,routed repair holds data nets to 0.9 ns; sign-off slack and electrical pass
+r50,commit 1aad9b1,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,497278,48.11,73.4,80.8,,0.074,0.000,,0.128,,,ch34 bottom,71.2,,3.710,0.280,0.135,,and2_0 padded like the tie cell; routed repair cells placed again beside padded cells
+r51,commit 1aad9b1,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,497278,48.11,73.7,81.1,,0.182,0.000,,0.120,,,ch34 bottom,83.3,,3.413,0.244,0.113,,ECO room centred on the slice write stage at 120 um (not kept)
+r52,commit 20f812b,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,497278,48.11,73.4,80.8,,0.188,0.000,0.328,0.107,18615,2889,ch34 bottom,71.2,0,3.710,0.280,0.135,,release 1.1: make signoff from a clean checkout; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
