@@ -24,8 +24,12 @@ if {[info exists ::env(LANES)]} {
 } else {
     read_rtl -top l1d {*}$sources
 }
+# Each decoder store copy keeps its own write decode. Flat, synthesis built one decode per entry and wired
+# it to all four copies, so no copy could be placed apart from the others (r53).
 if {$form eq "units"} {
     set_keep_hierarchy -all
+} else {
+    set_keep_hierarchy rm_header_store
 }
 
 # REGISTER POLICY
@@ -46,7 +50,7 @@ if {$form eq "units"} {
     synthesize -stages $out_dir/stages
     report_results
 
-    write_netlist $out_dir/l1d.v
+    write_netlist -flat $out_dir/l1d.v
     write_register_record $out_dir/registers.tsv
     report_cell_usage > $out_dir/cells.txt
     report_checks -path_count 20 -format full > $out_dir/paths.txt
