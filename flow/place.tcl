@@ -296,6 +296,17 @@ set spine_height [expr {[lindex $spine_rows 3] - [lindex $spine_rows 1]}]
 set lengths {}
 set unit_boxes {}
 set unit_members {}
+
+# A unit in the spine is packed as densely as the spine on average, so that the rest keeps the same density.
+# Sparser units only moved the overflow into the rest of the spine (r56, r57).
+set spine_cells 0.0
+foreach inst [$block getInsts] {
+    if {![dict exists $grouped $inst] && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        set spine_cells [expr {$spine_cells + [cell_area $inst]}]
+    }
+}
+set unit_fill [expr {$spine_cells / [row_area $spine_rows]}]
+puts [format "Spine fill %.1f %% of its rows before the tree and repair" [expr {100.0 * $unit_fill}]]
 foreach {name patterns place spare} $place_regions {
     set members {}
     set area 0.0
@@ -318,29 +329,34 @@ foreach {name patterns place spare} $place_regions {
         }
         dict unset channel_free $half
     }
-    dict set lengths $name [expr {max(0.0, $rest / $fill_share / $spine_height)}]
+    dict set lengths $name [expr {max(0.0, $rest / $unit_fill / $spine_height)}]
     dict set unit_boxes $name $boxes
     dict set unit_members $name $members
     puts [format "Region %-14s %6d cells, %8.0f um2, %.1f um of spine" $name [llength $members] $area [dict get $lengths $name]]
 }
 
+# Units at the same end stack inwards in the order given.
 set west_end $spine_x1
 set east_end $spine_x2
+set end_x1 {}
 foreach {name patterns place spare} $place_regions {
     if {[dict exists $lengths $name] && $place eq "west"} {
-        set west_end [expr {$spine_x1 + [dict get $lengths $name]}]
+        dict set end_x1 $name $west_end
+        set west_end [expr {$west_end + [dict get $lengths $name]}]
     } elseif {[dict exists $lengths $name] && $place eq "east"} {
-        set east_end [expr {$spine_x2 - [dict get $lengths $name]}]
+        set east_end [expr {$east_end - [dict get $lengths $name]}]
+        dict set end_x1 $name $east_end
     }
 }
+set unit_spine_boxes {}
 foreach {name patterns place spare} $place_regions {
     if {![dict exists $lengths $name]} {
         continue
     }
     set length [dict get $lengths $name]
     switch [lindex $place 0] {
-        west {set x1 $spine_x1}
-        east {set x1 $east_end}
+        west -
+        east {set x1 [dict get $end_x1 $name]}
         columns {
             set column_boxes [lmap column [lrange $place 1 end] {
                 [dict get $srams [lindex [dict keys [dict filter $sram_slots script {slot entry} {expr {[lindex $entry 1] == $column}}]] 0]] getBBox
@@ -355,9 +371,10 @@ foreach {name patterns place spare} $place_regions {
     set boxes [dict get $unit_boxes $name]
     if {$length > 0.0} {
         lappend boxes [list $x1 [lindex $spine_rows 1] [expr {$x1 + $length}] [lindex $spine_rows 3]]
+        lappend unit_spine_boxes [list $x1 [expr {$x1 + $length}]]
         puts [format "Region %-14s spine x %.1f to %.1f um" $name $x1 [expr {$x1 + $length}]]
     }
-    add_region $name $boxes [dict get $unit_members $name]
+    dict set unit_boxes $name $boxes
 }
 
 # CHANNEL UNITS
@@ -501,37 +518,84 @@ foreach {key box} $port_rows {
     }
 }
 
+# The unit regions leave the output register boxes free, since the tree and repair of those registers
+# went late and crowded once decoder cells filled the box at gap45 (r55).
+proc cut_around {box holes} {
+    set pieces [list $box]
+    foreach hole $holes {
+        lassign $hole hole_x1 hole_y1 hole_x2 hole_y2
+        set next {}
+        foreach piece $pieces {
+            lassign $piece x1 y1 x2 y2
+            if {$hole_x2 <= $x1 || $hole_x1 >= $x2 || $hole_y2 <= $y1 || $hole_y1 >= $y2} {
+                lappend next $piece
+                continue
+            }
+            if {$hole_x1 > $x1} {
+                lappend next [list $x1 $y1 $hole_x1 $y2]
+            }
+            if {$hole_x2 < $x2} {
+                lappend next [list $hole_x2 $y1 $x2 $y2]
+            }
+            if {$hole_y1 > $y1} {
+                lappend next [list [expr {max($x1, $hole_x1)}] $y1 [expr {min($x2, $hole_x2)}] $hole_y1]
+            }
+            if {$hole_y2 < $y2} {
+                lappend next [list [expr {max($x1, $hole_x1)}] $hole_y2 [expr {min($x2, $hole_x2)}] $y2]
+            }
+        }
+        set pieces $next
+    }
+    return $pieces
+}
+dict for {name boxes} $unit_boxes {
+    set pieces {}
+    foreach box $boxes {
+        lappend pieces {*}[cut_around $box $output_boxes]
+    }
+    add_region $name $pieces [dict get $unit_members $name]
+}
+
 # SPINE REGION
 # The soft blockages leak: gates of the slice read merge, fed from several channels, were placed
 # at the far end of a channel and took the read data of other channels along the die edge. Every
 # cell that no group takes is therefore held in a region over the spine rows during global
 # placement. The region is removed afterwards, since repair adds cells that belong to no region.
-if {$place_regions eq ""} {
-    set members {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $grouped $inst] && ![dict exists $region_of $inst] && ![dict exists $at_ports $inst] &&
-            ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
-            lappend members $inst
-        }
+set members {}
+foreach inst [$block getInsts] {
+    if {![dict exists $grouped $inst] && ![dict exists $region_of $inst] && ![dict exists $at_ports $inst] &&
+        ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        lappend members $inst
     }
-    # The spine is cut around the output register boxes.
-    set cuts [lsort -real -unique [concat $spine_x1 $spine_x2 [lmap box $output_boxes {lindex $box 0}] [lmap box $output_boxes {lindex $box 2}]]]
-    set spine_boxes {}
-    foreach left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
-        set low $spine_y1
-        set high $spine_y2
-        foreach box $output_boxes {
-            lassign $box x1 y1 x2 y2
-            if {$x1 <= $left && $x2 >= $right && $y1 == $spine_y1} {
-                set low $y2
-            } elseif {$x1 <= $left && $x2 >= $right} {
-                set high $y1
-            }
-        }
-        lappend spine_boxes [list $left $low $right $high]
-    }
-    add_region spine $spine_boxes $members
 }
+# The spine is cut around the output register boxes and the unit regions.
+set cuts [lsort -real -unique [concat $spine_x1 $spine_x2 [lmap box $output_boxes {lindex $box 0}] [lmap box $output_boxes {lindex $box 2}] \
+    {*}$unit_spine_boxes]]
+set spine_boxes {}
+foreach left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
+    set in_unit 0
+    foreach span $unit_spine_boxes {
+        lassign $span unit_x1 unit_x2
+        if {$left >= $unit_x1 - 0.001 && $right <= $unit_x2 + 0.001} {
+            set in_unit 1
+        }
+    }
+    if {$in_unit} {
+        continue
+    }
+    set low $spine_y1
+    set high $spine_y2
+    foreach box $output_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x1 <= $left && $x2 >= $right && $y1 == $spine_y1} {
+            set low $y2
+        } elseif {$x1 <= $left && $x2 >= $right} {
+            set high $y1
+        }
+    }
+    lappend spine_boxes [list $left $low $right $high]
+}
+add_region spine $spine_boxes $members
 
 # GLOBAL PLACEMENT
 # Nets are weighted by timing but the netlist is left as synthesis wrote it, so that the measured
@@ -584,11 +648,11 @@ set room_file [open $results_dir/eco_room.txt w]
 puts $room_file "$eco_room $eco_room_density"
 close $room_file
 
-# The port and output register regions go too, since the legalizer keeps every other cell out of a
+# The port, output register and unit regions go too, since the legalizer keeps every other cell out of a
 # region, and the buffers of the port wires belong in the port rows.
 foreach region [$block getRegions] {
     set name [$region getName]
-    if {$name eq "spine" || [string match port_* $name] || [string match outputs_* $name]} {
+    if {$name eq "spine" || [string match port_* $name] || [string match outputs_* $name] || [dict exists $unit_members $name]} {
         odb::dbGroup_destroy [$block findGroup $name]
         odb::dbRegion_destroy $region
     }

@@ -112,9 +112,13 @@ set group_registers {
 # Unit regions: instance patterns of the unit's registers, where it lies along the spine (west
 # end, east end or centred under columns) and the channel halves that it fills first, as in
 #     west {u_cell_mapper.* u_l1_parser.*} {west} {ch12_top ch12_bottom}
-# The trial global route overflowed far more with the data-flow regions than without them, so
-# none are set.
-set place_regions {}
+# The decoder's two transform units are joined only by their store write ports and the step count, so
+# each holds its own stretch of the spine's east end, where each cut crosses one unit's transform and
+# not both (r55).
+set place_regions {
+    decoder_unit1 {u_rm_decoder.lane_unit*1*.u_fht.*} east {}
+    decoder_unit0 {u_rm_decoder.lane_unit*0*.u_fht.*} east {}
+}
 # Units that leave the spine for the free rows of one channel half beyond its group, towards the
 # die edge: name, channel half and register patterns, as in
 #     header_tracker east_top {u_header_tracker.*}
