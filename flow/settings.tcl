@@ -154,6 +154,8 @@ set leaf_buffer sky130_fd_sc_hd__clkbuf_4 ;# for a clock net that the tree build
 set repair_corners {slow fast}
 set tree_setup_margin 0.2              ;# ns, for the routes and extraction to come
 set hold_margin 0.1
+set macro_clock_lead 0.1               ;# ns at ss, clk0 ahead of its earliest capture flop before it gets a buffer
+set macro_clock_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 
 # ROUTING
 set min_routing_layer met1

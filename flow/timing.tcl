@@ -12,12 +12,99 @@ set_thread_count $route_threads
 # in run r48), so the routed repair holds data nets 10% under the 1.0 ns limit.
 set_max_transition $routed_max_transition [current_design]
 
+remove_fillers
+set_placement_padding -masters $padded_masters -left 1 -right 1
+
+# Cells that change on the routed database move alone, each with its nets routed again.
+proc place_and_route_again {cells} {
+    set block [ord::get_db_block]
+    set moving {}
+    foreach inst $cells {
+        dict set moving [$inst getName] $inst
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+
+# MACRO CLOCKS
+# Each macro's clk0 should lie within the plan's 0.15 ns of the registers that capture its read data. The
+# tree builder brought clk0 to the east column's macros up to 0.21 ns ahead of their capture flops, which
+# hang behind the east channel's mouth buffers (r63). A macro whose clk0 leads its earliest capture by more
+# than macro_clock_lead gets a clock buffer at the pin, of the size that brings clk0 nearest the middle of
+# its captures. The route stage may leave violations, so the design is routed to the end before it is
+# extracted, since clock wires routed again around them came out slower (r61).
+detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/13_macro_clock_drc.rpt -verbose 1
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $results_dir/13_macro_clock.spef
+read_spef $results_dir/13_macro_clock.spef
+
+proc clk0_offset {macro} {
+    set captures {}
+    foreach pin [get_fanout -from [get_pins $macro/dout0*] -endpoints_only -flat] {
+        set cell [get_cells -of_objects $pin]
+        set clock_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+        if {![get_property $cell is_macro] && [llength $clock_pins]} {
+            lappend captures [get_property [lindex $clock_pins 0] arrival_max_rise]
+        }
+    }
+    set time [get_property [get_pins $macro/clk0] arrival_max_rise]
+    return [list [expr {$time - [tcl::mathfunc::min {*}$captures]}] [expr {$time - [tcl::mathfunc::max {*}$captures]}]]
+}
+
+global_route -start_incremental
+set clock_buffers {}
+foreach macro [lsort [lmap cell [get_cells -hierarchical *u_macro] {get_full_name $cell}]] {
+    lassign [clk0_offset $macro] from_earliest from_latest
+    if {$from_earliest >= -$macro_clock_lead} {
+        continue
+    }
+    set pin [sta::sta_to_db_pin [get_pins $macro/clk0]]
+    lassign [$pin getAvgXY] - x y
+    set buffer [insert_buffer -load_pins [get_pins $macro/clk0] -buffer_cell [lindex $macro_clock_buffers 0] \
+        -location [list [to_um $x] [to_um $y]] -buffer_name [string map {. _} $macro]_clk0]
+    set best ""
+    foreach master $macro_clock_buffers {
+        replace_cell $buffer $master
+        lassign [clk0_offset $macro] low high
+        set middle [expr {abs($low + $high) / 2.0}]
+        if {$best eq "" || $middle < [lindex $best 1]} {
+            set best [list $master $middle $low $high]
+        }
+    }
+    replace_cell $buffer [lindex $best 0]
+    puts [format "Macro clock %s: clk0 from %+.3f to %+.3f ns of its captures, %s added: %+.3f to %+.3f ns" $macro \
+        $from_earliest $from_latest [lindex $best 0] [lindex $best 2] [lindex $best 3]]
+    lappend clock_buffers [sta::sta_to_db_inst $buffer]
+}
+if {[llength $clock_buffers]} {
+    place_and_route_again $clock_buffers
+}
+global_route -end_incremental
+if {[llength $clock_buffers]} {
+    detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/13_macro_clock_drc.rpt -verbose 1
+}
+
 # ROUTED REPAIR
 # The last setup, hold and transition misses are mended on the routed database, a few cells at a
 # time, with the changed nets routed again. The tool layer names the commands. The padded cells keep
 # their free sites, as in every other legalization, since some neighbours break the kit's npc.2 rule.
-set_placement_padding -masters $padded_masters -left 1 -right 1
-remove_fillers
 source $::env(ROUTED_REPAIR_HOOK)
 
 # PADDING AFTER THE REPAIR
@@ -65,25 +152,7 @@ dict for {y entries} $rows {
 puts "Cells beside a padded cell after the routed repair: [dict size $crowded]"
 if {[dict size $crowded]} {
     global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $crowded [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    dict for {name inst} $crowded {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
+    place_and_route_again [dict values $crowded]
     global_route -end_incremental
     detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/13_timing_drc.rpt -verbose 1
 }
