@@ -32,7 +32,8 @@ eco-sim: eco-lint
 	$(ECO_MAKE) sim
 
 # Flat cell counts of the two revisions differ by more than the ECO from run to run, so the registers
-# that only one revision keeps are listed as well.
+# that only one revision keeps are listed as well. The counts are those of the report's last section,
+# the whole design, since the kept store modules come first.
 ECO_SYNTH_DIR = $(ECO_TREE)/build/synth
 KEPT_REGISTERS = awk '$$2 == "kept" { print $$1 }' $(1)/registers.tsv | sort
 
@@ -40,7 +41,7 @@ eco-synth: eco-rtl $(SYNTH_NETLIST)
 	$(ECO_MAKE) synth
 	@for folder in $(SYNTH_DIR) $(ECO_SYNTH_DIR); do \
 	  test -s $$folder/registers.tsv || { echo "FAIL  no register list in $$folder"; exit 1; }; \
-	  awk -v folder=$$folder '/ cells$$/ && !cells { cells = $$1 } \
+	  awk -v folder=$$folder '/^=== / { cells = 0; flops = 0; next } / cells$$/ && !cells { cells = $$1 } \
 	      /sky130_fd_sc_hd__(df|edf)/ { flops += $$1 } \
 	      END { if (!cells) exit 1; printf "%-50s %6d cells %5d flops\n", folder, cells, flops }' $$folder/cells.txt \
 	    || { echo "FAIL  no cell count in $$folder/cells.txt"; exit 1; }; \
