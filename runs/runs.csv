@@ -56,3 +56,17 @@ r49,commit 8b5107e,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.1
 r50,commit 1aad9b1,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,497278,48.11,73.4,80.8,,0.074,0.000,,0.128,,,ch34 bottom,71.2,,3.710,0.280,0.135,,and2_0 padded like the tie cell; routed repair cells placed again beside padded cells
 r51,commit 1aad9b1,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,497278,48.11,73.7,81.1,,0.182,0.000,,0.120,,,ch34 bottom,83.3,,3.413,0.244,0.113,,ECO room centred on the slice write stage at 120 um (not kept)
 r52,commit 20f812b,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,497278,48.11,73.4,80.8,,0.188,0.000,0.328,0.107,18615,2889,ch34 bottom,71.2,0,3.710,0.280,0.135,,release 1.1: make signoff from a clean checkout; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
+r53,commit 5b2ac2e,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,497272,48.11,75.2,82.8,,0.407,0.000,,0.101,22760,2186,,,not run,,,,,transform units in regions at the east end with flat synthesis; 669 nets tie the units' store copies (not kept)
+r54,commit 732106c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,501890,48.56,74.3,81.7,,0.093,0.000,,0.122,11723,1761,ch34 bottom,61.2,0,4.510,0.361,,,store copies apart in synthesis and no unit regions (not kept: insertion 4.5 ns at ss)
+r55,commit 732106c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,501890,48.56,75.4,82.9,,0.082,0.000,,0.118,10956,873,gap45 top,81.3,0,3.588,0.379,0.131,,store copies apart and each transform unit in its own spine region (not kept: skew and gap45 top)
+r56,commit 732106c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,501890,48.56,78.2,86.0,,0.375,0.000,,0.116,12423,1452,gap45 top,100.3,0,3.639,0.300,,,as r55 with units packed to 90% of the spine density (not kept)
+r57,commit 732106c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,85.0,93.5,,-1.094,-24.362,,0.101,12750,1506,,,not run,,,,,as r55 with units packed to 80% (not kept)
+r58,commit 732106c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,74.1,81.5,,0.398,0.000,,0.102,12585,1736,,,not run,,,,,as r55 with the header tracker in a region between the units (not kept: ch34 bottom and east bottom)
+r59,commit 732106c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,501890,48.56,75.4,82.9,,0.080,0.000,,0.131,10956,873,gap45 top,67.8,0,3.582,0.398,,,r55 with late clock branches strengthened on the global routes (not kept)
+r60,commit 732106c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,501890,48.56,75.4,82.9,,,,,,10956,873,,,0,3.441,0.565,,,r55 with a tree skew limit of 0.3 ns; 3.254 and 0.362 ns with r59's step (not kept)
+r61,commit 732106c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,501890,48.56,75.4,82.9,,0.073,0.000,,0.120,10956,873,gap45 top,84.0,0,3.626,0.417,,,r55 with late clock branches strengthened on the routed design in one pass (not kept)
+r62,commit 732106c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,501890,48.56,75.4,82.9,,0.067,0.000,,0.104,10956,873,gap45 top,78.6,0,3.987,0.778,,,as r61 with a second pass (not kept)
+r63,commit c3cca43,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,501890,48.56,75.6,83.1,,0.322,0.000,,0.113,10144,1303,gap45 top,70.5,0,3.542,0.256,0.214,,unit regions clear of the output register boxes; clk0 of 5B and 5T 0.214 and 0.183 ns ahead of their captures
+r64,commit c3cca43,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off (fail),501890,48.55,75.6,83.1,553553,0.502,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.542,0.256,0.214,,make signoff from a clean checkout: SIGNOFF PASS for l1d and l1d_eco; clk0 of 5B and 5T over budget
+r65,commit 884b8f7,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed repair and own checks,501890,48.56,75.6,83.1,,0.321,0.000,,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,clock buffer at the clk0 pin of 5B and 5T
+r66,commit 7c74e1b,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,release 1.2: make signoff from a clean checkout; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
