@@ -361,6 +361,10 @@ along the logic spine between the macro rows. A vertical cut through the decoder
 overflowed. A copy is now a bank of registers with an index decode, and the central add costs
 one register stage on the way to the copies.
 
+Synthesis keeps each copy as a module of its own before it writes the netlist flat. Fully flat, it
+built each entry's value select and index decode once and wired them to all four copies, so that
+the copies of the two units could not be placed apart (run r53).
+
 Each copy has its own clock gate, enabled by the write from its port, and the held halves of
 each source have one enabled by an accepted cell. The port's data registers sit behind the
 source's gate, so its long nets stay quiet between cells. Because a clear changes only the
@@ -587,10 +591,11 @@ outline is too small; channel traffic is then reduced, and the utilization is ne
 - Capture flops, the pair's read merge and the write data registers sit in the channel at the
   pins. A script counts the nets that cross each channel mouth against its met2 and met4 tracks
   and holds each channel at or below 75% of them.
-- Units are assigned to regions by area so that no region exceeds 65% density after the clock
-  tree and repair. The correlation array spans the middle of the spine beside the preamble
-  store. Mapper, parser and slice write stage take the west end, and header tracker, bank stage
-  and tdi registers the east end.
+- The decoder's two transform units each hold about 405 um of the spine's east end, packed as
+  densely as the spine on average and clear of the output register boxes at gap45 (runs r55 and
+  r63). Placement arranges the rest of the spine: the parser at the west end, then the ring node,
+  the register bank and the cell mapper, the slice buffer and the preamble store's units in the
+  middle, and the header tracker west of the transform units.
 - fec pins are on the north edge above gap23 and dmp pins above gap45. Ring, scan, clock and
   reset pins are on the south edge below gap23. eq pins are on the west edge and tdi pins on the
   east edge, both at the spine.
@@ -639,7 +644,7 @@ read merges (96), the 5B write (44), the 5T read (about 50) and the active set (
 must keep their wide buses inside. ``scripts/net_traffic.py`` counts every cut of a placed
 design, 25 um apart, against this budget.
 
-Four measures bring the spine down, each judged at placement and global route with a run record:
+Five measures bring the spine down, each judged at placement and global route with a run record:
 
 1. Repair growth. Repair added 9% of S in r27, mostly for the design-wide 0.5 ns transition
    limit, which came from the SRAM inputs. The SRAM inputs keep 0.5 ns, and data nets get
@@ -658,8 +663,16 @@ Four measures bring the spine down, each judged at placement and global route wi
 4. Feedthroughs. The port rows in gap23 and gap45 hold the fec and dmp port stages, where their
    spine side is no wider than the port.
 
+5. Transform units apart. Each transform unit holds its own stretch of spine, so that a cut
+   crosses one unit's transform and not both. This needs the store copies apart in the netlist
+   too (see Stores).
+
 Three different attempts that miss the criterion leave it listed with its best figure and cause,
-and the full pass then goes on from the best routed layout.
+and the full pass then goes on from the best routed layout. The first three (runs r29 to r37)
+brought the spine from 19,785 to 13,187 horizontal tracks of overflow. The fourth (runs r53 to r63)
+brought it to 10,144 horizontal and 1,303 vertical tracks and every channel half under ten. What
+is left lies over the transform units, where one 16-lane unit alone carries 320 to 440 crossing
+nets, so the criterion stays a listed miss.
 
 Clocking and resets
 -------------------
@@ -686,13 +699,19 @@ each macro's clk0 against its capture flops within 0.15 ns. clk_ring stays local
 node.
 
 The clock check (``make check-clocks``) measures these on the routed design, on its own
-extraction at ss, tt and ff and without derates. In run r52 the skew is 0.280 ns at ss and every
-macro's clk0 lies within 0.135 ns of its capture flops, but the latest register sees 3.71 ns of
-insertion at ss, 0.71 ns over the aim. The tree builder climbs from the pin to the spine through
+extraction at ss, tt and ff and without derates. In run r66 the skew is 0.256 ns at ss and every
+macro's clk0 lies within 0.069 ns of its capture flops, but the latest register sees 3.541 ns of
+insertion at ss, 0.54 ns over the aim. The tree builder climbs from the pin to the spine through
 ch34, where it finds rows for its buffers, rather than through gap23, which has rows only at its
-ends, and then spreads over up to 1.2 mm of spine in 14 to 17 levels. Other slew aims, skew
-limits, cluster sizes and buffer distances gave no tree under 3.3 ns, and the same settings gave
-3.3 to 3.8 ns as the placement changed (runs r44 to r51). The insertion stays a listed miss. The block's own timing is signed off with this tree, and the chip's
+ends, and then reaches the registers in 14 to 17 levels. Other slew aims, skew limits, cluster
+sizes and buffer distances gave no tree under 3.3 ns within the skew budget, and the same settings gave 3.3 to 4.5 ns as
+the placement changed (runs r44 to r51 and r53 to r62). The insertion stays a listed miss.
+
+The east column's capture flops hang behind the east channel's mouth buffers, and the tree
+builder brought clk0 to 5B and 5T up to 0.21 ns ahead of them (run r64). The routed stage therefore
+gives a macro whose clk0 leads its earliest capture by more than 0.1 ns a clock buffer at the pin,
+of the size that brings clk0 nearest the middle of its captures, before the routed repair. The
+block's own timing is signed off with this tree, and the chip's
 tree must start earlier by the latency that the timing views give. Clock gates (sdlclkp behind ``clock_gate``, scan_en on the test enable) switch off the
 decoder lanes between headers, each decoder store copy and combine fill except on a write, the
 preamble reader while idle, and each parser table except at a commit.
@@ -782,9 +801,10 @@ every routed base:
 - at least one scan chain has flops in the room.
 
 The ECO's new flops join those leaves, at most two on one leaf, and the nearest chain. On the
-routed base of run r52 the room holds 36.4% against the block's 62.3%, with nine such leaves at 87
-to 95 ps and three chains. The room is centred west of the write walk, beside which the ECO's
-noise counter goes, so that counter lands at the room's east edge.
+routed base of run r66 the room holds 36.5% against the block's 63.7%, with six such leaves at 85
+to 96 ps and two chains. The room is centred west of the write walk, beside which the ECO's
+noise counter goes, so that counter lands at the room's east edge, up to 62 um from its place in
+the patch.
 
 Freeze
 ------
@@ -804,4 +824,5 @@ review or a failing test, given in its commit message. The outline froze with it
    * - macros
      - ten of 683.1 by 416.54 um, 2,845,385 um2
    * - utilization as defined under Floorplan
-     - 48.11% (runs r39 and r40)
+     - 48.11% at the freeze (runs r39 and r40), 48.56% since synthesis keeps the decoder's store
+       copies apart (commit ``732106c``, runs r63 on)
