@@ -46,7 +46,7 @@ RM_FILES := rtl/clock_gate.v rtl/rm_header_fill.v rtl/rm_header_store.v rtl/rm_f
 RM_LANES := 16 32 64
 VERILATOR_UNIT = verilator --binary --timing -j $(TOOL_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
     -Wno-fatal -Wno-lint -Wno-style -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
-.PHONY: rm-bench rm-bench-verilator xcheck
+.PHONY: rm-bench rm-bench-verilator xcheck pw-bench
 
 rm-bench:
 	@mkdir -p $(UNIT_DIR)
@@ -66,6 +66,17 @@ xcheck:
 	@mkdir -p $(UNIT_DIR)
 	@$(SIM_UNIT) --top xcheck_tb $(RTL_FILES) $(MACRO_MODELS) tests/xcheck_tb.sv > $(UNIT_DIR)/xcheck.log 2>&1; \
 	grep -v 'warning' $(UNIT_DIR)/xcheck.log; grep -qx 'BENCH PASS' $(UNIT_DIR)/xcheck.log
+
+# The preamble writer on its own, with breaks in the store addresses that the mapper never sends. PW_RTL may
+# name another copy of the writer.
+PW_RTL ?= rtl/preamble_writer.v
+
+pw-bench:
+	@mkdir -p $(UNIT_DIR)
+	@log=$(UNIT_DIR)/preamble_writer.log; \
+	$(SIM_UNIT) --top preamble_writer_tb $(PW_RTL) tests/preamble_writer_tb.sv > $$log 2>&1; \
+	grep -E '^(ERROR|cells|writes|words|marks)' $$log; \
+	grep -qx 'BENCH PASS' $$log || { echo "FAIL  preamble_writer_tb on $(PW_RTL), see $$log"; exit 1; }
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
@@ -148,7 +159,7 @@ equiv-synth: $(EQUIV_DIR)/synth.pass
 # SIGNOFF_CHECKS lists the project's own checks that the sign-off command does not make, and ECO_CHECKS those of
 # the ECO revision, whose configuration runs when it exists. The two revisions' sign-off runs go side by side,
 # the ECO revision's after its own layout, each with its log in the build folder.
-SIGNOFF_CHECKS := rm-bench xcheck check-floorplan check-channels check-overflow check-power-sources check-clocks \
+SIGNOFF_CHECKS := rm-bench pw-bench xcheck check-floorplan check-channels check-overflow check-power-sources check-clocks \
     read-paths check-eco-room
 # SIGNOFF_ARGS may add --record, which renews runs/signoff.csv from each revision's run (the ECO revision's in
 # its copy of the project).
