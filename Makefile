@@ -165,7 +165,7 @@ SIGNOFF_CHECKS := rm-bench pw-bench xcheck check-floorplan check-channels check-
 # its copy of the project).
 SIGNOFF_ARGS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
-ECO_CHECKS := $(if $(ECO_CONFIG),eco-count eco-equiv eco-scan)
+ECO_CHECKS := $(if $(ECO_CONFIG),eco-count eco-equiv eco-scan eco-unit)
 .PHONY: signoff power-sources check-power-sources ci
 
 # The scan flush runs on the routed netlist, whose chains follow the stitch report. Each own check runs all its

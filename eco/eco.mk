@@ -5,7 +5,7 @@ ECO_DIR ?= $(BUILD)/eco
 ECO_TREE ?= $(ECO_DIR)/tree
 ECO_PATCHES := eco/rtl.patch $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
 ECO_MAKE = $(MAKE) -C $(ECO_TREE) BUILD=build TOOL_THREADS=$(TOOL_THREADS)
-.PHONY: eco-rtl eco-lint eco-sim eco-synth eco-signoff
+.PHONY: eco-rtl eco-lint eco-sim eco-synth eco-signoff eco-unit
 
 # Variables set on the command line are meant for the base tree, so the copy does not inherit them.
 eco-lint eco-sim eco-synth: MAKEOVERRIDES :=
@@ -30,6 +30,17 @@ eco-lint: eco-rtl
 
 eco-sim: eco-lint
 	$(ECO_MAKE) sim
+
+# The patched register bank alone, with the noise set and a clearing write placed cycle by cycle, which
+# the ports of l1d do not allow. ECO_UNIT_RTL may name another copy of the register bank.
+ECO_UNIT_RTL ?= $(ECO_TREE)/rtl/reg_bank.v
+
+eco-unit: eco-rtl
+	@mkdir -p $(ECO_DIR)/unit
+	@log=$(ECO_DIR)/unit/reg_bank_noise.log; \
+	$(SIM_UNIT) --top reg_bank_noise_tb $(ECO_TREE)/rtl/sync_2ff.v $(ECO_UNIT_RTL) eco/reg_bank_noise_tb.sv > $$log 2>&1; \
+	grep -E '^(ERROR|access|noise|fec error|status)' $$log; \
+	grep -qx 'BENCH PASS' $$log || { echo "FAIL  reg_bank_noise_tb on $(ECO_UNIT_RTL), see $$log"; exit 1; }
 
 # Flat cell counts of the two revisions differ by more than the ECO from run to run, so the registers
 # that only one revision keeps are listed as well. The counts are those of the report's last section,
