@@ -190,7 +190,8 @@ module reg_bank_noise_tb;
         if (ack_edge != latency) fail($sformatf("access at edge %0d, calibrated %0d", ack_edge, latency));
         expect_status(only(status_bit, offset >= 0), "after the clearing write", data);
         if (start_set == 0)
-          $display("%-9s set at access edge %+0d: bit %0d reads %b", name, offset, status_bit, data[status_bit]);
+          $display("%-9s set at access edge %s%0d: bit %0d reads %b", name, (offset >= 0) ? "+" : "", offset,
+                   status_bit, data[status_bit]);
       end
     end
   endtask
