@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--out", default="build/sim")
     parser.add_argument("--only", help="run only the runs whose plusargs hold this text")
+    parser.add_argument("--netlist", help="netlist that takes the place of the design's RTL files")
+    parser.add_argument("--plusarg", action="append", default=[], help="added to every run (repeatable)")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -40,8 +42,12 @@ def main():
     for folder in design.get("inc", []) + bench.get("inc", []):
         words += ["-I", folder]
     words += define_words(design.get("defines")) + define_words(bench.get("defines"))
+    if args.netlist and not Path(args.netlist).is_file():
+        print(f"FAIL  no netlist {args.netlist}")
+        sys.exit(1)
+    sources = [args.netlist] if args.netlist else design["files"]
     files = []
-    for pattern in design["files"] + args.models + bench["files"]:
+    for pattern in sources + args.models + bench["files"]:
         for name in sorted(glob.glob(pattern)) or [pattern]:
             if name not in files:
                 files.append(name)
@@ -54,7 +60,7 @@ def main():
             continue
         name = plusargs.replace("+", "").replace(" ", ",") or "default"
         log = out / f"{name}.log"
-        command = words + shlex.split(plusargs) + [f"+period_ns={period}"]
+        command = words + shlex.split(plusargs) + args.plusarg + [f"+period_ns={period}"]
         (out / f"{name}.cmd").write_text(shlex.join(command) + "\n")
         start = time.monotonic()
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)

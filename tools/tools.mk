@@ -47,6 +47,8 @@ SIM_GATE := $(SIM) --threads $(TOOL_THREADS) --timescale 1ns/1ps -D FUNCTIONAL -
     -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
 SIM_PARAM := -G
 SIM_BENCH = python3 tools/bench.py --sim "$(SIM) $(SIM_FLAGS)" --models $(MACRO_MODELS)
+# The bench on a netlist with the flop delays of SIM_GATE, called with --netlist FILE and the bench's plusargs.
+SIM_GATE_BENCH = python3 tools/bench.py --sim "$(SIM_GATE)" --models $(MACRO_MODELS)
 
 # EQUIVALENCE
 # Called as $(EQUIV) NETLIST STAGES_DIR WORK_DIR RTL_FILES..
