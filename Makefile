@@ -133,6 +133,19 @@ scan-check: $(SCAN_NETLIST)
 	python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(MACRO_MODELS) \
 	    --sim "$(SIM_GATE)" --out $(SCAN_DIR)
 
+# GATE SIMULATION
+# The bench on a routed netlist, with every flop switching 1 ns after its clock or reset. The core reset passes
+# the reset synchronizer's flop before the link flops, so the links fall 2 ns after rst_core_n and the bench's
+# link check waits 2.5 ns. GATE_NETLIST may name another netlist and GATE_ONLY pick runs by their plusargs.
+GATE_NETLIST ?= $(FINAL_NETLIST)
+GATE_DIR ?= $(BUILD)/gate_sim
+GATE_ONLY ?=
+.PHONY: gate-sim
+
+gate-sim: $(GATE_NETLIST)
+	$(SIM_GATE_BENCH) --netlist $(GATE_NETLIST) --plusarg +link_drop_ns=2.5 --out $(GATE_DIR) \
+	    $(if $(GATE_ONLY),--only $(GATE_ONLY))
+
 # PIN ORDER
 # The integration notes' pin table is generated from the placed DEF and committed.
 .PHONY: pin-order

@@ -5,10 +5,10 @@ ECO_DIR ?= $(BUILD)/eco
 ECO_TREE ?= $(ECO_DIR)/tree
 ECO_PATCHES := eco/rtl.patch $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
 ECO_MAKE = $(MAKE) -C $(ECO_TREE) BUILD=build TOOL_THREADS=$(TOOL_THREADS)
-.PHONY: eco-rtl eco-lint eco-sim eco-synth eco-signoff eco-unit
+.PHONY: eco-rtl eco-lint eco-sim eco-synth eco-signoff eco-unit eco-gate-sim
 
 # Variables set on the command line are meant for the base tree, so the copy does not inherit them.
-eco-lint eco-sim eco-synth: MAKEOVERRIDES :=
+eco-lint eco-sim eco-synth eco-gate-sim: MAKEOVERRIDES :=
 
 # The copy takes the files that the working tree holds or git tracks, less those deleted since the last
 # commit. Its link named base leads sign-off to the base revision's database.
@@ -117,6 +117,14 @@ eco-count: $(ECO_DEF)
 # The ECO netlist against the patched RTL, with the ECO synthesis stages as hints.
 eco-equiv: $(ECO_FINAL_NETLIST)
 	$(EQUIV) $(ECO_FINAL_NETLIST) $(ECO_SYNTH_DIR)/stages $(ECO_DIR)/equiv $(ECO_RTL_FILES)
+
+# The ECO revision's bench on the routed ECO netlist, run in the copy. ECO_GATE_NETLIST may name another netlist
+# and ECO_GATE_ONLY pick runs by their plusargs.
+ECO_GATE_NETLIST ?= $(ECO_FINAL_NETLIST)
+ECO_GATE_ONLY ?=
+
+eco-gate-sim: eco-rtl $(ECO_GATE_NETLIST)
+	$(ECO_MAKE) gate-sim GATE_NETLIST=$(abspath $(ECO_GATE_NETLIST)) GATE_ONLY=$(ECO_GATE_ONLY)
 
 # The flush runs through the chains as the ECO restitched them.
 eco-scan: $(ECO_FINAL_NETLIST) $(ECO_CHAINS)

@@ -237,6 +237,9 @@ module l1d_tb;
   logic        ending;
   logic        final_reached;
   int unsigned seed;
+  // A netlist whose flops have a clock-to-Q delay drops the links only after
+  // the reset synchronizer has switched, so a gate-level run sets this later.
+  real         link_drop_ns;              // from rst_core_n falling to the link check
 
   initial begin
     rst_core_n = 1'b0;
@@ -250,6 +253,8 @@ module l1d_tb;
     ending = 1'b0;
     final_reached = 1'b0;
     seed = 32'h5eed_0001;
+    link_drop_ns = 0.2;
+    void'($value$plusargs("link_drop_ns=%f", link_drop_ns));
   end
 
   function automatic real draw_ns(real low, real high);
@@ -506,7 +511,7 @@ module l1d_tb;
     @(posedge clk_core);
     #(draw_ns(0.3, period_ns - 0.3));
     rst_core_n = 1'b0;
-    #(0.2);
+    #(link_drop_ns);
     checks++;
     if (tdi_link_up !== 1'b0 || fec_link_up !== 1'b0 || dmp_link_up !== 1'b0)
       fail("a link stays up after the core reset was asserted");
