@@ -57,7 +57,7 @@ def ring_script(case, model):
     script = RingScript()
 
     script.read(SETUP, 0x00, 0xC2)
-    script.read(SETUP, 0x01, 0x01)
+    script.read(SETUP, 0x01, model.version)
     script.write(SETUP, 0x00, 0x5A)
     script.read(SETUP, 0x00, 0xC2)
     script.write(SETUP, 0x1F, 0xFF)

@@ -33,6 +33,8 @@ NOISE_PROBE_BINS = 400      # bins of a probed symbol that pass before its probe
 
 BITS_PER_CELL = {0: 4, 1: 6, 2: 8, 3: 10, 4: 12}
 
+VERSION = {"base": 0x01, "eco": 0x02}
+
 
 def signed12(value):
     value &= 0xFFF
@@ -159,6 +161,7 @@ class Receiver:
         self.registers = registers
         self.superseding = superseding      # sets may be taken before the old symbol is read
         self.eco = revision == "eco"
+        self.version = VERSION[revision]
         self.noise_probes = noise_probes or {}  # data symbol number: clear NOISE after the read
         self.run_writes = run_writes or {}      # data symbol number: (bin, CONTROL.RUN written there)
         self.walk_either = walk_either          # the walk's pace decides a loss, and the faster pace is taken
@@ -519,7 +522,7 @@ class Receiver:
             state |= 4
         values = {
             0x00: 0xC2,
-            0x01: 0x01,
+            0x01: self.version,
             0x02: self.registers.run,
             0x03: self.registers.window_start & 0xFF,
             0x04: self.registers.window_start >> 8,

@@ -311,6 +311,13 @@ class Cases(unittest.TestCase):
         self.assertEqual(probes["eco"], [0, 0, 0, 1, 1, 1])
         self.assertGreater(zero_csi["eco"] - zero_csi["base"], 300)
 
+    def test_version_by_revision(self):
+        for revision, version in (("base", 0x01), ("eco", 0x02)):
+            streams, _ = l1d_model.run_case(cases.base(), revision)
+            reads = [word & 0xFFFFFF for word in streams["ring"]
+                     if (word >> 16) & 0xFF == 0x01 and (word >> 24) & 0xF == l1d_model.READ]
+            self.assertEqual(reads, [(0x01 << 16) | (version << 8) | 0xFF] * 2)
+
     def test_flagged_cells_with_run_set_would_count(self):
         case = cases.noise()
         case.run_writes = {}
