@@ -56,7 +56,7 @@
    //   errors          refused headers and blocks, header errors, register map
  
    task automatic run_workload();
-@@ -698,10 +709,130 @@
+@@ -698,16 +709,136 @@
      reg_expect(REG_STATUS, 8'h00, STATUS_OVERRUN);
    endtask
  
@@ -187,6 +187,13 @@
    task automatic run_errors();
      logic [7:0] value;
  
+     // reset values and the writable registers before the case programs them
+     reg_expect(REG_ID, 8'hc2);
+-    reg_expect(REG_VERSION, 8'h01);
++    reg_expect(REG_VERSION, 8'h02);
+     for (int a = 8'h02; a <= 8'h17; a++) begin
+       if (a == REG_STATE) reg_expect(8'(a), 8'h38);
+       else reg_expect(8'(a), 8'h00);
 @@ -980,8 +1111,6 @@
          fec.stalls = 1'b1;
          fec.credit_limit = 7;

@@ -63,6 +63,15 @@
      input  wire        st_set_missing,
      input  wire        st_set_changed,
  
+@@ -70,7 +71,7 @@
+     localparam [7:0] ADDR_TABLE_DATA6  = 8'h17;
+ 
+     localparam [7:0] CHIP_ID      = 8'hC2;
+-    localparam [7:0] CHIP_VERSION = 8'h01;
++    localparam [7:0] CHIP_VERSION = 8'h02;
+ 
+     // REQUEST SYNCHRONIZER
+     wire req_sync;
 @@ -89,7 +90,6 @@
      wire write  = access && hold_write;
  
