@@ -288,7 +288,7 @@ The ECO revision changes the function behind ``eq_noise`` and nothing of the int
      - unchanged; eight new flops on existing clock leaf nets and scan chains
    * - VERSION
      - 0x01
-     - 0x01
+     - 0x02
 
 The chip takes the ECO revision's GDS, netlist, models and SPEF, since these change with the
 logic. Its abstract matches the base revision's, so the chip's floorplan, routing to the pins and

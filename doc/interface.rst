@@ -339,8 +339,8 @@ Registers are 8 bits wide and sit in the core domain. Unlisted addresses read 0 
    * - 0x01
      - VERSION
      - RO
-     - 0x01
-     -
+     - 0x01 (base), 0x02 (ECO)
+     - revision of the block
    * - 0x02
      - CONTROL
      - RW
@@ -550,8 +550,9 @@ ECO revision
 
 The ECO revision acts on the ingress-noise flag that the base revision carries to the slice
 buffer and ignores. It zeroes the CSI of flagged cells in the slice buffer and reports symbols
-with many flagged cells in STATUS bit 4. Ports, link protocols, the ring and every other register
-are as in the base revision, and VERSION still reads 0x01.
+with many flagged cells in STATUS bit 4. VERSION reads 0x02, so that software can tell whether
+STATUS.NOISE exists. Ports, link protocols, the ring and every other register are as in the base
+revision.
 
 CSI of flagged cells
 ~~~~~~~~~~~~~~~~~~~~
