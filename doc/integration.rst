@@ -251,8 +251,8 @@ kept in the repository.
      - the block's constraints in each mode
 
 ``make views`` builds them from ``build/layout``, running the layout stages that are out of date.
-The ECO revision uses the same target on its own layout, ``make views REVISION=eco
-LAYOUT_DIR=build/eco/layout VIEWS_STAGE=eco``, after ``make eco-layout``. The target
+``make views-eco`` builds the ECO layout from the base layout first and then the same views from
+it into ``build/views/eco``. Each target
 ends with a check against the routed database. The abstract must have every port and both
 supplies, each model every port, each SPEF every net of two pins or more and the netlist every
 cell but taps and fill, and the GDS must span exactly the abstract's outline. The report, with the

@@ -1,17 +1,19 @@
 # HAND-OFF VIEWS
-# The ECO revision builds with its own LAYOUT_DIR and REVISION=eco.
+# VIEWS_LAYOUT names the folder of the routed database. The ECO revision's views read the ECO layout
+# through it, while LAYOUT_DIR stays the base layout that the ECO layout is patched into.
 REVISION ?= base
+VIEWS_LAYOUT ?= $(LAYOUT_DIR)
 VIEWS_DIR ?= $(BUILD)/views/$(REVISION)
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_STAGE ?= 13_timing
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 
-# The views are made from the layout folder's routed database and GDS, which the layout stages rebuild from
-# committed files where they are out of date.
-ROUTED_DIR := $(abspath $(LAYOUT_DIR))
-ROUTED_DB := $(LAYOUT_DIR)/$(VIEWS_STAGE).odb
-ROUTED_GDS := $(LAYOUT_DIR)/final.gds
+# The views are made from the routed database and GDS, which the layout stages rebuild from committed files
+# where they are out of date.
+ROUTED_DIR := $(abspath $(VIEWS_LAYOUT))
+ROUTED_DB := $(VIEWS_LAYOUT)/$(VIEWS_STAGE).odb
+ROUTED_GDS := $(VIEWS_LAYOUT)/final.gds
 ROUTED_SRAM_LIB := $(SRAM_TIMING)
 
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) \
@@ -26,9 +28,14 @@ RC_tt_025C_1v80 := nom
 RC_ff_n40C_1v95 := min
 rc_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(RC_$(1)).calibre
 
-.PHONY: views
+.PHONY: views views-eco
 
 views: $(VIEWS_WORK)/check.txt
+
+# The ECO netlist is made in the project's patched copy first, so the ECO layout is built by its own call.
+views-eco:
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory views REVISION=eco VIEWS_LAYOUT=$(ECO_LAYOUT_DIR) VIEWS_STAGE=eco
 
 $(VIEWS_DIR)/$(TOP).gds: $(ROUTED_GDS)
 	@mkdir -p $(@D)
