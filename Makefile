@@ -172,13 +172,13 @@ equiv-synth: $(EQUIV_DIR)/synth.pass
 # SIGNOFF_CHECKS lists the project's own checks that the sign-off command does not make, and ECO_CHECKS those of
 # the ECO revision, whose configuration runs when it exists. The two revisions' sign-off runs go side by side,
 # the ECO revision's after its own layout, each with its log in the build folder.
-SIGNOFF_CHECKS := rm-bench pw-bench xcheck check-floorplan check-channels check-overflow check-power-sources check-clocks \
-    read-paths check-eco-room
+SIGNOFF_CHECKS := rm-bench pw-bench xcheck gate-sim check-floorplan check-channels check-overflow check-power-sources \
+    check-clocks read-paths check-eco-room
 # SIGNOFF_ARGS may add --record, which renews runs/signoff.csv from each revision's run (the ECO revision's in
 # its copy of the project).
 SIGNOFF_ARGS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
-ECO_CHECKS := $(if $(ECO_CONFIG),eco-count eco-equiv eco-scan eco-unit)
+ECO_CHECKS := $(if $(ECO_CONFIG),eco-count eco-equiv eco-scan eco-unit eco-gate-sim)
 .PHONY: signoff power-sources check-power-sources ci
 
 # The scan flush runs on the routed netlist, whose chains follow the stitch report. Each own check runs all its
