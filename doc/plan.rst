@@ -705,7 +705,10 @@ insertion at ss, 0.54 ns over the aim. The tree builder climbs from the pin to t
 ch34, where it finds rows for its buffers, rather than through gap23, which has rows only at its
 ends, and then reaches the registers in 14 to 17 levels. Other slew aims, skew limits, cluster
 sizes and buffer distances gave no tree under 3.3 ns within the skew budget, and the same settings gave 3.3 to 4.5 ns as
-the placement changed (runs r44 to r51 and r53 to r62). The insertion stays a listed miss.
+the placement changed (runs r44 to r51 and r53 to r62). A trunk of two fixed cells across gap23, with
+bridges to the port rows at the feedthroughs' far ends, took the pin to the spine in two stages, but
+the tree builder's results then spread from 3.16 to 3.93 ns as the trunk moved by 3 um (run r71), so
+the flow keeps its tree. The insertion stays a listed miss.
 
 The east column's capture flops hang behind the east channel's mouth buffers, and the tree
 builder brought clk0 to 5B and 5T up to 0.21 ns ahead of them (run r64). The routed stage therefore
