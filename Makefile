@@ -174,12 +174,16 @@ equiv-synth: $(EQUIV_DIR)/synth.pass
 # the ECO revision's after its own layout, each with its log in the build folder.
 SIGNOFF_CHECKS := rm-bench pw-bench xcheck gate-sim check-floorplan check-channels check-overflow check-power-sources \
     check-clocks read-paths check-eco-room
-# SIGNOFF_ARGS may add --record, which renews runs/signoff.csv from each revision's run (the ECO revision's in
-# its copy of the project).
+# SIGNOFF_ARGS may add --record, which renews runs/signoff.csv from each revision's run. The ECO revision records
+# into its copy of the project, and its rows are taken over once both runs have ended, before the ECO checks
+# refresh the copy.
 SIGNOFF_ARGS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
 ECO_CHECKS := $(if $(ECO_CONFIG),eco-count eco-equiv eco-scan eco-unit eco-gate-sim)
 .PHONY: signoff power-sources check-power-sources ci
+ECO_RECORD = { head -1 runs/signoff.csv; { grep -v '^$(TOP)_eco,' runs/signoff.csv | tail -n +2; \
+    grep '^$(TOP)_eco,' $(ECO_TREE)/runs/signoff.csv; } | LC_ALL=C sort; } > $(BUILD)/logs/signoff.csv \
+    && grep -q '^$(TOP)_eco,' $(BUILD)/logs/signoff.csv && cp $(BUILD)/logs/signoff.csv runs/signoff.csv
 
 # The scan flush runs on the routed netlist, whose chains follow the stitch report. Each own check runs all its
 # parts (-k), so that a miss at one corner still leaves the reports of the others.
@@ -190,6 +194,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF)
 	$(if $(ECO_CONFIG),$(MAKE) eco-signoff > $(BUILD)/logs/signoff_eco.log 2>&1 & eco=$$!;) \
 	wait $$base || status=1; \
 	$(if $(ECO_CONFIG),wait $$eco || status=1;) \
+	$(if $(and $(ECO_CONFIG),$(findstring --record,$(SIGNOFF_ARGS))),$(ECO_RECORD) || status=1;) \
 	tail -3 $(BUILD)/logs/signoff_base.log; \
 	$(if $(ECO_CONFIG),tail -3 $(BUILD)/logs/signoff_eco.log;) \
 	$(MAKE) scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
