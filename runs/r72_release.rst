@@ -1,4 +1,4 @@
-r70 to r73: release 1.3
+r70 to r74: release 1.3
 =======================
 
 Run r70 rebuilt release 1.2 (commit ``d930e73``) with ``make signoff`` from a clean checkout on a
@@ -78,3 +78,8 @@ the ECO revision's record, so r72 left only the base revision's rows in ``runs/s
 ``make signoff`` now takes the ECO rows over before those checks run (commit ``06d675b``). The ECO
 rows in ``runs/signoff.csv`` come from run r73, a second sign-off run of the ECO revision alone
 (``make eco-signoff SIGNOFF_ARGS=--record``) on the layouts of r72.
+
+Run r74 is ``make signoff SIGNOFF_ARGS=--record`` on commit ``8c91649`` in a clean checkout. Both
+revisions give ``SIGNOFF PASS`` with 29 checks each, the own checks end as in r72, and the
+record that it wrote, the ECO rows taken over by the new step, equals the committed
+``runs/signoff.csv``.
