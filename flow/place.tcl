@@ -548,12 +548,174 @@ proc cut_around {box holes} {
     }
     return $pieces
 }
+
+# TRANSFORM TILES
+# A transform unit placed freely spreads its butterflies over the whole unit, and the nets of its
+# level registers pass through 1,791 of the 3,007 congested gcells over the units (r72). A unit named
+# in transform_tiles has its region cut into one tile of rows per transform position, in position
+# order, in tile_columns columns along the spine. A register whose name gives its position joins that
+# position's tile, each gate joins the tile of the register that it feeds, and what is left joins the
+# tile that most of its neighbours took. Each butterfly then spans tiles, and a tile's own nets stay
+# inside it. No unit is tiled: both forms tried raised the overflow (r75, r76).
+proc tile_position {name} {
+    set name [string map {\\ ""} $name]
+    foreach {pattern position} $::tile_keys {
+        set groups [regexp -inline -- $pattern $name]
+        if {$groups ne ""} {
+            lassign $groups - a b
+            return [expr [string map [list {$1} $a {$2} $b] $position]]
+        }
+    }
+    return ""
+}
+
+# Rows of the pieces between two heights, in um2.
+proc pieces_rows {pieces y1 y2} {
+    set area 0.0
+    foreach piece $pieces {
+        lassign $piece px1 py1 px2 py2
+        if {min($py2, $y2) > max($py1, $y1)} {
+            set area [expr {$area + [row_area [list $px1 [expr {max($py1, $y1)}] $px2 [expr {min($py2, $y2)}]]]}]
+        }
+    }
+    return $area
+}
+
+proc tile_unit {name pieces members} {
+    set tile {}
+    set frontier {}
+    foreach inst $members {
+        dict set member $inst 1
+        set position [tile_position [$inst getName]]
+        if {$position ne ""} {
+            dict set tile $inst $position
+            lappend frontier $inst
+        }
+    }
+    # Gates take the stripe of the register that they feed.
+    while {$frontier ne ""} {
+        set next {}
+        foreach cell $frontier {
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK CLK_N RESET_B SET_B SCD SCE GATE}} {
+                    continue
+                }
+                foreach source [$net getITerms] {
+                    set driver [$source getInst]
+                    if {![$source isOutputSignal] || ![dict exists $member $driver] || [dict exists $tile $driver] ||
+                        [sequential $driver]} {
+                        continue
+                    }
+                    dict set tile $driver [dict get $tile $cell]
+                    lappend next $driver
+                }
+            }
+        }
+        set frontier $next
+    }
+    # The rest joins the stripe that most of its neighbours took, or the middle one.
+    set rest [lmap inst $members {expr {[dict exists $tile $inst] ? [continue] : $inst}}]
+    for {set pass 0} {$pass < 4 && $rest ne ""} {incr pass} {
+        set left {}
+        foreach inst $rest {
+            set votes {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [llength [$net getITerms]] > 64} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell ne $inst && [dict exists $tile $cell]} {
+                        dict incr votes [dict get $tile $cell]
+                    }
+                }
+            }
+            if {$votes eq ""} {
+                lappend left $inst
+                continue
+            }
+            set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+            dict set tile $inst $best
+        }
+        set rest $left
+    }
+    foreach inst $rest {
+        dict set tile $inst [expr {$::tile_positions / 2}]
+    }
+
+    # The unit is cut into tile_columns columns along the spine, and each column into one tile of rows per
+    # position, in position order: the low bits of the position pick the row, the high bits the column.
+    # Each tile gets the share of its column's rows that its cells take.
+    set areas [lrepeat $::tile_positions 0.0]
+    dict for {inst position} $tile {
+        lset areas $position [expr {[lindex $areas $position] + [cell_area $inst]}]
+    }
+    set per_column [expr {$::tile_positions / $::tile_columns}]
+    set x1 [tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 0}]]
+    set x2 [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 2}]]
+    set y1 [tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 1}]]
+    set y2 [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 3}]]
+    set site_width 0.46
+    set site_height 2.72
+    for {set column 0} {$column < $::tile_columns} {incr column} {
+        set cx1 [expr {$x1 + round(($x2 - $x1) * $column / $::tile_columns / $site_width) * $site_width}]
+        set cx2 [expr {$column == $::tile_columns - 1 ? $x2 : $x1 + round(($x2 - $x1) * ($column + 1) / $::tile_columns / $site_width) * $site_width}]
+        set column_pieces {}
+        foreach piece $pieces {
+            lassign $piece px1 py1 px2 py2
+            if {min($px2, $cx2) > max($px1, $cx1)} {
+                lappend column_pieces [list [expr {max($px1, $cx1)}] $py1 [expr {min($px2, $cx2)}] $py2]
+            }
+        }
+        set first [expr {$column * $per_column}]
+        set total [tcl::mathop::+ {*}[lrange $areas $first [expr {$first + $per_column - 1}]]]
+        set rows [pieces_rows $column_pieces $y1 $y2]
+        set low $y1
+        set taken 0.0
+        for {set position $first} {$position < $first + $per_column} {incr position} {
+            set taken [expr {$taken + [lindex $areas $position]}]
+            if {$position == $first + $per_column - 1} {
+                set high $y2
+            } else {
+                # The first row boundary above which the tiles so far hold their share of the rows.
+                set high $low
+                while {$high < $y2 && [pieces_rows $column_pieces $y1 $high] < $rows * $taken / $total} {
+                    set high [expr {$high + $site_height}]
+                }
+            }
+            set boxes {}
+            foreach piece $column_pieces {
+                lassign $piece px1 py1 px2 py2
+                if {min($py2, $high) > max($py1, $low)} {
+                    lappend boxes [list $px1 [expr {max($py1, $low)}] $px2 [expr {min($py2, $high)}]]
+                }
+            }
+            set cells [dict keys [dict filter $tile value $position]]
+            if {$boxes eq "" || $cells eq ""} {
+                error "transform tiles: tile $position of $name is empty"
+            }
+            add_region ${name}_tile$position $boxes $cells
+            lappend ::tile_regions ${name}_tile$position
+            puts [format "Region %-20s %5d cells, %7.0f um2, x %.1f to %.1f, y %.1f to %.1f um" ${name}_tile$position \
+                [llength $cells] [lindex $areas $position] $cx1 $cx2 $low $high]
+            set low $high
+        }
+    }
+}
+
+set tile_regions {}
 dict for {name boxes} $unit_boxes {
     set pieces {}
     foreach box $boxes {
         lappend pieces {*}[cut_around $box $output_boxes]
     }
-    add_region $name $pieces [dict get $unit_members $name]
+    if {$name in $transform_tiles} {
+        tile_unit $name $pieces [dict get $unit_members $name]
+    } else {
+        add_region $name $pieces [dict get $unit_members $name]
+    }
 }
 
 # SPINE REGION
@@ -652,7 +814,8 @@ close $room_file
 # region, and the buffers of the port wires belong in the port rows.
 foreach region [$block getRegions] {
     set name [$region getName]
-    if {$name eq "spine" || [string match port_* $name] || [string match outputs_* $name] || [dict exists $unit_members $name]} {
+    if {$name eq "spine" || [string match port_* $name] || [string match outputs_* $name] || [dict exists $unit_members $name] ||
+        $name in $tile_regions} {
         odb::dbGroup_destroy [$block findGroup $name]
         odb::dbRegion_destroy $region
     }

@@ -124,6 +124,20 @@ set place_regions {
 #     header_tracker east_top {u_header_tracker.*}
 # Each unit tried took its mouth far above the limit, so none are set.
 set channel_units {}
+# Units whose region is cut into one tile of rows per transform position, in tile_columns columns
+# along the spine, and how a register's name gives its position: the store entry of codeword bit i
+# feeds position i mod 16, the level registers hold 16 values of 10 + level bits, and a peak search
+# node of tree level k (15 + k bits) joins the middle of its positions. Tiled transform units took the
+# spine's overflow from 10,144 to 23,053 horizontal tracks in one column and to 27,641 in four, and
+# lost up to 2.7 ns of setup (r75, r76), so none are set.
+set transform_tiles {}
+set tile_positions 16
+set tile_columns 4
+set tile_keys {
+    {u_fht\.u_(?:l1|fh)_store\.entry\[(\d+)\]()}                   {$1 % 16}
+    {u_fht\.level\[(\d+)\]\.registered\.held\[(\d+)\]}           {$2 / (10 + $1)}
+    {u_fht\.u_peak\.tree\[(\d+)\]\.registered\.held\[(\d+)\]}    {(($2 / (15 + $1)) << $1) + (1 << $1) / 2}
+}
 set port_register_depth 60.0           ;# um of spine at a feedthrough's end for its output registers
 set port_stage_rows {}                    ;# port rows that also take the output stages (none, r34 and r38)
 # Room for the ECO revision at the slice write stage: the registers that it changes or reads, and the
