@@ -73,3 +73,10 @@ r66,commit 7c74e1b,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.1
 r70,commit d930e73,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,make signoff from a clean checkout on a new machine; every figure as r66; its repaired database serves the tree trials of r71
 r72,commit 5d99945,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,release 1.3: make signoff from a clean checkout; base as r66; ECO revision with VERSION 0x02 (138 cells added or moved); SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
 r74,commit 8c91649,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,make signoff from a clean checkout after the record fix; as r72; both revisions recorded by the run itself
+r75,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,75.4,82.9,,-1.804,-100.396,,0.101,23053,10388,,,not run,,,,,transform units cut into one tile of rows per position in one column (not kept)
+r76,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,75.7,83.3,,-2.673,-153.316,,0.103,27641,8255,,,not run,,,,,transform units cut into tiles in four columns (not kept)
+r77,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,74.2,81.6,,0.404,0.000,,0.103,9128,1112,,,not run,,,,,both transform units at the spine's west end (not kept: channel halves 47 tracks)
+r78,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,73.9,81.3,,-3.667,-376.182,,0.101,17727,2033,,,not run,,,,,one transform unit at each end of the spine (not kept)
+r79,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,75.6,83.1,,0.399,0.000,,0.100,10144,1303,,,not run,,,,,control: tiling code with no unit named; congestion report as r72
+r80,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,74.4,81.9,,-1.266,-42.614,,0.101,22079,2901,,,not run,,,,,transform units at the west end and the parser in a region east of them (not kept)
+r81,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,76.3,83.9,,0.392,0.000,,0.102,29537,5515,,,not run,,,,,the parser in a region at the west end and the transform units east of it (not kept)
