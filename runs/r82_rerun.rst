@@ -10,8 +10,9 @@ Outcome
 -------
 
 - Both revisions' final DEFs are byte for byte those of r72 and r74 (sha256 ``0353f3d8`` for the
-  base, ``1da2e5dd`` for the ECO revision). The GDS files' bytes differ from r74's; we did not
-  compare their layouts, which the merge builds from those same DEFs, and DRC and LVS pass on them.
+  base, ``1da2e5dd`` for the ECO revision). The GDS files differ from r74's only in the time
+  stamps of their library and structure headers: with those zeroed, each revision's GDS equals
+  r74's byte for byte (read with a short script that is not part of the project).
 - The sign-off command's figures and verdicts equal r74's, and the record that it wrote equals the
   committed ``runs/signoff.csv``.
 - The own checks end as in r72: ``check-overflow`` fails with the spine at 10,144 horizontal and
