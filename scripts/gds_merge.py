@@ -68,7 +68,11 @@ def main():
         drawn = layout.layer(info.layer, 20)
         top.shapes(drawn).insert(top.shapes(index))
 
-    layout.write(args.out)
+    # The headers get no time stamps, so that the same DEF always streams to the same bytes.
+    save = db.SaveLayoutOptions()
+    save.set_format_from_filename(args.out)
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"{args.out}: top {top.name}, {len(used)} cell masters")
 
 
