@@ -674,7 +674,7 @@ brought it to 10,144 horizontal and 1,303 vertical tracks and every channel half
 is left lies over the transform units, where one 16-lane unit alone carries 320 to 440 crossing
 nets. The fifth (runs r75 to r81) placed the transform units in one tile of rows per transform
 position, at the spine's west end, and one at each end, and gave the parser a region beside them.
-Tiles and split units raised the overflow; the decoder at the west end lowered the spine to 9,128
+Tiles and split units raised the overflow. The decoder at the west end lowered the spine to 9,128
 horizontal tracks, but the parser and the slice buffer then overflowed where they stood and the
 channel halves rose from 20 tracks to 47. The criterion stays a listed miss.
 

@@ -47,7 +47,7 @@ Both raised the overflow and lost setup (table below). In r75 the widest cut ros
 nets: a position's stripe holds its whole chain from the stores to the peak search along 405 um
 of six rows, so each stripe adds its own chain's nets to every cut. In r76 the widest cut reached
 976 nets. We did not trace which nets made it up. A gate that feeds two positions' adders joins
-the tile that the search reached first, so an adder may lie across two tiles; that is a likely
+the tile that the search reached first, so an adder may lie across two tiles. That is a likely
 cause, not a measured one.
 
 Attempt 5b: the decoder at the west end (r77)

@@ -18,7 +18,7 @@ Outcome
 - The own checks end as in r72: ``check-overflow`` fails with the spine at 10,144 horizontal and
   1,303 vertical tracks and six channel halves at 1 to 10, and ``check-clocks`` fails at ss with the
   insertion at 3.541 ns against 3.000 ns. Every other own check passes, for both revisions.
-- ``make views`` and ``make views-eco`` pass their checks; clk_core's mean register arrival is 3.19,
+- ``make views`` and ``make views-eco`` pass their checks. clk_core's mean register arrival is 3.19,
   1.76 and 1.18 ns at ss, tt and ff in both revisions, as in r72.
 
 The base revision's sign-off report::
