@@ -259,7 +259,8 @@ size of each view, is ``work/check.txt``.
 
 Each timing model is written in a session with only its own corner loaded. With several corners
 loaded, the fast model got the slow corner's clock-to-output, which hides hold misses at the chip
-level. The models see no driving cell on any port, because the writer counts a port's driver into
+level. The check therefore also reads each model's clock-to-output at every output (the larger of
+rise and fall at the least slew and load) and fails unless it falls from ss to tt to ff at each. The models see no driving cell on any port, because the writer counts a port's driver into
 every arc from it. They are written with scan_en and test_mode free, so that they hold the arcs
 of both modes. The SDC files are written from the routed block with its clock arrivals resolved,
 and each is read back and must give the same slack as the block's own constraints.

@@ -98,12 +98,16 @@ puts "LEF: [dict size $pins] pins"
 
 # TIMING MODELS
 # Every port is a pin of the model, and every output has an arc.
+set clock_outs {}
 foreach path [lsort [glob -nocomplain $views_dir/*.lib]] {
     set pins {}
     set directions {}
     set pin ""
     set latency {}
     set kind ""
+    set arc_type ""
+    set table ""
+    set clock_out {}
     foreach line [lines $path] {
         if {[regexp {^\s*pin\s*\("?([^")]+)"?\)} $line -> pin]} {
             set pin [plain $pin]
@@ -112,12 +116,28 @@ foreach path [lsort [glob -nocomplain $views_dir/*.lib]] {
             dict set directions $pin $way
         } elseif {[regexp {^\s*timing\s*\(} $line] && $pin ne ""} {
             dict incr pins $pin
+            set arc_type ""
+            set table ""
         } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> kind]} {
+            continue
+        } elseif {[regexp {^\s*timing_type\s*:\s*"?(\w+)"?} $line -> arc_type]} {
+            continue
+        } elseif {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line -> table]} {
             continue
         } elseif {$kind ne "" && [regexp {values\("([0-9.eE+-]+)} $line -> value]} {
             dict lappend latency "$pin $kind" $value
             set kind ""
+        } elseif {$table ne "" && [regexp {values\("([0-9.eE+-]+)} $line -> value]} {
+            # Clock-to-output: the larger of rise and fall at the least slew and load.
+            if {$arc_type in {rising_edge falling_edge}
+                && (![dict exists $clock_out $pin] || $value > [dict get $clock_out $pin])} {
+                dict set clock_out $pin $value
+            }
+            set table ""
         }
+    }
+    if {[regexp {_(ss|tt|ff)_[^_]+_[^_]+\.lib$} [file tail $path] -> corner]} {
+        dict set clock_outs $corner $clock_out
     }
     compare "[file tail $path] pins" $signal_ports $pins
     foreach {name arcs} $pins {
@@ -129,6 +149,53 @@ foreach path [lsort [glob -nocomplain $views_dir/*.lib]] {
     puts "[file tail $path]: [dict size $pins] pins, [llength $bare] without arcs [lrange $bare 0 9]"
     dict for {key values} $latency {
         puts "[file tail $path]: $key [lindex $values 0] ns at the least input slew"
+    }
+}
+
+# CORNER ORDER
+# Each model's clock-to-output must fall from ss to tt to ff at every output. A model written with a slower
+# corner loaded beside its own carries the slower delays, and would hide hold misses at the chip level.
+set corners {ss tt ff}
+set present [lmap corner $corners {expr {[dict exists $clock_outs $corner] ? $corner : [continue]}}]
+if {$present ne $corners} {
+    fault "timing models: clock-to-output found for corners {$present}, want {$corners}"
+} else {
+    set compared 0
+    set disordered {}
+    foreach {name ss} [dict get $clock_outs ss] {
+        if {![dict exists $clock_outs tt $name] || ![dict exists $clock_outs ff $name]} {
+            fault "timing models: output $name has a clock-to-output arc at ss only"
+            continue
+        }
+        set tt [dict get $clock_outs tt $name]
+        set ff [dict get $clock_outs ff $name]
+        incr compared
+        if {!($ff < $tt && $tt < $ss)} {
+            lappend disordered "$name ss $ss tt $tt ff $ff"
+        }
+    }
+    foreach corner {tt ff} {
+        foreach name [dict keys [dict get $clock_outs $corner]] {
+            if {![dict exists $clock_outs ss $name]} {
+                fault "timing models: output $name has a clock-to-output arc at $corner but not at ss"
+            }
+        }
+    }
+    if {!$compared} {
+        fault "timing models: no clock-to-output arc found"
+    }
+    if {[llength $disordered]} {
+        fault "timing models: [llength $disordered] of $compared outputs lack ss > tt > ff:\
+[lrange $disordered 0 2]"
+    } elseif {$compared} {
+        puts "clock-to-output falls from ss to tt to ff at $compared outputs"
+    }
+    foreach corner $corners {
+        set values [dict values [dict get $clock_outs $corner]]
+        if {[llength $values]} {
+            puts [format "clock-to-output at %s: %d outputs, %.3f to %.3f ns" $corner [llength $values] \
+                [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
     }
 }
 
