@@ -1,0 +1,50 @@
+r83: make signoff with a GDS free of time stamps
+================================================
+
+Run r83 is ``make signoff SIGNOFF_ARGS=--record TOOL_THREADS=4`` in a clean checkout of commit
+``d97ffa5``, whose GDS merge writes no header time stamps, then ``make views`` and ``make
+views-eco`` in the same checkout. It took 59 minutes to the end of the own checks, and the views
+2 minutes more.
+
+Outcome
+-------
+
+- Both revisions' final DEFs are byte for byte those of r72, r74 and r82 (sha256 ``0353f3d8``
+  for the base, ``1da2e5dd`` for the ECO revision).
+- The GDS files carry no time stamps: sha256 ``8180af70`` for the base and ``c4256660`` for the ECO
+  revision. The base's final DEF, streamed a second time by the same merge command, gave the same
+  bytes. A DEF that repeats now gives a GDS that repeats, so a later run can be compared by its
+  GDS hash alone.
+- Both revisions give ``SIGNOFF PASS`` with 29 checks passed, and the record that the run wrote
+  equals the committed ``runs/signoff.csv``. The figures equal r82's.
+- The own checks end as in r72 and r82: ``check-overflow`` fails with the spine at 10,144
+  horizontal and 1,303 vertical tracks and six channel halves at 1 to 10, and ``check-clocks``
+  fails at ss with the insertion at 3.541 ns against 3.000 ns. Every other own check passes, for
+  both revisions. The channel count's worst mouth on the routed layout is gap45 top at 70.5%.
+- ``make views`` and ``make views-eco`` pass their checks. clk_core's mean register arrival is 3.19,
+  1.76 and 1.18 ns at ss, tt and ff in both revisions.
+- The views check of commit ``3e4527e``, which adds the timing models' corner order, was run
+  afterwards on this run's views: each of the 121 outputs' clock-to-output falls from ss (3.325
+  to 7.494 ns) to tt (1.787 to 3.941) to ff (1.161 to 2.518) in both revisions. On a copy of the
+  base views with the ss model in place of the ff model it failed at 121 of 121 outputs.
+
+The base revision's sign-off report::
+
+    PASS  slack        45 of 45 items passed, 871 s
+    PASS  lvs          10 of 10 items passed, 1268 s
+    PASS  bench        16 of 16 items passed, 1273 s
+    PASS  ir           2 of 2 items passed, 1433 s
+    PASS  drc          3 of 3 items passed, 1684 s
+    PASS  mutants      2 of 2 items passed, 2133 s
+    SIGNOFF PASS l1d: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_header_cycles=1038 synth_cells=34798 ... setup_slack_ns=0.501 hold_slack_ns=0.11277
+
+and the ECO revision's::
+
+    SIGNOFF PASS l1d_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    figures: ... synth_cells=35231 ... setup_slack_ns=0.50099 hold_slack_ns=0.11269 ... eco_cells_changed=138
+
+The bench's simulation time (``rtl_simulation_s``), with both revisions' sign-off runs side by
+side, was 35.0 s for the base and 40.7 s for the ECO revision, which is over the 40 s that the
+sign-off command asks for. Its bench check passed in both runs, so the time stays listed as open
+for runs under load, as in run record r82.
