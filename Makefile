@@ -170,8 +170,10 @@ equiv-synth: $(EQUIV_DIR)/synth.pass
 
 # SIGN-OFF
 # SIGNOFF_CHECKS lists the project's own checks that the sign-off command does not make, and ECO_CHECKS those of
-# the ECO revision, whose configuration runs when it exists. The two revisions' sign-off runs go side by side,
-# the ECO revision's after its own layout, each with its log in the build folder.
+# the ECO revision, whose configuration runs when it exists. The two revisions' sign-off runs go one after the
+# other, the ECO revision's after its own layout, each with its log in the build folder. With the two side by
+# side, the ECO revision's bench took 40.7 s (run r83), over the 40 s beyond which the sign-off command notes that
+# its gate simulation and mutants slow down.
 SIGNOFF_CHECKS := rm-bench pw-bench xcheck gate-sim check-floorplan check-channels check-overflow check-power-sources \
     check-clocks read-paths check-eco-room
 # SIGNOFF_ARGS may add --record, which renews runs/signoff.csv from each revision's run. The ECO revision records
@@ -190,10 +192,9 @@ ECO_RECORD = { head -1 runs/signoff.csv; { grep -v '^$(TOP)_eco,' runs/signoff.c
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF)
 	@mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
-	$(if $(ECO_CONFIG),$(MAKE) eco-signoff > $(BUILD)/logs/signoff_eco.log 2>&1 & eco=$$!;) \
-	wait $$base || status=1; \
-	$(if $(ECO_CONFIG),wait $$eco || status=1;) \
+	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_base.log 2>&1 \
+	    || status=1; \
+	$(if $(ECO_CONFIG),$(MAKE) eco-signoff > $(BUILD)/logs/signoff_eco.log 2>&1 || status=1;) \
 	$(if $(and $(ECO_CONFIG),$(findstring --record,$(SIGNOFF_ARGS))),$(ECO_RECORD) || status=1;) \
 	tail -3 $(BUILD)/logs/signoff_base.log; \
 	$(if $(ECO_CONFIG),tail -3 $(BUILD)/logs/signoff_eco.log;) \
