@@ -1,5 +1,5 @@
-r83: make signoff with a GDS free of time stamps
-================================================
+r83 and r84: make signoff with a GDS free of time stamps, then one revision at a time
+=====================================================================================
 
 Run r83 is ``make signoff SIGNOFF_ARGS=--record TOOL_THREADS=4`` in a clean checkout of commit
 ``d97ffa5``, whose GDS merge writes no header time stamps, then ``make views`` and ``make
@@ -48,3 +48,23 @@ The bench's simulation time (``rtl_simulation_s``), with both revisions' sign-of
 side, was 35.0 s for the base and 40.7 s for the ECO revision, which is over the 40 s that the
 sign-off command asks for. Its bench check passed in both runs, so the time stays listed as open
 for runs under load, as in run record r82.
+
+r84: the two revisions' sign-off one after the other
+----------------------------------------------------
+
+Run r84 is the same sequence in a clean checkout of commit ``bb2c9a2``, where ``make signoff`` runs
+the ECO revision's sign-off after the base revision's instead of beside it. The layout stages ran
+first (11 minutes), then, once a CI run on the same machine had ended, ``make signoff`` (82
+minutes to the end of the own checks, against 59 minutes for r83 with the layout included), then
+the views (2 minutes).
+
+- Both final DEFs and both GDS files are byte for byte those of r83 (sha256 ``0353f3d8``,
+  ``1da2e5dd``, ``8180af70`` and ``c4256660``).
+- Both revisions give ``SIGNOFF PASS`` with 29 checks passed and the same figures as r83, and the
+  record that the run wrote equals the committed ``runs/signoff.csv``.
+- The own checks end as in r83: ``check-overflow`` and ``check-clocks`` (insertion 3.541 ns) fail,
+  and every other own check passes, for both revisions.
+- The bench's simulation time was 32.8 s for the base and 35.2 s for the ECO revision, and the
+  sign-off command's bench check gave no note. In r83, side by side, it was 35.0 s and 40.7 s.
+- ``make views`` and ``make views-eco`` pass their checks, the timing models' corner order
+  included, at all 121 outputs in both revisions.

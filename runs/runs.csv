@@ -82,3 +82,4 @@ r80,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.1
 r81,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,76.3,83.9,,0.392,0.000,,0.102,29537,5515,,,not run,,,,,the parser in a region at the west end and the transform units east of it (not kept)
 r82,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,make signoff from a clean checkout with the tiling code and no unit named; both final DEFs as r72; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
 r83,commit d97ffa5,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,make signoff from a clean checkout with a GDS merge free of time stamps; both final DEFs as r72; GDS sha256 8180af70 (base) and c4256660 (ECO); SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
+r84,commit bb2c9a2,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,make signoff from a clean checkout with the two revisions signed off one after the other; DEFs and GDS as r83; SIGNOFF PASS for l1d and l1d_eco; bench 32.8 s base and 35.2 s ECO; overflow and clock insertion misses
