@@ -712,7 +712,10 @@ sizes and buffer distances gave no tree under 3.3 ns within the skew budget, and
 the placement changed (runs r44 to r51 and r53 to r62). A trunk of two fixed cells across gap23, with
 bridges to the port rows at the feedthroughs' far ends, took the pin to the spine in two stages, but
 the tree builder's results then spread from 3.16 to 3.93 ns as the trunk moved by 3 um (run r71), so
-the flow keeps its tree. The insertion stays a listed miss.
+the flow keeps its tree. The registers that set the insertion sit behind clock gates, whose own
+delay and levels the builder adds to a tree balanced against them. Copies of the gates, the lane
+gate split into four or eight, and buffers of drive 6 and up gave 2.97 to 4.76 ns at the tree stage
+and none reached the aim at its latest register (run r85). The insertion stays a listed miss.
 
 The east column's capture flops hang behind the east channel's mouth buffers, and the tree
 builder brought clk0 to 5B and 5T up to 0.21 ns ahead of them (run r64). The routed stage therefore
