@@ -291,8 +291,9 @@ The writer's walk tests eight positions of its order per cycle, so it finds the 
 within the nine cycles between cells whenever the order holds no gap of more than 72 positions.
 In H order that is true for every count of 63 cells or more (the model's orders give a largest gap
 of 72 at 63 cells and 76 at 62). A narrower slice can lose a cell when two arrive before the walk
-has placed the first. SLICE_OVERRUN is then set and the symbol leaves marked bad. No bench run
-covers such a slice.
+has placed the first. SLICE_OVERRUN is then set and the symbol leaves marked bad. The bench run
+tables_max has a five-cell slice that loses cells, and the ECO revision's unit bench of the slice
+buffer loses chosen cells of a 70-cell slice in mode 4096, whose H order has wider gaps.
 
 The reader starts a symbol once it is complete and sends at most one cell per cycle on the time
 de-interleaver's credit. A write to either macro of a facing pair makes a read of either retry

@@ -31,16 +31,26 @@ eco-lint: eco-rtl
 eco-sim: eco-lint
 	$(ECO_MAKE) sim
 
-# The patched register bank alone, with the noise set and a clearing write placed cycle by cycle, which
-# the ports of l1d do not allow. ECO_UNIT_RTL may name another copy of the register bank.
+# The patched register bank alone, with the noise set and a clearing write placed cycle by cycle, and the
+# patched slice buffer alone, with cells lost to the write walk in symbols of 65 flagged cells or more.
+# The ports of l1d allow neither. ECO_UNIT_RTL may name another copy of the register bank and
+# ECO_UNIT_SLICE_RTL another copy of the slice buffer. Both benches run, and each must pass.
 ECO_UNIT_RTL ?= $(ECO_TREE)/rtl/reg_bank.v
+ECO_UNIT_SLICE_RTL ?= $(ECO_TREE)/rtl/slice_buffer.v
 
 eco-unit: eco-rtl
 	@mkdir -p $(ECO_DIR)/unit
-	@log=$(ECO_DIR)/unit/reg_bank_noise.log; \
+	@status=0; \
+	log=$(ECO_DIR)/unit/reg_bank_noise.log; \
 	$(SIM_UNIT) --top reg_bank_noise_tb $(ECO_TREE)/rtl/sync_2ff.v $(ECO_UNIT_RTL) eco/reg_bank_noise_tb.sv > $$log 2>&1; \
 	grep -E '^(ERROR|access|noise|fec error|status)' $$log; \
-	grep -qx 'BENCH PASS' $$log || { echo "FAIL  reg_bank_noise_tb on $(ECO_UNIT_RTL), see $$log"; exit 1; }
+	grep -qx 'BENCH PASS' $$log || { echo "FAIL  reg_bank_noise_tb on $(ECO_UNIT_RTL), see $$log"; status=1; }; \
+	log=$(ECO_DIR)/unit/slice_buffer_noise.log; \
+	$(SIM_UNIT) --top slice_buffer_noise_tb $(ECO_TREE)/rtl/slice_order.v $(ECO_TREE)/rtl/sram_512x32.v $(MACRO_MODELS) \
+	    $(ECO_UNIT_SLICE_RTL) eco/slice_buffer_noise_tb.sv > $$log 2>&1; \
+	grep -E '^(ERROR|cells|symbol)' $$log; \
+	grep -qx 'BENCH PASS' $$log || { echo "FAIL  slice_buffer_noise_tb on $(ECO_UNIT_SLICE_RTL), see $$log"; status=1; }; \
+	exit $$status
 
 # Flat cell counts of the two revisions differ by more than the ECO from run to run, so the registers
 # that only one revision keeps are listed as well. The counts are those of the report's last section,

@@ -70,11 +70,59 @@ named by ``PW_RTL`` or ``ECO_UNIT_RTL``. Every copy fails with ``BENCH FAIL``.
 Both benches also build and pass in Verilator, run by hand. A missing simulator or RTL file makes
 either target fail.
 
-Not checked here:
+Noise count with cells lost to the write walk
+---------------------------------------------
+
+A cell lost to the write walk is not counted toward the 65 flagged cells of STATUS.NOISE. At the
+ports of ``l1d`` no slice of 63 cells or more loses a cell, so a symbol that loses one never has
+65 flagged cells, and the rule cannot be seen there. ``make eco-unit`` now also drives the patched
+``rtl/slice_buffer.v`` alone with a 70-cell slice in mode 4096, nine cycles a cell, in linear and
+H order by turns. That mode's H order has gaps of 382 and 428 positions, which the walk cannot cross
+within two cells even at its fastest pace, so the cells at write positions 8 and 54 are lost. The
+bench plans each loss with three cycles to spare for a walk of 8 to 16 positions a cycle and reads
+``st_slice_overrun`` to see that exactly the planned cells were lost. It checks the setting of the
+bit against the written flagged cells, its cycle (after the 65th written flagged cell arrives and
+before the next cell), and each symbol on ``tdi_out`` (full count, the bad mark exactly when a
+cell was lost, and the cells before the first lost one, with CSI zero where flagged). From its run
+on the commit that adds this section, with four threads::
+
+    symbol  1 H order flagged 65, lost 1 (1 flagged), written flagged 64: NOISE not set
+    symbol  3 H order flagged 66, lost 1 (1 flagged), written flagged 65: NOISE set 1 cycles after cell 65 arrived
+    symbol  5 H order flagged 65, lost 1 (0 flagged), written flagged 65: NOISE set 1 cycles after cell 65 arrived
+    symbol  9 H order flagged 67, lost 2 (2 flagged), written flagged 65: NOISE set 1 cycles after cell 68 arrived
+    symbol 11 H order flagged 66, lost 2 (2 flagged), written flagged 64: NOISE not set
+    cells: 14 symbols of 70 cells, data compared up to the first lost cell
+    BENCH PASS
+
+The other symbols hold 64, 65 and 70 flagged cells with none lost, one with the tdi link down, and
+one of 65 right after one of 64, so that the count must restart. Each copy of the slice buffer
+below, named by ``ECO_UNIT_SLICE_RTL``, fails with ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - fault
+     - first error
+     - result
+   * - a lost flagged cell is counted
+     - ``[65 flagged, a flagged cell lost] ... NOISE set in cycle 1767 by 64 written flagged cells``
+     - fail
+   * - the bit is set by the 64th flagged cell
+     - ``[64 flagged] ... NOISE set in cycle 579 by 64 written flagged cells``
+     - fail
+   * - the count never restarts at a symbol start
+     - ``[65 flagged, a flagged cell lost] ... NOISE set in cycle 941 by 64 written flagged cells``
+     - fail
+
+The bench also builds and passes in Verilator, run by hand.
+
+Not checked here
+----------------
 
 - The sign-off command's mutant check runs the top-level bench alone, so it still lists
   ``word_first`` as a survivor.
 - The writer's behaviour after a core reset in the middle of a symbol, which the interface does
   not define at this level.
-- The ring reset and the noise count in the slice buffer, which lie outside the register bank.
-- Neither target has run inside ``make signoff`` or a full CI run yet.
+- The ring reset, which lies outside the register bank.
+- Both unit targets run in ``make signoff`` and in CI.
