@@ -256,8 +256,14 @@ symbol is read out only once it is complete, at most one cell per cycle.
 - ``tdi_out_frame_start`` marks the first cell of data symbol 0 of a C2 frame.
 - ``tdi_out_set_start`` marks the first cell of the first symbol mapped under a new active set.
 - ``tdi_out_bad`` is set on a cell whose symbol lost a cell to an overrun, or was mapped under an
-  active set that had been superseded by the time it was read. Such a symbol is sent with its full
-  count, as zero cells where the data is gone.
+  active set that had been superseded by the time it was read. Such a symbol is still sent with its
+  full count and its marks.
+- The cells of a superseded symbol that are still unread when the new set is taken leave as zero
+  cells.
+- A symbol that lost a cell to the write walk (a second cell arrived before the walk placed it)
+  is marked bad on every cell, and the cells written before the first lost one leave in their
+  places. The data of its other cells is not defined, because it depends on the pace of the
+  write walk, and neither is the data of a cell marked bad after any other overrun.
 
 The time de-interleaver returns the frame and set marks on ``tdi_in`` with the cell that carried
 them. The header tracker keeps the old active set until the set mark returns.

@@ -378,9 +378,10 @@ class Receiver:
         flagged = sum(cell.noise for cell in written)
         if lost is not None:
             # A symbol that lost a cell to the write walk leaves marked bad with
-            # its full count. Where the cells after the loss are placed is not
-            # specified, so from there on only the marks are compared. The
-            # checkpoint of a block returned in this symbol could see the
+            # its full count. From the first lost cell on, the positions of the
+            # later cells and the data left at the positions never written
+            # depend on the walk's pace, so there only the marks are compared.
+            # The checkpoint of a block returned in this symbol could see the
             # overrun or not, so such a symbol never follows a preamble.
             self.status |= SLICE_OVERRUN
             if after_preamble:
