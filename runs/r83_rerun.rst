@@ -1,5 +1,5 @@
-r83 and r84: make signoff with a GDS free of time stamps, then one revision at a time
-=====================================================================================
+r83, r84 and r86: make signoff with a GDS free of time stamps, then one revision at a time
+=============================================================================================
 
 Run r83 is ``make signoff SIGNOFF_ARGS=--record TOOL_THREADS=4`` in a clean checkout of commit
 ``d97ffa5``, whose GDS merge writes no header time stamps, then ``make views`` and ``make
@@ -68,3 +68,23 @@ the views (2 minutes).
   sign-off command's bench check gave no note. In r83, side by side, it was 35.0 s and 40.7 s.
 - ``make views`` and ``make views-eco`` pass their checks, the timing models' corner order
   included, at all 121 outputs in both revisions.
+
+r86: release 1.6
+----------------
+
+Run r86 is the same sequence in a clean checkout of commit ``bc49f68``, which adds the ECO
+revision's unit bench of the slice buffer to ``make eco-unit`` (run record "Unit benches of the
+preamble writer and the ECO noise bit"), the interface's text on what a bad symbol carries, and
+run record r85. Nothing that the layout reads changed. The layout stages took 12 minutes beside a
+CI run, ``make signoff`` 79 minutes after it, and the views 2 minutes.
+
+- Both final DEFs and both GDS files are byte for byte those of r83 and r84 (sha256 ``0353f3d8``,
+  ``1da2e5dd``, ``8180af70`` and ``c4256660``).
+- Both revisions give ``SIGNOFF PASS`` with 29 checks passed and the same figures, and the record
+  that the run wrote equals the committed ``runs/signoff.csv``.
+- The own checks end as before: ``check-overflow`` and ``check-clocks`` (insertion 3.541 ns) fail,
+  and every other own check passes for both revisions, ``eco-unit`` with both of its benches.
+- The bench's simulation time was 32.1 s for the base and 28.2 s for the ECO revision.
+- ``make views`` and ``make views-eco`` pass their checks.
+- CI (``.ci/run`` in a clean clone of the same commit, with a bare environment) passed 10 of 10
+  steps in 15 minutes, ``eco-unit`` now among them.

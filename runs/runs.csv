@@ -83,3 +83,4 @@ r81,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.1
 r82,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,make signoff from a clean checkout with the tiling code and no unit named; both final DEFs as r72; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
 r83,commit d97ffa5,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,make signoff from a clean checkout with a GDS merge free of time stamps; both final DEFs as r72; GDS sha256 8180af70 (base) and c4256660 (ECO); SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
 r84,commit bb2c9a2,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,make signoff from a clean checkout with the two revisions signed off one after the other; DEFs and GDS as r83; SIGNOFF PASS for l1d and l1d_eco; bench 32.8 s base and 35.2 s ECO; overflow and clock insertion misses
+r86,commit bc49f68,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,release 1.6: make signoff from a clean checkout with the slice buffer unit bench in eco-unit; DEFs and GDS as r83 and r84; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
