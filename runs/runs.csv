@@ -84,3 +84,7 @@ r82,commit ca9e955,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.1
 r83,commit d97ffa5,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,make signoff from a clean checkout with a GDS merge free of time stamps; both final DEFs as r72; GDS sha256 8180af70 (base) and c4256660 (ECO); SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
 r84,commit bb2c9a2,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,make signoff from a clean checkout with the two revisions signed off one after the other; DEFs and GDS as r83; SIGNOFF PASS for l1d and l1d_eco; bench 32.8 s base and 35.2 s ECO; overflow and clock insertion misses
 r86,commit bc49f68,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,release 1.6: make signoff from a clean checkout with the slice buffer unit bench in eco-unit; DEFs and GDS as r83 and r84; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
+r87,commit 7a94fce,2343.24 x 1672.80,287.94,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501694,48.54,76.5,84.2,,0.395,0.000,,0.102,12699,1567,,,not run,,,,,"macro rows one row height inward (bottom y 8.16 um, top y 979.20 um) so that their spine edges lie just past gcell lines; channel halves 1 track; not kept: spine +2,555"
+r88,commit 7a94fce,2343.24 x 1672.80,289.80,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,74.8,82.2,,0.398,0.000,,0.103,16850,1836,,,not run,,,,,macro spine edges exactly on the gcell lines (off the placement grid); channel halves 42 tracks; not kept
+r89,commit 7a94fce,2343.24 x 1672.80,290.66,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501793,48.55,76.1,83.7,,0.397,0.000,,0.101,10452,2059,,,not run,,,,,bottom macro row only one row height up; channel halves 719 tracks (ch34 top 380); not kept
+r90,commit 7a94fce,2343.24 x 1672.80,287.94,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,75.0,82.5,,0.396,0.000,,0.100,14000,1867,,,not run,,,,,"as r87 with a 5 um keep-out at the macro ends, every spine row of r86 kept; channel halves 3 tracks; not kept: spine +3,856"
