@@ -155,7 +155,7 @@ and in the README.
      - Overflow per region after the tree and repair (``make check-overflow``) and region
        densities, in the run records from r29 on. Four attempts (r29 to r37, r53 to r63) took the
        spine from 19,785 to 10,144 horizontal tracks, a fifth (r75 to r81) found no placement of
-       the transform units that does better in every region, a sixth (r87 to r90) cleared nearly
+       the transform units that does better in every region, a sixth (r87 to r91) cleared nearly
        all of the channel halves with the macro edges on the gcell grid but raised the spine, and
        the miss stays listed.
    * - V1

@@ -677,12 +677,14 @@ nets. The fifth (runs r75 to r81) placed the transform units in one tile of rows
 position, at the spine's west end, and one at each end, and gave the parser a region beside them.
 Tiles and split units raised the overflow. The decoder at the west end lowered the spine to 9,128
 horizontal tracks, but the parser and the slice buffer then overflowed where they stood and the
-channel halves rose from 20 tracks to 47. The sixth (runs r87 to r90) found the cause of the
+channel halves rose from 20 tracks to 47. The sixth (runs r87 to r91) found the cause of the
 halves' overflow. Each macro row's spine edge lies deep inside a gcell of the global route (5.44
 and 4.78 um of its 6.9 um), which leaves the gcell a strip of a few tracks at every mouth. With
 both rows one row height inward, the edges lie 1.26 and 0.60 um past a gcell line, and the halves
-fell to 1 and 3 tracks. But the spine rose to 12,699 and 14,000 horizontal tracks, so the rows stay
-where they were. The criterion stays a listed miss.
+fell to 1 and 3 tracks. But the spine rose to 12,699 and 14,000 horizontal tracks, and a control
+with r86's rows and two more spine rows rose to 12,790, so the spine's figure moves with any change
+of the floorplan. We keep r86's layout, which is signed off and has the lowest total, and a later
+floorplan change takes the aligned edges with it. The criterion stays a listed miss.
 
 Clocking and resets
 -------------------

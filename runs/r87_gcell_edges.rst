@@ -1,4 +1,4 @@
-r87 to r90: macro edges on the global route's gcell grid, a sixth attempt at the overflow
+r87 to r91: macro edges on the global route's gcell grid, a sixth attempt at the overflow
 =========================================================================================
 
 Release 1.6 (run r86) leaves 20 tracks of overflow in six channel halves and 10,144 horizontal and
@@ -79,8 +79,14 @@ Runs
      - 71.4%, 82.5%
      - 3 (ch12 top 2, ch34 bottom 1, vertical)
      - 14,000 and 1,867
+   * - r91
+     - 5.44, 981.92 (as r86)
+     - 5 um
+     - 70.0%, 80.8%
+     - 24 in seven halves
+     - 12,790 and 1,703
 
-Setup after the tree and repair stayed between +0.395 and +0.398 ns and hold at +0.100 to
+Setup after the tree and repair stayed between +0.395 and +0.399 ns and hold at +0.100 to
 +0.103 ns in every run. No run went past the trial global route.
 
 Findings
@@ -95,7 +101,11 @@ Findings
   put 378 vertical tracks into ch34 top and 272 into east top. The top mouths' figures follow the placement as much as the
   edges, and a single run per setting does not separate the two.
 - The spine overflowed more in every run, by 25% in r87 and 38% in r90, although r90 has every
-  row of r86 and a lower densest window (82.5% against 83.1%). The spine's rows along both macro
+  row of r86 and a lower densest window (82.5% against 83.1%). r91, a control with r86's macro
+  rows and two more spine rows (5 um keep-out), overflowed 12,790 tracks in the spine at a densest
+  window of 80.8%, and 24 in the channel halves. Every change to r86's floorplan so far put the
+  spine between 10,452 and 16,850 tracks, so r86's 10,144 is the lowest figure seen, and the
+  spine's rise in r87 and r90 may come from the placement rather than from the edges. The spine's rows along both macro
   edges still carry 569 and 615 tracks in r90 (641 and 563 in r86), under the met3 power bars. The
   rest of the increase lies over the decoder (x = 1,500 to 2,100 um, 11,746 horizontal tracks
   against 9,115) and the parser (x = 100 to 500 um, 521 against 143), where the cells moved with
@@ -105,15 +115,17 @@ Decision
 --------
 
 The flow keeps the macro rows of r86. The edges on the gcell grid clear nearly all of the channel
-halves' overflow, but no run cleared all of it, and they cost the spine 2,555 (r87) and 3,856
-(r90) horizontal tracks, so that the block's total overflow rose from 11,467 tracks to 14,267 and
-15,870. The criterion stays a listed miss with r86's figures, and the cause of the halves'
-overflow is now known.
+halves' overflow, but no run cleared all of it, and the spine rose by 2,555 (r87) and 3,856 (r90)
+horizontal tracks, so that the block's total overflow rose from 11,467 tracks to 14,267 and 15,870.
+r91 shows that a rise of that size follows other changes of the floorplan too, so the edges are
+not shown to cost the spine. r86 stays because it is the signed-off layout and has the lowest total
+seen. Any later change of the floorplan should take the edges of r87 with it. The criterion stays a
+listed miss with r86's figures, and the cause of the halves' overflow is now known.
 
 Not checked
 -----------
 
-- Each setting ran once. Placement noise of the size seen in r89 could hide or fake a difference
-  of the size between r87 and r90.
+- Each setting ran once. Placement noise of the size seen in r89 and r91 could hide or fake a
+  difference of the size between r87 and r90.
 - No run went to the detailed route, so the routed mouths and the clock tree were not measured on
   these floorplans.
