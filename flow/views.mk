@@ -74,6 +74,28 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(ROUTED_DB) $(ROUTED_SRAM_LIB) $(VIEWS_DIR)/$(TOP)_s
 	    > $(VIEWS_WORK)/$*_sdc_back.log 2>&1 || { tail -20 $(VIEWS_WORK)/$*_sdc_back.log; exit 1; }
 	@grep -h '^Mode' $(VIEWS_WORK)/$*_sdc.log $(VIEWS_WORK)/$*_sdc_back.log
 
+# SDF AND INPUT ARRIVALS
+# Each corner's delays and timing checks, from the corner's SPEF in a session of its own. The same session
+# lists each input's earliest and latest arrival after its clock edge at the port, which the bench's partners
+# take as their input delays. The SDF is a working view for simulation and no part of the hand-off.
+SDF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf)
+.PHONY: sdf sdf-eco
+
+sdf: $(SDF_VIEWS)
+
+sdf-eco:
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory sdf REVISION=eco VIEWS_LAYOUT=$(ECO_LAYOUT_DIR) VIEWS_STAGE=eco
+
+$(VIEWS_DIR)/$(TOP)_%.sdf $(VIEWS_WORK)/%_inputs.txt: $(ROUTED_DB) $(ROUTED_SRAM_LIB) $(VIEWS_DIR)/$(TOP)_%.spef \
+    $(wildcard constraints/*.sdc) scripts/sdf_corner.tcl
+	@mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) CORNER=$* CELL_LIB=$(KIT_CELLS)/lib/sky130_fd_sc_hd__$*.lib FUNC_SDC=constraints/func.sdc \
+	    SDF_INPUTS=$(VIEWS_WORK)/$*_inputs.txt $(PNR) scripts/sdf_corner.tcl > $(VIEWS_WORK)/$*_sdf.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/$*_sdf.log; exit 1; }
+	@grep -E '^clk_' $(VIEWS_WORK)/$*_sdf.log
+	@test -s $(VIEWS_WORK)/$*_inputs.txt || { echo "FAIL  no input arrivals in $(VIEWS_WORK)/$*_inputs.txt"; exit 1; }
+
 # CHECKS
 # The GDS's top cell must span exactly the abstract's outline. A rotated macro streamed without its LEF lands off
 # its place, as the SRAMs did, up to 412 um beyond the die, when the merge was given a relative LEF path.
