@@ -78,6 +78,84 @@ module l1d_tb;
   logic        ring_out_frame;
   int          fec_quiet;
 
+  // INPUT DELAYS
+  // The partners drive the inputs at the port clock edge, which a register behind a clock tree sees
+  // later. A gate-level run with delays therefore sets each interface's inputs to arrive when its port
+  // budget allows after the edge, and the default of zero leaves them on the edge.
+  real         eq_input_ns;
+  real         tdi_input_ns;
+  real         fec_input_ns;
+  real         dmp_input_ns;
+  real         ring_input_ns;
+  wire         dut_eq_valid;
+  wire         dut_eq_symbol_start;
+  wire         dut_eq_preamble;
+  wire  [11:0] dut_eq_bin;
+  wire  [11:0] dut_eq_re;
+  wire  [11:0] dut_eq_im;
+  wire  [7:0]  dut_eq_csi;
+  wire         dut_eq_noise;
+  wire         dut_tdi_out_credit;
+  wire         dut_tdi_in_valid;
+  wire  [31:0] dut_tdi_in_cell;
+  wire         dut_tdi_in_frame_start;
+  wire         dut_tdi_in_set_start;
+  wire         dut_tdi_peer_up;
+  wire         dut_fec_llr_credit;
+  wire         dut_fec_bit_valid;
+  wire  [7:0]  dut_fec_bit;
+  wire         dut_fec_bit_first;
+  wire         dut_fec_bit_last;
+  wire         dut_fec_bit_error;
+  wire         dut_fec_peer_up;
+  wire         dut_dmp_credit;
+  wire         dut_dmp_peer_up;
+  wire  [7:0]  dut_ring_in_data;
+  wire         dut_ring_in_frame;
+
+  initial begin
+    eq_input_ns = 0.0;
+    tdi_input_ns = 0.0;
+    fec_input_ns = 0.0;
+    dmp_input_ns = 0.0;
+    ring_input_ns = 0.0;
+    void'($value$plusargs("eq_input_ns=%f", eq_input_ns));
+    void'($value$plusargs("tdi_input_ns=%f", tdi_input_ns));
+    void'($value$plusargs("fec_input_ns=%f", fec_input_ns));
+    void'($value$plusargs("dmp_input_ns=%f", dmp_input_ns));
+    void'($value$plusargs("ring_input_ns=%f", ring_input_ns));
+  end
+
+  l1d_tb_input_delay #(48) eq_delay (
+    .delay_ns (eq_input_ns),
+    .drive    ({eq_valid, eq_symbol_start, eq_preamble, eq_bin, eq_re, eq_im, eq_csi, eq_noise}),
+    .late     ({dut_eq_valid, dut_eq_symbol_start, dut_eq_preamble, dut_eq_bin, dut_eq_re, dut_eq_im, dut_eq_csi, dut_eq_noise})
+  );
+
+  l1d_tb_input_delay #(37) tdi_delay (
+    .delay_ns (tdi_input_ns),
+    .drive    ({tdi_out_credit, tdi_in_valid, tdi_in_cell, tdi_in_frame_start, tdi_in_set_start, tdi_peer_up}),
+    .late     ({dut_tdi_out_credit, dut_tdi_in_valid, dut_tdi_in_cell, dut_tdi_in_frame_start, dut_tdi_in_set_start, dut_tdi_peer_up})
+  );
+
+  l1d_tb_input_delay #(14) fec_delay (
+    .delay_ns (fec_input_ns),
+    .drive    ({fec_llr_credit, fec_bit_valid, fec_bit, fec_bit_first, fec_bit_last, fec_bit_error, fec_peer_up}),
+    .late     ({dut_fec_llr_credit, dut_fec_bit_valid, dut_fec_bit, dut_fec_bit_first, dut_fec_bit_last, dut_fec_bit_error, dut_fec_peer_up})
+  );
+
+  l1d_tb_input_delay #(2) dmp_delay (
+    .delay_ns (dmp_input_ns),
+    .drive    ({dmp_credit, dmp_peer_up}),
+    .late     ({dut_dmp_credit, dut_dmp_peer_up})
+  );
+
+  l1d_tb_input_delay #(9) ring_delay (
+    .delay_ns (ring_input_ns),
+    .drive    ({ring_in_data, ring_in_frame}),
+    .late     ({dut_ring_in_data, dut_ring_in_frame})
+  );
+
   assign scan_en   = 1'b0;
   assign test_mode = 1'b0;
   assign scan_in   = 8'h00;
@@ -91,50 +169,50 @@ module l1d_tb;
     .test_mode            (test_mode),
     .scan_in              (scan_in),
     .scan_out             (scan_out),
-    .eq_valid             (eq_valid),
-    .eq_symbol_start      (eq_symbol_start),
-    .eq_preamble          (eq_preamble),
-    .eq_bin               (eq_bin),
-    .eq_re                (eq_re),
-    .eq_im                (eq_im),
-    .eq_csi               (eq_csi),
-    .eq_noise             (eq_noise),
+    .eq_valid             (dut_eq_valid),
+    .eq_symbol_start      (dut_eq_symbol_start),
+    .eq_preamble          (dut_eq_preamble),
+    .eq_bin               (dut_eq_bin),
+    .eq_re                (dut_eq_re),
+    .eq_im                (dut_eq_im),
+    .eq_csi               (dut_eq_csi),
+    .eq_noise             (dut_eq_noise),
     .tdi_out_valid        (tdi_out_valid),
     .tdi_out_cell         (tdi_out_cell),
     .tdi_out_symbol_start (tdi_out_symbol_start),
     .tdi_out_frame_start  (tdi_out_frame_start),
     .tdi_out_set_start    (tdi_out_set_start),
     .tdi_out_bad          (tdi_out_bad),
-    .tdi_out_credit       (tdi_out_credit),
-    .tdi_in_valid         (tdi_in_valid),
-    .tdi_in_cell          (tdi_in_cell),
-    .tdi_in_frame_start   (tdi_in_frame_start),
-    .tdi_in_set_start     (tdi_in_set_start),
+    .tdi_out_credit       (dut_tdi_out_credit),
+    .tdi_in_valid         (dut_tdi_in_valid),
+    .tdi_in_cell          (dut_tdi_in_cell),
+    .tdi_in_frame_start   (dut_tdi_in_frame_start),
+    .tdi_in_set_start     (dut_tdi_in_set_start),
     .tdi_in_credit        (tdi_in_credit),
     .tdi_link_up          (tdi_link_up),
-    .tdi_peer_up          (tdi_peer_up),
+    .tdi_peer_up          (dut_tdi_peer_up),
     .fec_llr_valid        (fec_llr_valid),
     .fec_llr              (fec_llr),
     .fec_llr_last         (fec_llr_last),
-    .fec_llr_credit       (fec_llr_credit),
-    .fec_bit_valid        (fec_bit_valid),
-    .fec_bit              (fec_bit),
-    .fec_bit_first        (fec_bit_first),
-    .fec_bit_last         (fec_bit_last),
-    .fec_bit_error        (fec_bit_error),
+    .fec_llr_credit       (dut_fec_llr_credit),
+    .fec_bit_valid        (dut_fec_bit_valid),
+    .fec_bit              (dut_fec_bit),
+    .fec_bit_first        (dut_fec_bit_first),
+    .fec_bit_last         (dut_fec_bit_last),
+    .fec_bit_error        (dut_fec_bit_error),
     .fec_link_up          (fec_link_up),
-    .fec_peer_up          (fec_peer_up),
+    .fec_peer_up          (dut_fec_peer_up),
     .dmp_valid            (dmp_valid),
     .dmp_cell             (dmp_cell),
     .dmp_frame_start      (dmp_frame_start),
     .dmp_mod              (dmp_mod),
     .dmp_cod              (dmp_cod),
     .dmp_fec_type         (dmp_fec_type),
-    .dmp_credit           (dmp_credit),
+    .dmp_credit           (dut_dmp_credit),
     .dmp_link_up          (dmp_link_up),
-    .dmp_peer_up          (dmp_peer_up),
-    .ring_in_data         (ring_in_data),
-    .ring_in_frame        (ring_in_frame),
+    .dmp_peer_up          (dut_dmp_peer_up),
+    .ring_in_data         (dut_ring_in_data),
+    .ring_in_frame        (dut_ring_in_frame),
     .ring_out_data        (ring_out_data),
     .ring_out_frame       (ring_out_frame)
   );
@@ -1038,4 +1116,22 @@ module l1d_tb;
     end_run();
   end
 
+endmodule
+
+// One interface's inputs, driven late by a set time
+module l1d_tb_input_delay #(
+  parameter int WIDTH = 1
+) (
+  input  real              delay_ns,
+  input  logic [WIDTH-1:0] drive,
+  output logic [WIDTH-1:0] late
+);
+  logic [WIDTH-1:0] delayed;
+
+  // Transport delay, so that no change is lost. The copy starts 1 ps in, in case the partner's first value came
+  // before this block was waiting.
+  always @(drive) if (delay_ns > 0.0) delayed <= #(delay_ns) drive;
+  initial #(0.001) if (delay_ns > 0.0) delayed <= #(delay_ns) drive;
+
+  assign late = (delay_ns > 0.0) ? delayed : drive;
 endmodule
