@@ -45,10 +45,21 @@ SIM_UNIT = $(SIM) $(SIM_FLAGS) --timescale 1ns/1ps
 # behind a gate or buffer never samples its neighbour's new value at the same edge.
 SIM_GATE := $(SIM) --threads $(TOOL_THREADS) --timescale 1ns/1ps -D FUNCTIONAL -D UNIT_DELAY=\#1 \
     -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
+# Netlists with the routed design's delays. The kit's timing models are compiled (no FUNCTIONAL), so their specify
+# blocks take the SDF's delays and checks, and negative check limits act through the models' delayed nets. Called as
+# $(call SIM_SDF_ANNOTATE,SCOPE,SDF,min|max,REPORT). The checks only write the report and never drive a flop to X,
+# so a violation fails a run through the report rather than through the bench.
+SIM_SDF := $(SIM) --threads $(TOOL_THREADS) --timescale 1ns/1ps -neg_tchk \
+    -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
+SIM_SDF_ANNOTATE = -sdf $(3):$(1)=$(2) -sdf_mtm $(3) -sdf_port_wires -tchk_report $(4)
 SIM_PARAM := -G
 SIM_BENCH = python3 tools/bench.py --sim "$(SIM) $(SIM_FLAGS)" --models $(MACRO_MODELS)
 # The bench on a netlist with the flop delays of SIM_GATE, called with --netlist FILE and the bench's plusargs.
 SIM_GATE_BENCH = python3 tools/bench.py --sim "$(SIM_GATE)" --models $(MACRO_MODELS)
+# The bench on a netlist with one corner's SDF, called as $(call SIM_SDF_BENCH,SCOPE,SDF,min|max) with --netlist FILE,
+# --waivers FILE and the bench's plusargs. Each run writes its own timing-check report.
+SIM_SDF_BENCH = python3 tools/bench.py --sim "$(SIM_SDF) $(call SIM_SDF_ANNOTATE,$(1),$(2),$(3),{report})" \
+    --models $(MACRO_MODELS) --timing-checks $(1)
 
 # EQUIVALENCE
 # Called as $(EQUIV) NETLIST STAGES_DIR WORK_DIR RTL_FILES..
