@@ -146,6 +146,34 @@ gate-sim: $(GATE_NETLIST)
 	$(SIM_GATE_BENCH) --netlist $(GATE_NETLIST) --plusarg +link_drop_ns=2.5 --out $(GATE_DIR) \
 	    $(if $(GATE_ONLY),--only $(GATE_ONLY))
 
+# TIMING-ANNOTATED SIMULATION
+# The bench on a routed netlist with one corner's SDF, ss at its maximum delays and ff at its minimum, and every
+# timing check reported. Each interface's inputs change at the latest arrival that its port budget allows at ss
+# and at the earliest at ff, read from the corner's input list beside the SDF. The links fall through the reset
+# synchronizer, the reset tree and the link logic, up to 9.2 ns after rst_core_n at ss in static timing, and the
+# interface sets no bound, so the link check waits one core period. A timing-check violation fails the run unless
+# tb/timing_waivers.txt lists it.
+# SDF_FILE and SDF_INPUTS may name another corner's files, and the ECO revision passes its own.
+SDF_CORNER ?= ss_100C_1v60
+SDF_FILE ?= $(BUILD)/views/base/$(TOP)_$(SDF_CORNER).sdf
+SDF_INPUTS ?= $(BUILD)/views/base/work/$(SDF_CORNER)_inputs.txt
+SDF_DELAYS = $(if $(filter ff_%,$(SDF_CORNER)),min,max)
+SDF_SIM_DIR ?= $(BUILD)/sdf_sim/$(SDF_CORNER)
+SDF_INTERFACES := eq tdi fec dmp ring
+.PHONY: sdf-sim
+
+sdf-sim: $(GATE_NETLIST) $(SDF_FILE) $(SDF_INPUTS) tb/timing_waivers.txt
+	@delays=$$(awk -v pick=$(SDF_DELAYS) -v wanted="$(SDF_INTERFACES)" ' \
+	    { name = $$1; sub(/_.*/, "", name); value = (pick == "max") ? $$2 : $$3; \
+	      if (!(name in at) || (pick == "max" ? value > at[name] : value < at[name])) at[name] = value } \
+	    END { count = split(wanted, list, " "); \
+	          for (i = 1; i <= count; i++) { if (!(list[i] in at)) exit 1; printf "--plusarg +%s_input_ns=%s ", list[i], at[list[i]] } }' \
+	    $(SDF_INPUTS)) || { echo "FAIL  an interface has no input arrival in $(SDF_INPUTS)"; exit 1; }; \
+	echo "$(SDF_CORNER), $(SDF_DELAYS) delays: $$delays"; \
+	$(call SIM_SDF_BENCH,l1d_tb.dut,$(abspath $(SDF_FILE)),$(SDF_DELAYS)) --netlist $(GATE_NETLIST) \
+	    --waivers tb/timing_waivers.txt $$delays --plusarg +link_drop_ns=12.15 --out $(SDF_SIM_DIR) \
+	    $(if $(GATE_ONLY),--only $(GATE_ONLY))
+
 # PIN ORDER
 # The integration notes' pin table is generated from the placed DEF and committed.
 .PHONY: pin-order

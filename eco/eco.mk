@@ -5,10 +5,10 @@ ECO_DIR ?= $(BUILD)/eco
 ECO_TREE ?= $(ECO_DIR)/tree
 ECO_PATCHES := eco/rtl.patch $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
 ECO_MAKE = $(MAKE) -C $(ECO_TREE) BUILD=build TOOL_THREADS=$(TOOL_THREADS)
-.PHONY: eco-rtl eco-lint eco-sim eco-synth eco-signoff eco-unit eco-gate-sim
+.PHONY: eco-rtl eco-lint eco-sim eco-synth eco-signoff eco-unit eco-gate-sim eco-sdf-sim
 
 # Variables set on the command line are meant for the base tree, so the copy does not inherit them.
-eco-lint eco-sim eco-synth eco-gate-sim: MAKEOVERRIDES :=
+eco-lint eco-sim eco-synth eco-gate-sim eco-sdf-sim: MAKEOVERRIDES :=
 
 # The copy takes the files that the working tree holds or git tracks, less those deleted since the last
 # commit. Its link named base leads sign-off to the base revision's database.
@@ -135,6 +135,17 @@ ECO_GATE_ONLY ?=
 
 eco-gate-sim: eco-rtl $(ECO_GATE_NETLIST)
 	$(ECO_MAKE) gate-sim GATE_NETLIST=$(abspath $(ECO_GATE_NETLIST)) GATE_ONLY=$(ECO_GATE_ONLY)
+
+# The same with the ECO layout's SDF of one corner, made here from the ECO views and handed to the copy.
+# ECO_VIEWS_LAYOUT may name another folder that holds the ECO database.
+ECO_VIEWS_LAYOUT ?= $(ECO_LAYOUT_DIR)
+ECO_SDF = $(BUILD)/views/eco/$(TOP)_$(SDF_CORNER).sdf
+ECO_SDF_INPUTS = $(BUILD)/views/eco/work/$(SDF_CORNER)_inputs.txt
+
+eco-sdf-sim: eco-rtl $(ECO_GATE_NETLIST)
+	$(MAKE) --no-print-directory $(ECO_SDF) REVISION=eco VIEWS_LAYOUT=$(ECO_VIEWS_LAYOUT) VIEWS_STAGE=eco
+	$(ECO_MAKE) sdf-sim GATE_NETLIST=$(abspath $(ECO_GATE_NETLIST)) SDF_CORNER=$(SDF_CORNER) \
+	    SDF_FILE=$(abspath $(ECO_SDF)) SDF_INPUTS=$(abspath $(ECO_SDF_INPUTS)) GATE_ONLY=$(ECO_GATE_ONLY)
 
 # The flush runs through the chains as the ECO restitched them.
 eco-scan: $(ECO_FINAL_NETLIST) $(ECO_CHAINS)
