@@ -139,9 +139,10 @@ def main():
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         seconds = time.monotonic() - start
         log.write_text(result.stdout)
-        # The simulator closes with its own summary of repeated warnings, after the bench's last line.
+        # The simulator closes with its own summaries of timing checks and repeated warnings, after the bench's
+        # last line.
         lines = [line.strip() for line in result.stdout.splitlines()
-                 if line.strip() and not line.startswith("poppy: warning")]
+                 if line.strip() and not line.startswith(("poppy: warning", "[tchk] "))]
         good = result.returncode == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
         notes = ""
         if args.timing_checks:
