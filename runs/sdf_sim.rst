@@ -1,0 +1,247 @@
+Timing-annotated simulation of the routed netlists
+==================================================
+
+Until now the bench ran on the routed netlists only with unit delays (run record "Noise probe"):
+every flop switched 1 ns after its clock, and clock buffers, clock gates and logic switched at
+once. The clock tree's real insertion, about 3.4 ns at ss, was never simulated, so neither the
+ring-to-core crossing nor the ECO's STATUS.NOISE sweep had been seen with the routed design's
+delays. We now run every bench run on each revision's routed netlist with one corner's SDF and
+the cells' timing checks on.
+
+Set-up
+------
+
+The netlists, databases and SPEF are those of release 1.6 (commit ``bc49f68``, run r86), whose
+RTL and layout scripts equal those of the commits below. The base revision reads its routed
+netlist and ``13_timing`` database, the ECO revision its patched netlist and ECO database, and
+each reads the SPEF that ``make views`` and ``make views-eco`` wrote in that build, copied into
+our build folder. The checks are those of commits ``12ae879`` to ``79d3cad``.
+
+- ``make sdf`` and ``make sdf-eco`` write each corner's SDF from the routed database and the
+  corner's SPEF, in a session of their own. The same session reads the mission-mode constraints
+  with the tree in place and lists each input's latest and earliest arrival after its port clock
+  edge. The base revision's SDFs took under 4 s each. The simulator found every one of the SDF's
+  43,873 cells (43,947 in the ECO revision) and applied its 166,264 timing checks (166,400).
+- ``make sdf-sim SDF_CORNER=...`` and ``make eco-sdf-sim SDF_CORNER=...`` run the bench with the
+  PDK's timing cell models and the project's SRAM model, which the simulator times at the macro's
+  pins from the SDF (640 delays of the ten macros). ss runs at the SDF's maximum values, ff at its
+  minimum, which are equal within one corner's SDF. Negative hold and recovery limits act. Two
+  runs went side by side, each on four threads. The checks write a report and leave the flops'
+  values alone, and the run fails on a bench error, a fault in the SDF annotation or a violation
+  that ``tb/timing_waivers.txt`` does not list.
+- The waiver list names the first stages of the nine synchronizers: the three peer links, the
+  ring request into the core, the acknowledge and core-up state into the ring, and the three reset
+  synchronizers' release. Nothing else is waived.
+- The partners' inputs reach the DUT at the arrival that each interface's budget gives at the
+  corner (table below), latest at ss and earliest at ff. Resets, scan and test inputs are not
+  delayed, since the bench places the resets itself.
+- The link check after a core reset waits one core period (12.15 ns). Static timing of the base
+  netlist at ss, with the constraints' derates and the reset arcs enabled, puts ``tdi_link_up``
+  9.23 ns after ``rst_core_n`` (``fec_link_up`` 6.62 ns, ``dmp_link_up`` 6.39 ns), and the
+  interface sets no bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - budget after the mean clock arrival
+     - delay at ss, base (ECO)
+     - delay at ff, base (ECO)
+   * - ``eq_*``, ``tdi_*``
+     - 4.9 ns on clk_core
+     - 8.454 ns (8.455 ns)
+     - 1.185 ns (1.186 ns)
+   * - ``fec_*``, ``dmp_*``
+     - 6.1 ns on clk_core
+     - 9.654 ns (9.655 ns)
+     - 1.185 ns (1.186 ns)
+   * - ``ring_in_*``
+     - 16 ns on clk_ring
+     - 18.005 ns (18.005 ns)
+     - 0.680 ns (0.680 ns)
+
+The partners sample the outputs at the next port edge. The output budgets, counted from the
+clock's arrival at the registers (3.55 ns on clk_core and 2.0 ns on clk_ring at ss, late), have
+every output settled before that edge: the tdi outputs 12.15 - 4.9 + 3.55 = 10.8 ns after the
+launching edge, the fec and dmp outputs 9.6 ns after it and the ring outputs 26.0 ns after it.
+The zero minimum keeps every output from changing before the registers' clock arrives, which is
+after the sample at the launching edge.
+
+Results
+-------
+
+The base runs at ss were made with a ``bench.py`` that took the simulator's closing timing-check
+summary for the bench's last line, so it marked every run failed. The fix (commit ``79d3cad``)
+was applied to the same logs and reports, and the table gives its verdicts. The ECO runs at ss
+ran the same way, and so did the base revision's ff runs of ``ring_resets`` and ``csi``, which
+started before the fix. The other ff runs were judged by the fixed ``bench.py`` as they ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, corner
+     - runs made
+     - bench passed
+     - target passed
+     - simulation time
+     - violations waived, failing
+     - runs failed
+   * - base, ss
+     - 12 of 12
+     - 12
+     - 10
+     - 76.2 min
+     - 81, 10
+     - ``reset_core`` (7), ``ring_resets`` (3)
+   * - ECO, ss
+     - 12 of 12
+     - 12
+     - 9
+     - 89.0 min
+     - 97, 14
+     - ``csi`` (4), ``reset_core`` (7), ``ring_resets`` (3)
+   * - base, ff
+     - 12 of 12
+     - 12
+     - 11
+     - 71.8 min
+     - 30, 2
+     - ``ring_resets`` (2)
+   * - ECO, ff
+     - 9 of 12
+     - 9
+     - 7
+     - 52.7 min
+     - 29, 7
+     - ``csi`` (5), ``ring_resets`` (2)
+
+Every run that passed the bench but failed the target failed on timing checks alone. No run at
+either corner reported a bench error, and no SDF annotation fault was reported. The waived
+violations were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first stage
+     - checks
+     - base ss
+     - ECO ss
+     - base ff
+     - ECO ff
+   * - ``u_reg_bank.u_req_sync``
+     - setup, hold
+     - 73
+     - 89
+     - 24
+     - 23
+   * - ``u_ring_node.u_core_up_sync``
+     - setup, hold
+     - 5
+     - 5
+     - 6
+     - 6
+   * - ``u_core_reset_sync``
+     - recovery, removal
+     - 3
+     - 3
+     - 0
+     - 0
+
+The other six first stages (the three peer links, ``u_ring_node.u_ack_sync``,
+``u_ring_reset_sync`` and ``u_ring_node.u_core_reset_sync``) reported none. Every waived
+violation was a setup or removal miss, and no hold or recovery miss was reported on these
+stages.
+
+The violations that fail runs fall in three groups:
+
+- Setup violations 1.6 to 5 ns after ``rst_core_n`` asserts. At ss they fall on registers without
+  reset in the decoder's header fill units and on one SRAM input, 7 in ``reset_core`` (both
+  revisions) and 4 in the ECO revision's ``csi`` at the core reset of its noise case. At ff the
+  ECO ``csi`` run shows 5 at the same reset, on ``keep_re`` and on four cell mapper registers
+  (``cls_re[5]``, ``cls_csi[4:6]``) whose own reset arrives later than the change at their
+  input. The reset clears the registers that feed them in mid-cycle, so their inputs change
+  just before the next edge (time in ps, from the reports)::
+
+      401639394  u_rm_decoder.u_l1_fill.arrive_im[3]$_DFF_P_      $setup  short by 12 ps
+      836342380  u_preamble_reader.u_sram_4t.u_macro               $setup  short by 8 ps
+      1832885037 u_rm_decoder.u_fh_fill.arrive_index[0]$_DFF_P_   $setup  short by 54 ps
+
+- Removal on the second stage of the core reset synchronizer, 3 in ``ring_resets`` at ss (both
+  revisions), at the same instants as the waived removal on its first stage. The port reset is
+  released at both stages at once, and the second stage's data is still 0 then. It is not waived,
+  because only first stages are.
+- Setup on ``u_ring_node.result_data[4]`` and ``[5]`` in ``ring_resets`` at ff, short by 20 and
+  29 ps (24 and 30 ps in the ECO revision), at 297.5 us, in the part of the run that asserts
+  ``rst_core_n`` within 1.5 ns of a clk_ring edge during an access. Its cause was not traced
+  further.
+
+STATUS.NOISE
+------------
+
+The ECO bench's ``csi`` run sweeps a clearing write across the 65th flagged cell. With real
+delays the bit reads as in the RTL at ss and at ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - clearing write 0.0 / 6.0 / 12.0 / 18.0 / 24.0 ns later
+   * - RTL (run record "Noise probe")
+     - NOISE 1 / 1 / 1 / 0 / 0
+   * - routed ECO netlist, 1 ns flops (run record "Noise probe")
+     - NOISE 1 / 1 / 1 / 0 / 0
+   * - routed ECO netlist, SDF at ss
+     - NOISE 1 / 1 / 1 / 0 / 0
+   * - routed ECO netlist, SDF at ff
+     - NOISE 1 / 1 / 1 / 0 / 0
+
+The run's other reads of the bit (set before the core reset, clear after it) passed as well. The
+switch point between 12 and 18 ns was not searched, so the margin with real delays is not known.
+
+A bad input
+-----------
+
+Three bad inputs were run on the base netlist at ss with ``ring_resets``. Its good SDF gives 3
+failing rows and 33 waived ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the SDF with ``clkbuf_leaf_42_clk_core`` (19 flops, 12 of them in the register bank) 10 ns
+       slower
+     - fails with ``BENCH FAIL`` and 48 errors, the first ``before the core reset: register 0x05
+       reads 0xXX, expected 0x13``, and the same timing-check rows as the good SDF
+   * - the SDF with ``clkbuf_leaf_1_clk_ring`` (16 ring node flops) 10 ns slower
+     - passes the bench, and the target fails only on the good SDF's 3 failing rows (35 rows
+       waived)
+   * - ``SDF_FILE`` naming a file that does not exist
+     - fails at once: ``No rule to make target``
+
+A late leaf moves the capture of its flops as a whole, and the data reaching them then changes
+far from their edge, so the cells' own checks cannot see it. Only the bench's comparison can, and
+in ``ring_resets`` it did so for the core leaf and not for the ring leaf.
+
+Other checks
+------------
+
+- ``make sim`` passed 12 of 12 runs in 35 s with the delayed inputs in place and no plusarg.
+- The bench built in Verilator with the sign-off command's options and passed 12 of 12 runs
+  without plusargs, run by hand. ``make signoff`` was not run.
+
+Not checked
+-----------
+
+- Three ECO runs at ff were not made in the time given to this check: ``slice_narrow``,
+  ``slice_notch`` and ``l1_change``.
+- The tt corner was not run.
+- Resets, ``scan_en``, ``test_mode`` and ``scan_in`` are driven without delay, and scan shift was
+  not simulated with delays.
+- The SRAM model has no timing of its own beyond the SDF's pin delays and checks. The simulator
+  read 1,200 macro checks and reported one violation on a macro, so they act, but which pin it
+  was is not in the report.
+- Of the SDF's 130,763 wires (130,947 in the ECO revision) the simulator left 5 unapplied at ss
+  and 25 at ff, with none unresolved. They were not traced.
+- The runs use a single seed, and the input delays are fixed per interface for the whole run.
+  Metastability is not modelled: a flop that misses a check keeps the value that the model gives.
