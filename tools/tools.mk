@@ -48,8 +48,9 @@ SIM_GATE := $(SIM) --threads $(TOOL_THREADS) --timescale 1ns/1ps -D FUNCTIONAL -
 # Netlists with the routed design's delays. The kit's timing models are compiled (no FUNCTIONAL), so their specify
 # blocks take the SDF's delays and checks, and negative check limits act through the models' delayed nets. Called as
 # $(call SIM_SDF_ANNOTATE,SCOPE,SDF,min|max,REPORT). The checks only write the report and never drive a flop to X,
-# so a violation fails a run through the report rather than through the bench.
-SIM_SDF := $(SIM) --threads $(TOOL_THREADS) --timescale 1ns/1ps -neg_tchk \
+# so a violation fails a run through the report rather than through the bench. L1D_TB_PORT_TIMING compiles the bench's
+# input delays, which every other run leaves out.
+SIM_SDF := $(SIM) --threads $(TOOL_THREADS) --timescale 1ns/1ps -neg_tchk -D L1D_TB_PORT_TIMING \
     -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
 SIM_SDF_ANNOTATE = -sdf $(3):$(1)=$(2) -sdf_mtm $(3) -sdf_port_wires -tchk_report $(4)
 SIM_PARAM := -G
