@@ -81,12 +81,9 @@ module l1d_tb;
   // INPUT DELAYS
   // The partners drive the inputs at the port clock edge, which a register behind a clock tree sees
   // later. A gate-level run with delays therefore sets each interface's inputs to arrive when its port
-  // budget allows after the edge, and the default of zero leaves them on the edge.
-  real         eq_input_ns;
-  real         tdi_input_ns;
-  real         fec_input_ns;
-  real         dmp_input_ns;
-  real         ring_input_ns;
+  // budget allows after the edge, and the default of zero leaves them on the edge. The delays are
+  // compiled only for those runs (L1D_TB_PORT_TIMING): their processes alone moved the random draws
+  // of reset_core in the sign-off's bench, although every delay was zero.
   wire         dut_eq_valid;
   wire         dut_eq_symbol_start;
   wire         dut_eq_preamble;
@@ -112,6 +109,13 @@ module l1d_tb;
   wire         dut_dmp_peer_up;
   wire  [7:0]  dut_ring_in_data;
   wire         dut_ring_in_frame;
+
+`ifdef L1D_TB_PORT_TIMING
+  real         eq_input_ns;
+  real         tdi_input_ns;
+  real         fec_input_ns;
+  real         dmp_input_ns;
+  real         ring_input_ns;
 
   initial begin
     eq_input_ns = 0.0;
@@ -155,6 +159,16 @@ module l1d_tb;
     .drive    ({ring_in_data, ring_in_frame}),
     .late     ({dut_ring_in_data, dut_ring_in_frame})
   );
+`else
+  assign {dut_eq_valid, dut_eq_symbol_start, dut_eq_preamble, dut_eq_bin, dut_eq_re, dut_eq_im, dut_eq_csi, dut_eq_noise}
+      = {eq_valid, eq_symbol_start, eq_preamble, eq_bin, eq_re, eq_im, eq_csi, eq_noise};
+  assign {dut_tdi_out_credit, dut_tdi_in_valid, dut_tdi_in_cell, dut_tdi_in_frame_start, dut_tdi_in_set_start, dut_tdi_peer_up}
+      = {tdi_out_credit, tdi_in_valid, tdi_in_cell, tdi_in_frame_start, tdi_in_set_start, tdi_peer_up};
+  assign {dut_fec_llr_credit, dut_fec_bit_valid, dut_fec_bit, dut_fec_bit_first, dut_fec_bit_last, dut_fec_bit_error, dut_fec_peer_up}
+      = {fec_llr_credit, fec_bit_valid, fec_bit, fec_bit_first, fec_bit_last, fec_bit_error, fec_peer_up};
+  assign {dut_dmp_credit, dut_dmp_peer_up} = {dmp_credit, dmp_peer_up};
+  assign {dut_ring_in_data, dut_ring_in_frame} = {ring_in_data, ring_in_frame};
+`endif
 
   assign scan_en   = 1'b0;
   assign test_mode = 1'b0;
@@ -1118,6 +1132,7 @@ module l1d_tb;
 
 endmodule
 
+`ifdef L1D_TB_PORT_TIMING
 // One interface's inputs, driven late by a set time
 module l1d_tb_input_delay #(
   parameter int WIDTH = 1
@@ -1135,3 +1150,4 @@ module l1d_tb_input_delay #(
 
   assign late = (delay_ns > 0.0) ? delayed : drive;
 endmodule
+`endif
