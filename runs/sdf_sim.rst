@@ -15,7 +15,7 @@ The netlists, databases and SPEF are those of release 1.6 (commit ``bc49f68``, r
 RTL and layout scripts equal those of the commits below. The base revision reads its routed
 netlist and ``13_timing`` database, the ECO revision its patched netlist and ECO database, and
 each reads the SPEF that ``make views`` and ``make views-eco`` wrote in that build, copied into
-our build folder. The checks are those of commits ``12ae879`` to ``79d3cad``.
+our build folder. The checks are those of commits ``ee805a6`` to ``c15e825``.
 
 - ``make sdf`` and ``make sdf-eco`` write each corner's SDF from the routed database and the
   corner's SPEF, in a session of their own. The same session reads the mission-mode constraints
@@ -71,7 +71,7 @@ Results
 -------
 
 The base runs at ss were made with a ``bench.py`` that took the simulator's closing timing-check
-summary for the bench's last line, so it marked every run failed. The fix (commit ``79d3cad``)
+summary for the bench's last line, so it marked every run failed. The fix (commit ``c15e825``)
 was applied to the same logs and reports, and the table gives its verdicts. The ECO runs at ss
 ran the same way, and so did the base revision's ff runs of ``ring_resets`` and ``csi``, which
 started before the fix. The other ff runs were judged by the fixed ``bench.py`` as they ran.
@@ -227,8 +227,13 @@ Other checks
 ------------
 
 - ``make sim`` passed 12 of 12 runs in 35 s with the delayed inputs in place and no plusarg.
-- The bench built in Verilator with the sign-off command's options and passed 12 of 12 runs
-  without plusargs, run by hand. ``make signoff`` was not run.
+- The sign-off command's bench (``signoff run --only bench``) passed with the delay blocks
+  compiled in, but ``reset_core`` drew other random times (105,730 checks in 311,808 cycles,
+  against 105,756 in 311,844 in release 1.6), because the blocks' processes moved the random
+  draws. The delays are now compiled only for these runs (``L1D_TB_PORT_TIMING``, commit
+  ``34460cc``), and the sign-off's bench then gave release 1.6's result line in every one of the
+  12 runs. The runs above were made before that change, with the delays compiled in, which the
+  define keeps. ``make signoff`` was not run.
 
 Not checked
 -----------
