@@ -74,7 +74,10 @@ The base runs at ss were made with a ``bench.py`` that took the simulator's clos
 summary for the bench's last line, so it marked every run failed. The fix (commit ``c15e825``)
 was applied to the same logs and reports, and the table gives its verdicts. The ECO runs at ss
 ran the same way, and so did the base revision's ff runs of ``ring_resets`` and ``csi``, which
-started before the fix. The other ff runs were judged by the fixed ``bench.py`` as they ran.
+started before the fix. The other ff runs were judged by the fixed ``bench.py`` as they ran. The
+ECO revision's ff runs of ``slice_narrow``, ``slice_notch`` and ``l1_change`` came last, from
+``bench.py`` called by hand with the target's options and the same bench (9.5, 9.6 and 14.3
+minutes). All three passed, with two waived violations in ``l1_change``.
 
 .. list-table::
    :header-rows: 1
@@ -108,11 +111,11 @@ started before the fix. The other ff runs were judged by the fixed ``bench.py`` 
      - 30, 2
      - ``ring_resets`` (2)
    * - ECO, ff
-     - 9 of 12
-     - 9
-     - 7
-     - 52.7 min
-     - 29, 7
+     - 12 of 12
+     - 12
+     - 10
+     - 86.1 min
+     - 31, 7
      - ``csi`` (5), ``ring_resets`` (2)
 
 Every run that passed the bench but failed the target failed on timing checks alone. No run at
@@ -133,7 +136,7 @@ violations were:
      - 73
      - 89
      - 24
-     - 23
+     - 25
    * - ``u_ring_node.u_core_up_sync``
      - setup, hold
      - 5
@@ -238,8 +241,6 @@ Other checks
 Not checked
 -----------
 
-- Three ECO runs at ff were not made in the time given to this check: ``slice_narrow``,
-  ``slice_notch`` and ``l1_change``.
 - The tt corner was not run.
 - Resets, ``scan_en``, ``test_mode`` and ``scan_in`` are driven without delay, and scan shift was
   not simulated with delays.
