@@ -88,3 +88,23 @@ CI run, ``make signoff`` 79 minutes after it, and the views 2 minutes.
 - ``make views`` and ``make views-eco`` pass their checks.
 - CI (``.ci/run`` in a clean clone of the same commit, with a bare environment) passed 10 of 10
   steps in 15 minutes, ``eco-unit`` now among them.
+
+r92: release 1.7
+----------------
+
+Run r92 is the same sequence in a clean checkout of commit ``60c6b87``, which adds the timed gate
+simulation (``make sdf``, ``make sdf-sim``, ``make eco-sdf-sim``, run record "Timing-annotated
+simulation of the routed netlists"), the bench's input delays compiled only for those runs, and
+run records r87 to r91. Nothing that the layout reads changed. The layout stages took 16 minutes
+beside a CI run, and ``make signoff`` 106 minutes after it.
+
+- Both final DEFs and both GDS files are byte for byte those of r86 (sha256 ``0353f3d8``,
+  ``1da2e5dd``, ``8180af70`` and ``c4256660``).
+- Both revisions give ``SIGNOFF PASS`` with 29 checks passed, and the record that the run wrote
+  equals the committed ``runs/signoff.csv``.
+- The own checks end as before: ``check-overflow`` and ``check-clocks`` (insertion 3.541 ns) fail,
+  and every other own check passes for both revisions. The timed gate runs are not part of
+  ``make signoff`` and did not run here.
+- ``make views`` and ``make views-eco`` pass their checks.
+- CI (``.ci/run`` in a clean clone of the same commit, with a bare environment) passed 10 of 10
+  steps in 17 minutes.
