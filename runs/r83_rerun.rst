@@ -108,3 +108,21 @@ beside a CI run, and ``make signoff`` 106 minutes after it.
 - ``make views`` and ``make views-eco`` pass their checks.
 - CI (``.ci/run`` in a clean clone of the same commit, with a bare environment) passed 10 of 10
   steps in 17 minutes.
+
+r93: release 1.7 on a new build machine
+---------------------------------------
+
+Run r93 is the same sequence in a clean checkout of commit ``dfe0703`` (release 1.7 and its run
+record) on a build machine with Debian 13, whose tools print the versions in ``tools/README.rst``.
+Nothing that the layout reads changed since ``60c6b87``. The layout stages took 14 minutes beside
+a CI run, and ``make signoff`` 92 minutes after it.
+
+- Both final DEFs and both GDS files are byte for byte those of r86 and r92 (sha256 ``0353f3d8``,
+  ``1da2e5dd``, ``8180af70`` and ``c4256660``).
+- Both revisions give ``SIGNOFF PASS`` with 29 checks passed, and the record that the run wrote
+  equals the committed ``runs/signoff.csv``.
+- The own checks end as before: ``check-overflow`` and ``check-clocks`` (insertion 3.541 ns) fail,
+  and every other own check passes for both revisions.
+- ``make views`` and ``make views-eco`` pass their checks.
+- CI (``.ci/run`` in a clean clone of the same commit, with a bare environment and an empty
+  ``HOME``) passed 10 of 10 steps in 16 minutes.

@@ -90,3 +90,4 @@ r89,commit 7a94fce,2343.24 x 1672.80,290.66,ch12 62.32 / gap23 31.50 / ch34 64.1
 r90,commit 7a94fce,2343.24 x 1672.80,287.94,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,501890,48.56,75.0,82.5,,0.396,0.000,,0.100,14000,1867,,,not run,,,,,"as r87 with a 5 um keep-out at the macro ends, every spine row of r86 kept; channel halves 3 tracks; not kept: spine +3,856"
 r91,commit 7a94fce,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,502087,48.58,73.4,80.8,,0.399,0.000,,0.101,12790,1703,,,not run,,,,,"control for r87: macro rows of r86 with a 5 um keep-out at the macro ends, two more spine rows; channel halves 24 tracks; not kept"
 r92,commit 60c6b87,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,release 1.7: make signoff from a clean checkout with the timed gate simulation targets added (not run by make signoff); DEFs and GDS as r86; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses
+r93,commit dfe0703,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,release 1.7 repeated on a Debian 13 build machine: DEFs and GDS as r86; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses; CI 10 of 10
