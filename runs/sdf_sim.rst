@@ -175,8 +175,15 @@ The violations that fail runs fall in three groups:
   because only first stages are.
 - Setup on ``u_ring_node.result_data[4]`` and ``[5]`` in ``ring_resets`` at ff, short by 20 and
   29 ps (24 and 30 ps in the ECO revision), at 297.5 us, in the part of the run that asserts
-  ``rst_core_n`` within 1.5 ns of a clk_ring edge during an access. Its cause was not traced
-  further.
+  ``rst_core_n`` within 1.5 ns of a clk_ring edge during an access. A later reading of the RTL
+  (not a new run) gives the cause: the ring node loads ``result_data`` from the register bank's
+  ``rdata`` at the ring edge that sees the synchronized acknowledge, and the core reset clears
+  ``rdata`` and ``ack`` at once and asynchronously, while the synchronizer still shows the
+  acknowledge to the ring node for up to two ring edges. A read whose acknowledge was given just
+  before the core reset asserts can therefore complete with status 0x00 and, in each data bit,
+  the register's value or 0 (bits 4 and 5 were 1 here). The l1d interface, section Resets, does
+  not state this outcome; it stands as a weakness of the frozen RTL in the README. The waveforms
+  of this run were not examined.
 
 STATUS.NOISE
 ------------
