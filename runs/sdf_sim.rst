@@ -248,7 +248,12 @@ Other checks
 Not checked
 -----------
 
-- The tt corner was not run.
+- The tt corner was started on the layouts of run r93 (equal to release 1.6's), with the inputs at
+  tt's latest arrivals (``eq_*`` and ``tdi_*`` 6.861 ns, ``fec_*`` and ``dmp_*`` 8.061 ns,
+  ``ring_in_*`` 17.129 ns; ECO 6.862 and 8.062 ns). Only the first run of each revision,
+  ``workload``, had ended when this record was written: both passed, with no unwaived violation
+  and one waived (832 s base, 844 s ECO). The other eleven runs of each revision have no result
+  here.
 - Resets, ``scan_en``, ``test_mode`` and ``scan_in`` are driven without delay, and scan shift was
   not simulated with delays.
 - The SRAM model has no timing of its own beyond the SDF's pin delays and checks. The simulator
