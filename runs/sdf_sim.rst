@@ -250,10 +250,12 @@ Not checked
 
 - The tt corner was started on the layouts of run r93 (equal to release 1.6's), with the inputs at
   tt's latest arrivals (``eq_*`` and ``tdi_*`` 6.861 ns, ``fec_*`` and ``dmp_*`` 8.061 ns,
-  ``ring_in_*`` 17.129 ns; ECO 6.862 and 8.062 ns). Only the first run of each revision,
-  ``workload``, had ended when this record was written: both passed, with no unwaived violation
-  and one waived (832 s base, 844 s ECO). The other eleven runs of each revision have no result
-  here.
+  ``ring_in_*`` 17.129 ns; ECO 6.862 and 8.062 ns). Six runs of each revision had ended when
+  this record was written, and all passed with no unwaived violation (waived rows, base and ECO):
+  ``workload`` (1, 1), ``slice_narrow`` (2, 2), ``slice_notch`` (1, 1), ``tables_max`` (5, 5),
+  ``l1_change`` (4, 4) and ``fec_stalls`` (3, 1), in 44.4 minutes (base) and 43.0 minutes (ECO).
+  The other six runs of each revision, among them ``reset_core``, ``ring_resets`` and ``csi``,
+  which fail at ss and ff, have no result at tt here.
 - Resets, ``scan_en``, ``test_mode`` and ``scan_in`` are driven without delay, and scan shift was
   not simulated with delays.
 - The SRAM model has no timing of its own beyond the SDF's pin delays and checks. The simulator
