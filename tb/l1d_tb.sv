@@ -1043,6 +1043,50 @@ module l1d_tb;
         end
       end
     end
+
+    // core reset in each of the first core cycles after a read request: the
+    // response is the register's value with status 0x00, a refusal or a
+    // timeout, never status 0x00 with other data (the l1d interface, Resets)
+    begin
+      int outcome [4];
+      outcome = '{0, 0, 0, 0};
+      for (int offset = 0; offset < 16; offset++) begin
+        while (ring.tx_head != ring.tx_tail) @(posedge clk_ring);
+        ring.foreign_percent = 0;
+        byte_mark = ring.data_byte_seen;
+        fork
+          ring.access(1'b0, REG_ID, 8'h00, value, status);
+          begin
+            do begin
+              @(posedge clk_ring);
+              #(0.1);
+            end while (ring.data_byte_seen == byte_mark);
+            repeat (offset) @(posedge clk_core);
+            #(0.7);
+            rst_core_n = 1'b0;
+            repeat (6) @(posedge clk_core);
+            #(draw_ns(0.3, period_ns - 0.3));
+            rst_core_n = 1'b1;
+          end
+        join
+        checks++;
+        if (status > 8'h03 || status == 8'h02)
+          fail($sformatf("read with a core reset %0d core cycles after its request: status 0x%02h", offset, status));
+        else if (status == 8'h00 && value !== 8'hc2)
+          fail($sformatf("read with a core reset %0d core cycles after its request: ID 0x%02h with status 0x00",
+                         offset, value));
+        else
+          outcome[status]++;
+        ring.foreign_percent = 3;
+        reg_read_settled(REG_ID, value);
+        expect_equal("ID after a core reset during a read", value, 8'hc2);
+      end
+      info($sformatf("core reset during a read: status 0x00 %0d, 0x01 %0d, 0x03 %0d of 16 offsets",
+                     outcome[0], outcome[1], outcome[3]));
+      checks++;
+      if (outcome[0] == 0 || outcome[0] == 16)
+        fail("core reset during a read: the offsets did not reach both sides of the acknowledge");
+    end
     wait_cycles(20);
     check_links_up();
   endtask
