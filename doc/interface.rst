@@ -534,7 +534,14 @@ and abandon transfers. While the core is in reset the ring node answers core acc
 again, and the parser waits for a block with ``fec_bit_first``. The first data symbols are dropped
 until a new L1 block gives an active set. A ring request that was raised before the core
 reset began stays raised and completes after the release, so such an access can still change
-its register (its response carried status 0x03).
+its register (its response carried status 0x03). The core's read data has no reset and keeps
+the value of the last access. A read that the core acknowledged before the reset may still be
+taken by the ring node, which sees the acknowledge through its synchronizer for up to two
+clk_ring edges after the reset asserts; its response carries status 0x00 and the value read in
+that access. Every other read cut by the core reset is answered with status 0x01 or 0x03. If
+``rst_core_n`` is low for less than 32 ns, the access that follows the release may load new read
+data while the ring node takes it, and each bit of such a response may come from the value read
+before the reset or from the one read after it.
 
 *rst_ring_n alone.* The ring node returns to reset and drives ``ring_out_frame`` low. Core state
 and registers are kept. An access cut by the ring reset may still complete in the core: only the

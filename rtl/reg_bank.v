@@ -184,15 +184,25 @@ module reg_bank (
     end
 
     // HANDSHAKE
+    // The read data has no reset. A core reset that cuts a handshake clears
+    // the acknowledge at once, while the ring node may still see it high
+    // through its synchronizer for two clk_ring edges and take the read data
+    // then; the data keeps the value read in the access. It changes only in
+    // the next access, which starts no sooner than four clk_core edges after
+    // the core reset ends.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ack   <= 1'b0;
-            rdata <= 8'd0;
+            ack <= 1'b0;
         end else if (access) begin
-            ack   <= 1'b1;
-            rdata <= read_value;
+            ack <= 1'b1;
         end else if (!req_sync) begin
             ack <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (access) begin
+            rdata <= read_value;
         end
     end
 
