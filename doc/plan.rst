@@ -828,7 +828,10 @@ Freeze
 ------
 
 The RTL is frozen at commit ``ff0e0b9``. After it, an RTL change needs a reason from a report, a
-review or a failing test, given in its commit message. The outline froze with it:
+review or a failing test, given in its commit message. One change has followed: commit ``8e8372b``
+takes the reset off the register bank's read data, for the failing ``ring_resets`` sweep of a core
+reset across a read (commit ``3b9dabc``) and the ring node's setup misses in the timed simulation
+record. The outline froze with the RTL and did not change:
 
 .. list-table::
    :header-rows: 1

@@ -245,17 +245,63 @@ Other checks
   12 runs. The runs above were made before that change, with the delays compiled in, which the
   define keeps. ``make signoff`` was not run.
 
+tt corner
+---------
+
+The tt corner ran on the layouts of run r93 (release 1.7, equal to release 1.6's), rebuilt for it
+with ``make gds``, ``make eco-layout``, ``make sdf`` and ``make sdf-eco`` at commit ``c487880``
+(final DEFs ``0353f3d8`` and ``1da2e5dd``, GDS ``8180af70`` and ``c4256660``, as in r93). The
+inputs sat at tt's latest arrivals (``eq_*`` and ``tdi_*`` 6.861 ns, ``fec_*`` and ``dmp_*``
+8.061 ns, ``ring_in_*`` 17.129 ns; ECO 6.862 and 8.062 ns), with the SDF's maximum values. The
+first six runs of each revision ran before commit ``c487880`` and are recorded there; the other
+six ran on a rebuilt copy of the same layouts, each on one thread in a folder of its own (``make sdf-sim SDF_CORNER=tt_025C_1v80 GATE_ONLY=test=NAME
+SDF_SIM_DIR=...``, and the same target in the ECO revision's copy with its netlist, SDF and
+input list).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - runs made
+     - bench passed
+     - target passed
+     - violations waived, failing
+     - runs failed
+   * - base
+     - 12 of 12
+     - 12
+     - 10
+     - 46, 2
+     - ``reset_core`` (1), ``ring_resets`` (1)
+   * - ECO
+     - 12 of 12
+     - 12
+     - 9
+     - 48, 3
+     - ``csi`` (1), ``reset_core`` (1), ``ring_resets`` (1)
+
+Waived rows per run, base and ECO: ``workload`` 1, 1; ``slice_narrow`` 2, 2; ``slice_notch`` 1,
+1; ``tables_max`` 5, 5; ``l1_change`` 4, 4; ``fec_stalls`` 3, 1; ``reset_core`` 2, 2;
+``reset_partners`` 1, 1; ``ring_resets`` 23, 23; ``conflict`` 1, 1; ``csi`` 0, 4; ``errors`` 3,
+3. The second six runs took 18 s to 5.4 minutes each. No bench error and no SDF annotation fault
+was reported. The failing rows (time in ps, from the reports)::
+
+    401638084  u_rm_decoder.u_l1_fill.arrive_index[1]$_DFF_P_   $setup  short by 9 ps   reset_core, both
+    5737930234 u_rm_decoder.u_l1_fill.arrive_index[1]$_DFF_P_   $setup  short by 9 ps   csi, ECO
+    156390342  u_dmp_peer_sync.stage2_reg$_DFF_PP0_              $setup  short by 95 ps  ring_resets, both
+
+The first two fall at a core reset (``reset_core``, and the core reset before the ``csi`` case
+in the ECO revision's ``csi`` run), on a register without reset in the decoder's header fill
+units, as at ss. The third lies in the part of ``ring_resets`` that asserts ``rst_core_n`` near
+clk_ring edges, at any point of the core cycle. Its data input changed 230 ps before the clock
+edge, 11.9 ns after the previous one, which only the first stage's asynchronous clear can cause,
+since the first stage's clocked output changes just after an edge. The second stage is cleared by the same reset
+shortly after, so it holds 0 either way. It is not waived, since only first stages are. No setup
+miss on the ring node's result data was reported at tt.
+
 Not checked
 -----------
 
-- The tt corner was started on the layouts of run r93 (equal to release 1.6's), with the inputs at
-  tt's latest arrivals (``eq_*`` and ``tdi_*`` 6.861 ns, ``fec_*`` and ``dmp_*`` 8.061 ns,
-  ``ring_in_*`` 17.129 ns; ECO 6.862 and 8.062 ns). Six runs of each revision had ended when
-  this record was written, and all passed with no unwaived violation (waived rows, base and ECO):
-  ``workload`` (1, 1), ``slice_narrow`` (2, 2), ``slice_notch`` (1, 1), ``tables_max`` (5, 5),
-  ``l1_change`` (4, 4) and ``fec_stalls`` (3, 1), in 44.4 minutes (base) and 43.0 minutes (ECO).
-  The other six runs of each revision, among them ``reset_core``, ``ring_resets`` and ``csi``,
-  which fail at ss and ff, have no result at tt here.
 - Resets, ``scan_en``, ``test_mode`` and ``scan_in`` are driven without delay, and scan shift was
   not simulated with delays.
 - The SRAM model has no timing of its own beyond the SDF's pin delays and checks. The simulator
