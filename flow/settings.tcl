@@ -185,6 +185,11 @@ set route_threads 8                    ;# detailed route only, pinned so that ru
 set route_iterations 20
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
+# BRANCHES
+# Sizes of the mouth buffers in gated clock branches on the routed database (flow/timing.tcl).
+set branch_clock_lead 0.02             ;# ns, a mouth buffer's clock branch ahead of every other register before it is sized
+set mouth_branch_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8}
+
 # MEASURED
 source [file join [file dirname [info script]] area.tcl]
 source [file join [file dirname [info script]] channels.tcl]

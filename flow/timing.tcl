@@ -101,6 +101,128 @@ if {[llength $clock_buffers]} {
     detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/13_macro_clock_drc.rpt -verbose 1
 }
 
+# CLOCK BRANCHES BEHIND MOUTH BUFFERS
+# The mouth repair runs before the tree and buffers a gated clock net where it crosses a channel mouth, and the
+# tree builder then builds the branch behind that buffer as a tree of its own. In the layout of commit 8e8372b
+# the ten preamble reader registers behind mouth_ch34_top45909 reached their clock at ss 39 ps ahead of every
+# other register and set the skew to 0.308 ns, over the plan's 0.3 ns. A mouth buffer whose branch's earliest
+# register leads all other registers by more than branch_clock_lead takes the size among mouth_branch_buffers
+# that brings that register nearest the others' earliest, without its branch's latest register passing the
+# others' latest.
+proc clock_register_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        if {[string match $::clock_gate_master [get_property [get_lib_cells -of_objects $cell] name]]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend pins "[[$iterm getInst] getName]/CLK" [get_full_name $pin]
+    }
+    return $pins
+}
+
+# Register clock pins behind an instance, through buffers and inverters.
+proc branch_pins {inst} {
+    set found {}
+    set nets [list [[$inst findITerm X] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set master [[$load getMaster] getName]
+            if {[regexp {__(clk)?(buf|inv)_} $master] && $pin eq "A"} {
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } elseif {$pin eq "CLK"} {
+                lappend found "[$load getName]/CLK"
+            }
+        }
+    }
+    return $found
+}
+
+proc arrival_range {pins} {
+    set times [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Register clock pins by their database name, each with its timing name.
+set registers [clock_register_pins]
+set branches {}
+set behind {}
+foreach inst [$block getInsts] {
+    if {[string match mouth_* [$inst getName]]} {
+        set pins {}
+        foreach pin [branch_pins $inst] {
+            if {[dict exists $registers $pin]} {
+                lappend pins [dict get $registers $pin]
+                dict set behind $pin 1
+            }
+        }
+        if {[llength $pins]} {
+            dict set branches [$inst getName] $pins
+        }
+    }
+}
+set others {}
+dict for {pin name} $registers {
+    if {![dict exists $behind $pin]} {
+        lappend others $name
+    }
+}
+lassign [arrival_range $others] others_low others_high
+puts [format "Clock branches behind mouth buffers: %d, other registers %.3f to %.3f ns" [dict size $branches] \
+    $others_low $others_high]
+global_route -start_incremental
+set resized {}
+dict for {name pins} $branches {
+    lassign [arrival_range $pins] low high
+    if {$low >= $others_low - $branch_clock_lead} {
+        continue
+    }
+    set buffer [get_cells $name]
+    set original [get_property [get_lib_cells -of_objects $buffer] name]
+    unset_dont_touch $buffer
+    set best ""
+    foreach master $mouth_branch_buffers {
+        replace_cell $buffer $master
+        lassign [arrival_range $pins] try_low try_high
+        if {$try_high > $others_high} {
+            continue
+        }
+        set distance [expr {abs($try_low - $others_low)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $master $distance $try_low $try_high]
+        }
+    }
+    if {$best eq ""} {
+        set best [list $original 0.0 $low $high]
+    }
+    replace_cell $buffer [lindex $best 0]
+    set_dont_touch $buffer
+    puts [format "Clock branch %s, %d registers: %.3f to %.3f ns, %s to %s: %.3f to %.3f ns" $name [llength $pins] \
+        $low $high $original [lindex $best 0] [lindex $best 2] [lindex $best 3]]
+    if {[lindex $best 0] ne $original} {
+        lappend resized [sta::sta_to_db_inst $buffer]
+    }
+}
+if {[llength $resized]} {
+    place_and_route_again $resized
+}
+global_route -end_incremental
+if {[llength $resized]} {
+    detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/13_macro_clock_drc.rpt -verbose 1
+}
+
 # ROUTED REPAIR
 # The last setup, hold and transition misses are mended on the routed database, a few cells at a
 # time, with the changed nets routed again. The tool layer names the commands. The padded cells keep
