@@ -104,6 +104,7 @@ $(ECO_DB) $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_CHAINS) &: $(ECO_PATCH) $(ECO_BA
     flow/eco.tcl $(FLOW_COMMON) $(call settings,ROUTING) tools/tools.mk
 	LAYOUT_DIR=$(ECO_LAYOUT_DIR) BASE_LAYOUT=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) SRAM_LEF=$(SRAM_LEF) \
 	    SRAM_LIB=$(SRAM_TIMING) FLOW_SDC=$(FLOW_SDC) ROUTE_ARGS="$(ROUTE_ARGS)" \
+	    RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
 	    $(PNR) flow/eco.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
 	@grep -E '^(ECO|Scan )|DPL-9537' $(ECO_LAYOUT_DIR)/eco.log
 	@grep DRT-0199 $(ECO_LAYOUT_DIR)/eco.log | tail -1

@@ -312,6 +312,104 @@ if {[info exists ::env(ROUTE_ARGS)]} {
 }
 detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/eco_drc.rpt -verbose 1 {*}$route_args
 
+# ROUTED SLEW OF THE CHANGED NETS
+# The repair above sees placement estimates, and routes around the crowded spine can come out far longer. On the
+# base layout of commit 8e8372b a copied read-mux gate, placed 63 um east of the gate that it replaced, took a
+# 268 um route from a base buffer of size 1 (1.145 ns at ss against the limit of 1.0 ns; sign-off's extraction
+# read 1.167 ns). After the route, each changed signal net whose slew at ss passes routed_max_transition gets the
+# smallest drive of its driver's own function that brings it under, and the driver is placed and routed again.
+# Clock nets are left as the tree built them.
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $results_dir/eco_routed.spef
+read_spef $results_dir/eco_routed.spef
+set resized_drivers {}
+foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set slew [net_slew $net]
+    if {$slew <= $routed_max_transition} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+    if {![regexp {^(.*__[a-z0-9]+)_([0-9]+)$} $master - family size] || [string match *__clk* $master]
+            || [string match *__sdlclkp* $master]} {
+        puts [format "ECO routed slew %s %.3f ns, driver %s not sized" $name $slew $master]
+        continue
+    }
+    set sizes {}
+    foreach cell [get_lib_cells */${family}_*] {
+        set candidate [get_property $cell name]
+        set allowed 1
+        foreach pattern $dont_use {
+            if {[string match $pattern $candidate]} {
+                set allowed 0
+            }
+        }
+        if {$allowed && [regexp "^${family}_(\\d+)\$" $candidate - drive] && $drive > $size} {
+            lappend sizes [list $drive $candidate]
+        }
+    }
+    set chosen $master
+    set chosen_slew $slew
+    foreach pair [lsort -integer -index 0 $sizes] {
+        replace_cell [get_cells [$driver getName]] [lindex $pair 1]
+        set chosen [lindex $pair 1]
+        set chosen_slew [net_slew $net]
+        if {$chosen_slew <= $routed_max_transition} {
+            break
+        }
+    }
+    puts [format "ECO routed slew %s %.3f ns, %s %s to %s: %.3f ns" $name $slew [$driver getName] $master $chosen \
+        $chosen_slew]
+    if {$chosen ne $master} {
+        lappend resized_drivers $driver
+    }
+}
+if {[llength $resized_drivers]} {
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized_drivers} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $resized_drivers {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $results_dir/eco_congestion.rpt
+    detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/eco_drc.rpt -verbose 1 {*}$route_args
+}
+
 # ANTENNAS
 # Repair runs only where the routed wires break a rule. Repair on the global routes would take diodes
 # all over the block, where the detailed routes of the base layout need none.
