@@ -846,4 +846,5 @@ record. The outline froze with the RTL and did not change:
      - ten of 683.1 by 416.54 um, 2,845,385 um2
    * - utilization as defined under Floorplan
      - 48.11% at the freeze (runs r39 and r40), 48.56% since synthesis keeps the decoder's store
-       copies apart (commit ``732106c``, runs r63 on)
+       copies apart (commit ``732106c``, runs r63 on), 48.66% with the netlist of commit
+       ``8e8372b`` (runs r94 on)

@@ -299,6 +299,89 @@ since the first stage's clocked output changes just after an edge. The second st
 shortly after, so it holds 0 either way. It is not waived, since only first stages are. No setup
 miss on the ring node's result data was reported at tt.
 
+Layouts of commit 8d95ce7 (run r97)
+-----------------------------------
+
+After the register bank's read data lost its reset (commit ``8e8372b``), every run was repeated at
+ss, tt and ff on both revisions' layouts of commit ``8d95ce7`` (base DEF ``5c9d3b6f``, ECO DEF
+``2720d04a``, the same as run r97 made from a clean checkout), with the bench of that commit, whose
+``ring_resets`` sweeps a core reset across a read. The SDFs and input lists came from ``make sdf``
+and ``make sdf-eco``. The inputs sat at ss at 8.334 ns (``eq_*``, ``tdi_*``), 9.534 ns (``fec_*``,
+``dmp_*``) and 17.687 ns (``ring_in_*``), at tt at 6.807, 8.007 and 16.956 ns, and at ff at 1.151,
+1.151 and 0.591 ns (the ECO revision within 2 ps of these). Each run went on one thread, six side by side, in a folder of
+its own. The base runs named the netlist, SDF and input list by their paths, since runs side by
+side in one tree that named them by the layout's own targets raced on the layout settings files and
+ended before simulating; those twelve were run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, corner
+     - runs made
+     - bench passed
+     - target passed
+     - simulation time
+     - violations waived, failing
+     - runs failed
+   * - base, ss
+     - 12 of 12
+     - 12
+     - 10
+     - 39.1 min
+     - 88, 13
+     - ``reset_core`` (6), ``ring_resets`` (7)
+   * - ECO, ss
+     - 12 of 12
+     - 12
+     - 9
+     - 44.7 min
+     - 89, 17
+     - ``csi`` (4), ``reset_core`` (6), ``ring_resets`` (7)
+   * - base, tt
+     - 12 of 12
+     - 12
+     - 10
+     - 40.0 min
+     - 44, 2
+     - ``reset_core`` (1), ``ring_resets`` (1)
+   * - ECO, tt
+     - 12 of 12
+     - 12
+     - 10
+     - 45.3 min
+     - 44, 2
+     - ``reset_core`` (1), ``ring_resets`` (1)
+   * - base, ff
+     - 12 of 12
+     - 12
+     - 12
+     - 38.1 min
+     - 14, 0
+     -
+   * - ECO, ff
+     - 12 of 12
+     - 12
+     - 11
+     - 45.0 min
+     - 25, 9
+     - ``csi`` (9)
+
+Every bench passed and no SDF annotation fault was reported. Every failing row falls at a core
+reset assertion, in the groups named above:
+
+- setup on registers without reset in the decoder's header fill units and on SRAM inputs just
+  after ``rst_core_n`` asserts (``reset_core`` at ss and tt, the ECO ``csi`` run's core reset at ss
+  and ff, where the ff rows are eight SRAM inputs of 2b, 1b and 4b and ``flip_im``);
+- setup on registers with reset whose input changes before their own reset arrives
+  (``u_preamble_reader.credit_count[1:3]`` and ``u_header_tracker.dmp_link`` in ``ring_resets`` at
+  ss, 186 to 258 ps, at 371.9, 401.6 and 446.2 us, in the parts that assert ``rst_core_n``);
+- removal on the core reset synchronizer's second stage (``ring_resets`` at tt, 85 ps).
+
+No row fell on the ring node's result data at any corner. Each ``ring_resets`` run reported the
+read sweep as 12 offsets with status 0x00 and 0xC2 and 4 timeouts, against 11 and 5 in the RTL,
+and the ECO ``csi`` run read STATUS.NOISE 1 / 1 / 1 / 0 / 0 for the clearing writes 0 to 24 ns
+later at each corner, as before.
+
 Not checked
 -----------
 
