@@ -31,7 +31,9 @@ our build folder. The checks are those of commits ``ee805a6`` to ``c15e825``.
   that ``tb/timing_waivers.txt`` does not list.
 - The waiver list names the first stages of the nine synchronizers: the three peer links, the
   ring request into the core, the acknowledge and core-up state into the ring, and the three reset
-  synchronizers' release. Nothing else is waived.
+  synchronizers' release. Nothing else was waived in the runs up to release 1.8's; since then the
+  core reset synchronizer's second stage is waived too, for recovery and removal, with the proof
+  that ``tb/timing_waivers.txt`` gives (section "Layouts of commit 8d95ce7").
 - The partners' inputs reach the DUT at the arrival that each interface's budget gives at the
   corner (table below), latest at ss and earliest at ff. Resets, scan and test inputs are not
   delayed, since the bench places the resets itself.
@@ -376,6 +378,16 @@ reset assertion, in the groups named above:
   (``u_preamble_reader.credit_count[1:3]`` and ``u_header_tracker.dmp_link`` in ``ring_resets`` at
   ss, 186 to 258 ps, at 371.9, 401.6 and 446.2 us, in the parts that assert ``rst_core_n``);
 - removal on the core reset synchronizer's second stage (``ring_resets`` at tt, 85 ps).
+
+The removal rows on the core reset synchronizer's second stage (here at tt, earlier at ss on
+release 1.6's layouts) come from the port reset releasing both stages at once. At the edge that
+meets the second stage's release its data input is still 0, since the first stage takes its 1
+only at an edge after its own release, so the second stage holds 0 after that edge whether the
+check is met or not, and the miss cannot change the synchronizer's output. The second stage is
+now waived for recovery and removal with that proof. With it, ``ring_resets`` at tt passes on both
+revisions (0 failing rows, 18 waived); ``ring_resets`` and ``reset_core`` at ss and ``reset_core``
+at tt, run again, kept their failing rows (7, 6 and 1), none on that stage. So at tt 11 of 12 runs
+of each revision now pass. The other runs were not repeated.
 
 No row fell on the ring node's result data at any corner. Each ``ring_resets`` run reported the
 read sweep as 12 offsets with status 0x00 and 0xC2 and 4 timeouts, against 11 and 5 in the RTL,
