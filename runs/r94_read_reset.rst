@@ -50,8 +50,10 @@ Every run made the layout from synthesis with four threads and the flow's pinned
        ns, final DEF ``5c9d3b6f``; ``l1d`` passes, and ``l1d_eco`` fails as in r94.
    * - r96
      - ``07f0eae`` with the parser in a placement region at the spine's west end, not committed
-     - trial global route only: spine 12,874 and 1,989 tracks, channel halves up to 104 (east
-       bottom, vertical), 87 at ch34 bottom; not kept.
+     - trial global route: spine 12,874 and 1,989 tracks, channel halves up to 104 (east bottom,
+       vertical), 87 at ch34 bottom. Carried on through the routed stage (commit ``b9d925d`` with
+       the same region), the routed channel count read 88.3% at ch34 bottom and 88.1% at gap45
+       top, with setup +0.098 and hold +0.121 ns in the routed repair; not kept.
    * - r97
      - ``8d95ce7``
      - ``make signoff`` from a clean checkout, with the ECO stage's routed slew step (below):
@@ -231,7 +233,8 @@ tracks take off the global route's layer adjustment, which the routed wires need
 share of the tracks free of straps (at most 65.7%) is the physical one; the detailed route closed
 with no violation and DRC passes. The project's count stays the check, and it fails. r96 put the parser
 back at the west end as a placement region: the spine fell to 12,874 tracks but the channel halves
-rose to 104, as in the fifth overflow attempt (run record r75), so the region was not kept. No
+rose to 104, as in the fifth overflow attempt (run record r75), and the routed count rose to 88.3%
+at ch34 bottom and 88.1% at gap45 top, so the region was not kept. No
 other attempt was made; the miss stands in ``signoff/pending`` with this cause.
 
 Timing-annotated simulation

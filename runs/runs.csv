@@ -93,5 +93,5 @@ r92,commit 60c6b87,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.1
 r93,commit dfe0703,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,501890,48.55,75.6,83.1,553558,0.501,0.000,1.431,0.113,10144,1303,gap45 top,70.5,0,3.541,0.256,0.069,,release 1.7 repeated on a Debian 13 build machine: DEFs and GDS as r86; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses; CI 10 of 10
 r94,commit 8e8372b,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,503027,48.66,75.4,82.9,558302,0.237,0.000,1.738,0.098,16811,2419,gap23 top,76.0,0,3.422,0.308,0.092,,register bank read data without reset; layout rebuilt with the unchanged flow; SIGNOFF PASS for l1d; l1d_eco fails electrical (1.167 ns); skew and routed channel count miss
 r95,commit 07f0eae,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,503027,48.66,75.4,82.9,558298,0.237,0.000,1.738,0.098,16811,2419,gap23 top,76.0,0,3.422,0.268,0.092,,routed stage sizes a mouth buffer in a gated clock branch (buf_4 to buf_1); skew 0.308 to 0.268 ns; l1d_eco still fails electrical
-r96,commit 07f0eae,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,,,,,,,,12874,1989,,,not run,,,,,"parser in a placement region at the spine's west end (not committed); channel halves up to 104 tracks (east bottom); not kept"
+r96,commit 07f0eae,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,,,,,,,,12874,1989,,,not run,,,,,"parser in a placement region at the spine's west end (not committed); channel halves up to 104 tracks (east bottom); routed channel count 88.3% at ch34 bottom and 88.1% at gap45 top when carried through the routed stage on b9d925d; not kept"
 r97,commit 8d95ce7,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,503027,48.66,75.4,82.9,558298,0.237,0.000,1.738,0.098,16811,2419,gap23 top,76.0,0,3.422,0.268,0.092,,release 1.8: make signoff from a clean checkout; ECO stage sizes drivers of changed nets over the routed slew limit; SIGNOFF PASS for l1d and l1d_eco; overflow, clock insertion and routed channel count misses
