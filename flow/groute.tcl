@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] strips.tcl]
 
 set ::clock_tree_built 1
 open_stage 10_cts_repair
 
 # TRIAL GLOBAL ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+cut_edge_strips
 foreach {layer share} $route_adjustment {
     set_global_routing_layer_adjustment $layer $share
 }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] strips.tcl]
 
 # Setup is repaired at the slow corner and hold at the fast one, in one session.
 set ::clock_tree_built 1
@@ -7,6 +8,7 @@ source $platform_dir/setRC.tcl
 
 # GLOBAL ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+cut_edge_strips
 foreach {layer share} $route_adjustment {
     set_global_routing_layer_adjustment $layer $share
 }

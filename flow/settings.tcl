@@ -175,6 +175,12 @@ set macro_clock_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky
 set min_routing_layer met1
 set max_routing_layer met4
 set route_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
+# Macros whose strip to the die's edge is closed (flow/strips.tcl). The bottom strips carry both clock roots
+# from the pin under gap23 to ch12 and ch34, and the strip over 5T the tree's branch from the east channel to
+# two registers at gap45 top, which came 0.30 ns after every other register with that strip closed (r98).
+set edge_strip_cuts {u_slice_buffer.u_sram_1t u_slice_buffer.u_sram_2t u_preamble_reader.u_sram_3t
+    u_preamble_reader.u_sram_4t}
+set strip_pin_clearance 10.0           ;# um kept open beside the pins of a macro's die-side edge
 set channel_max_use 0.75
 set route_setup_margin 0.1             ;# ns, for extraction after the detailed route
 set routed_setup_margin 0.05           ;# ns, aimed at by the repair on the routed design
