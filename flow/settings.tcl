@@ -193,7 +193,7 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 
 # BRANCHES
 # Sizes of the mouth buffers in gated clock branches on the routed database (flow/timing.tcl).
-set branch_clock_lead 0.02             ;# ns, a mouth buffer's clock branch ahead of every other register before it is sized
+set branch_clock_lead 0.02             ;# ns, a mouth buffer's clock branch ahead of or behind every other register before it is sized
 set mouth_branch_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8}
 
 # MEASURED

@@ -108,7 +108,12 @@ if {[llength $clock_buffers]} {
 # other register and set the skew to 0.308 ns, over the plan's 0.3 ns. A mouth buffer whose branch's earliest
 # register leads all other registers by more than branch_clock_lead takes the size among mouth_branch_buffers
 # that brings that register nearest the others' earliest, without its branch's latest register passing the
-# others' latest.
+# others' latest. The router may also take such a branch along an edge strip: with the strips over 1T to 4T
+# closed (flow/strips.tcl), the fourteen parser registers behind mouth_gap23_top45958, whose branch ran from ch12
+# top along the north strip to gap23 top in r97, were reached through the spine, came 0.10 ns after every other
+# register at ss and set the skew to 0.312 ns (r100). A branch whose latest register lags all others by more than branch_clock_lead likewise takes the size
+# that brings that register nearest the others' latest, without its earliest register passing the others'
+# earliest.
 proc clock_register_pins {} {
     set pins {}
     foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
@@ -186,7 +191,9 @@ global_route -start_incremental
 set resized {}
 dict for {name pins} $branches {
     lassign [arrival_range $pins] low high
-    if {$low >= $others_low - $branch_clock_lead} {
+    set leads [expr {$low < $others_low - $branch_clock_lead}]
+    set lags [expr {$high > $others_high + $branch_clock_lead}]
+    if {!$leads && !$lags} {
         continue
     }
     set buffer [get_cells $name]
@@ -196,10 +203,17 @@ dict for {name pins} $branches {
     foreach master $mouth_branch_buffers {
         replace_cell $buffer $master
         lassign [arrival_range $pins] try_low try_high
-        if {$try_high > $others_high} {
-            continue
+        if {$leads} {
+            if {$try_high > $others_high} {
+                continue
+            }
+            set distance [expr {abs($try_low - $others_low)}]
+        } else {
+            if {$try_low < $others_low} {
+                continue
+            }
+            set distance [expr {abs($try_high - $others_high)}]
         }
-        set distance [expr {abs($try_low - $others_low)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
             set best [list $master $distance $try_low $try_high]
         }
