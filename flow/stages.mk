@@ -127,6 +127,12 @@ check-channels: $(CHANNEL_DEFS)
 	for def in $^; do echo "$$def"; python3 scripts/channels.py --def $$def || status=1; done; \
 	exit $$status
 
+# Routed wires across each mouth, read from the final DEF: a report beside the channel count, which reads
+# terminals and so misses a net that only passes through a half. It gives no verdict.
+.PHONY: mouth-wires
+mouth-wires: $(FINAL_DEF)
+	python3 scripts/mouth_wires.py $(FINAL_DEF)
+
 # Overflow of the trial global route after the tree and repair, by region.
 .PHONY: check-overflow
 check-overflow: $(LAYOUT_DIR)/11_groute.odb
