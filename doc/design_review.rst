@@ -159,7 +159,8 @@ and in the README.
        all of the channel halves with the macro edges on the gcell grid but raised the spine, and
        the miss stays listed. The netlist of commit ``8e8372b`` placed the parser more tightly and
        raised the spine to 16,811 tracks (r94, r97); a parser region at the west end (r96) lowered
-       it to 12,874 but raised the channel halves to 104.
+       it to 12,874 but raised the channel halves to 104. With the edge strips over 1T to 4T
+       closed the spine reads 16,419 tracks and the halves at most 16 (r102).
    * - V1
      - A budget of about 170 crossing nets per cut from met3 alone cannot be met. At x = 2,100 um
        the fixed traffic (slice read merges 96, 5B write 44, 5T about 50, active set 24) already
@@ -197,10 +198,12 @@ and in the README.
      - Each net's loads beyond a mouth get one buffer standing at the mouth, so that repair
        splits them on the far side (``flow/mouths.tcl``).
      - Channel count on the repaired layout in CI, and mouths at 75% or less after the tree and
-       repair (r29: ch34 bottom from 186% to 82%). On the routed layout of r97 the count fails at
-       gap23 top (76.0%), where the routed repair buffered spine nets that the router took
-       around the spine's west half; the mouth buffers on gated clock nets are sized on the routed
-       database when their branch runs ahead (r95). Run record r94.
+       repair (r29: ch34 bottom from 186% to 82%). On the routed layout of r97 the count failed at
+       gap23 top (76.0%), where the routed repair buffered spine nets that the router took from
+       ch12 top along the die's north edge into gap23 (run record r94). The edge strips over 1T to
+       4T are closed to signal routes since r100, and the routed count reads at most 71.7% in
+       r102; the mouth buffers on gated clock nets are sized on the routed database when their
+       branch runs ahead (r95) or behind (r101). Run record r98.
    * - V5
      - With each transform unit holding its store copies on the decoder's lane clock, which runs
        only during a decode, L1 cells that arrive while the decoder is idle are never written and

@@ -100,9 +100,9 @@ comes straight off that path's slack.
 
 The clk_core tree inside the block starts at its pin under gap23, and each Liberty view gives its
 latency to the registers as the pin's clock-tree path. In both revisions' views of the layouts
-of run r97 (release 1.8) the mean register arrival is 3.18 ns at ss, 1.77 ns at tt and 1.18 ns
-at ff for clk_core, and 1.41, 0.80 and 0.55 ns for clk_ring (run r72: 3.19, 1.76, 1.18 ns and
-1.82, 1.02, 0.68 ns). This is more than
+of run r102 (release 1.9) the mean register arrival is 3.17 ns at ss, 1.76 ns at tt and 1.18 ns
+at ff for clk_core, and 1.42, 0.81 and 0.55 ns for clk_ring (run r97: 3.18, 1.77, 1.18 ns and
+1.41, 0.80, 0.55 ns; run r72: 3.19, 1.76, 1.18 ns and 1.82, 1.02, 0.68 ns). This is more than
 the specification's insertion aim of 3.0 ns at ss. The chip's tree must deliver each clock to the
 block's pin earlier than to the partners' registers by that latency, since the port budgets below
 count from the block's registers.

@@ -605,6 +605,14 @@ outline is too small; channel traffic is then reduced, and the utilization is ne
   register of every input there and the buffers of the long port wires, so that input flops sit
   near their pins and the port buffers stay out of the channels. Without them the repair put the
   south ports' buffers in ch34 bottom (run r19). The clk_core root sits in the south port rows.
+- Between each macro row and the die's edge lies a strip without rows, 7.8 um high above the top
+  row and 5.4 um below the bottom row, which joins the channels' far ends. Over 1T to 4T the strip
+  is closed to signal routes between the pins of the macro's die-side edge, so that a channel's
+  far end serves only its own cells and those pins, and no spine net climbs one channel and comes
+  down the next (run record r98: in r97 such nets, buffered inside gap23 top, took the routed
+  channel count there to 76.0%). The bottom strips carry the clock tree's roots from the pin under
+  gap23 to ch12 and ch34, and the strip over 5T a branch of the tree to two registers at gap45 top,
+  so those stay open.
 
 The measured S, the outline and the channel counts of each run are in ``runs/``.
 

@@ -95,3 +95,8 @@ r94,commit 8e8372b,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.1
 r95,commit 07f0eae,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,503027,48.66,75.4,82.9,558298,0.237,0.000,1.738,0.098,16811,2419,gap23 top,76.0,0,3.422,0.268,0.092,,routed stage sizes a mouth buffer in a gated clock branch (buf_4 to buf_1); skew 0.308 to 0.268 ns; l1d_eco still fails electrical
 r96,commit 07f0eae,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,trial global route,,,,,,,,,,12874,1989,,,not run,,,,,"parser in a placement region at the spine's west end (not committed); channel halves up to 104 tracks (east bottom); routed channel count 88.3% at ch34 bottom and 88.1% at gap45 top when carried through the routed stage on b9d925d; not kept"
 r97,commit 8d95ce7,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,503027,48.66,75.4,82.9,558298,0.237,0.000,1.738,0.098,16811,2419,gap23 top,76.0,0,3.422,0.268,0.092,,release 1.8: make signoff from a clean checkout; ECO stage sizes drivers of changed nets over the routed slew limit; SIGNOFF PASS for l1d and l1d_eco; overflow, clock insertion and routed channel count misses
+r98,commit 2f7bf16,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,503027,48.66,75.4,82.9,,,,,,16419,2393,gap23 bottom,74.6,not run,3.653,0.509,,,"edge strips over all five top macros closed from the trial global route on, on r97's tree layout (not committed); clock skew and insertion over: the two registers of the gap45 top branch 0.30 ns late; not kept"
+r99,commit 2f7bf16,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,503027,48.66,75.4,82.9,,,,,,16558,2484,ch34 bottom,81.9,not run,4.239,0.733,0.708,,"r98 with the mouth repair leaving clock nets alone (not committed); tree worse, three macros' clk0 out of budget; not kept"
+r100,commit 90c35a0,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,503027,48.66,75.4,82.9,,,,,,16419,2393,gap23 bottom,71.7,not run,3.468,0.312,,,"edge strips over 1T to 4T closed; routed channel count passes; skew 0.312 ns from the gap23 top parser branch routed through the spine"
+r101,commit c59ba26,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,503027,48.66,75.4,82.9,,,,,,16419,2393,gap23 bottom,71.7,not run,3.419,0.263,0.131,,"routed stage sizes a lagging mouth branch (buf_4 to buf_8); final DEF 71ee54dd"
+r102,commit c59ba26,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,503027,48.66,75.4,82.9,557377,0.497,0.000,1.615,0.107,16419,2393,gap23 bottom,71.7,0,3.419,0.263,0.131,,release 1.9: make signoff from a clean checkout; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses; routed channel count passes
