@@ -33,7 +33,9 @@ our build folder. The checks are those of commits ``ee805a6`` to ``c15e825``.
   ring request into the core, the acknowledge and core-up state into the ring, and the three reset
   synchronizers' release. Nothing else was waived in the runs up to release 1.8's; since then the
   core reset synchronizer's second stage is waived too, for recovery and removal, with the proof
-  that ``tb/timing_waivers.txt`` gives (section "Layouts of commit 8d95ce7").
+  that ``tb/timing_waivers.txt`` gives (section "Layouts of commit 8d95ce7"), and since commit
+  ``4f69255`` the ring node's copy of that synchronizer, with the same proof (section "Layouts of
+  commit c59ba26").
 - The partners' inputs reach the DUT at the arrival that each interface's budget gives at the
   corner (table below), latest at ss and earliest at ff. Resets, scan and test inputs are not
   delayed, since the bench places the resets itself.
@@ -393,6 +395,100 @@ No row fell on the ring node's result data at any corner. Each ``ring_resets`` r
 read sweep as 12 offsets with status 0x00 and 0xC2 and 4 timeouts, against 11 and 5 in the RTL,
 and the ECO ``csi`` run read STATUS.NOISE 1 / 1 / 1 / 0 / 0 for the clearing writes 0 to 24 ns
 later at each corner, as before.
+
+Layouts of commit c59ba26 (run r102)
+------------------------------------
+
+Release 1.9 changes the routes (the edge strips over 1T to 4T are closed) and one clock buffer
+(``mouth_gap23_top45958``, buf_4 to buf_8), so every run was repeated at ss, tt and ff on both
+revisions' layouts of run r102 (base DEF ``71ee54dd``, ECO DEF ``fdc1421f``), with the bench and
+waiver list of commit ``c59ba26`` (that of release 1.8 with the core reset synchronizer's second
+stage waived). The SDFs and input lists came from ``make sdf`` and ``make sdf-eco`` in the same
+build. The inputs sat at ss at 8.329 ns (``eq_*``, ``tdi_*``), 9.529 ns (``fec_*``, ``dmp_*``) and
+17.702 ns (``ring_in_*``), at tt at 6.803, 8.003 and 16.967 ns, and at ff at 1.148, 1.148 and
+0.597 ns (the ECO revision within 2 ps of these). Each run went on one thread, twelve side by side,
+in a folder of its own, with the netlist, SDF and input list named by their paths; the 72 runs
+took 23 minutes of wall time. The simulator matched every cell of the SDF (44,472 in the base,
+44,559 in the ECO revision) and applied every timing check (166,272 and 166,408); of the
+interconnect delays it left 5 unapplied at ss and 15 at ff, with none unresolved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, corner
+     - runs made
+     - bench passed
+     - target passed
+     - simulation time
+     - violations waived, failing
+     - runs failed
+   * - base, ss
+     - 12 of 12
+     - 12
+     - 10
+     - 40.2 min
+     - 80, 2
+     - ``reset_core`` (1), ``ring_resets`` (1)
+   * - ECO, ss
+     - 12 of 12
+     - 12
+     - 10
+     - 44.7 min
+     - 94, 2
+     - ``reset_core`` (1), ``ring_resets`` (1)
+   * - base, tt
+     - 12 of 12
+     - 12
+     - 11
+     - 34.8 min
+     - 32, 5
+     - ``reset_core`` (5)
+   * - ECO, tt
+     - 12 of 12
+     - 12
+     - 10
+     - 40.3 min
+     - 30, 11
+     - ``csi`` (6), ``reset_core`` (5)
+   * - base, ff
+     - 12 of 12
+     - 12
+     - 12
+     - 32.6 min
+     - 30, 0
+     -
+   * - ECO, ff
+     - 12 of 12
+     - 12
+     - 12
+     - 39.5 min
+     - 31, 0
+     -
+
+Every bench passed. The failing rows:
+
+- ``reset_core`` at tt (both revisions) and the ECO ``csi`` run at tt: setup on registers without
+  reset in the decoder's header fill unit (``u_rm_decoder.u_l1_fill.arrive_*``, 8 to 90 ps) at
+  401.64 us and 5,737.93 us, where the bench asserts ``rst_core_n`` (the first is the run's
+  mid-codeword core reset; the fec partner logs the link going down at 401.65 us), the class seen
+  on release 1.8's layouts;
+- ``reset_core`` at ss (both revisions): setup on an input of SRAM 2b, short by 5 and 6 ps, at
+  1,832.89 us. The log names no event there. The run asserts ``rst_core_n`` three times and the
+  third falls between 836 us and the run's end at 3,789 us; static timing gives every input of 2b
+  over 9 ns of setup slack at ss (``make read-paths``), so a miss of 6 ps can come only from a
+  change that no clock launched, such as a reset's assertion. That reading was not confirmed from
+  a waveform;
+- ``ring_resets`` at ss (both revisions): removal on ``u_ring_node.u_core_reset_sync.stage2_reg``,
+  short by 178 and 177 ps. That is the ring node's copy of the core reset synchronizer, released
+  by ``rst_core_n`` on both stages at once, so the proof given for the core's own second stage
+  holds for it, and it is now waived with that proof. Run again with that waiver (commit
+  ``4f69255``), ``ring_resets`` at ss passed on both revisions (0 failing rows, 22 and 28
+  waived), so 11 of 12 runs of each revision pass at ss. The other runs were not repeated.
+
+No row fell on the ring node's result data. Each ``ring_resets`` run reported the read sweep as
+12 offsets with status 0x00 and 0xC2 and 4 timeouts, and the ECO ``csi`` run read STATUS.NOISE
+1 / 1 / 1 / 0 / 0 for the clearing writes 0 to 24 ns later at each corner, as on release 1.8's
+layouts.
 
 Not checked
 -----------
