@@ -473,11 +473,12 @@ Every bench passed. The failing rows:
   mid-codeword core reset; the fec partner logs the link going down at 401.65 us), the class seen
   on release 1.8's layouts;
 - ``reset_core`` at ss (both revisions): setup on an input of SRAM 2b, short by 5 and 6 ps, at
-  1,832.89 us. The log names no event there. The run asserts ``rst_core_n`` three times and the
-  third falls between 836 us and the run's end at 3,789 us; static timing gives every input of 2b
-  over 9 ns of setup slack at ss (``make read-paths``), so a miss of 6 ps can come only from a
-  change that no clock launched, such as a reset's assertion. That reading was not confirmed from
-  a waveform;
+  1,832.885 us. The log names no event there. The base run was repeated with a bench that also
+  prints the time of each ``rst_core_n`` assertion (a local change, not committed): the run's
+  third core reset asserted at 1,832.879 us, 6.4 ns before the miss, and the repeat gave the same
+  row. Static timing gives every input of 2b over 9 ns of setup slack at ss (``make read-paths``),
+  so the miss comes from the registers' asynchronous reset, the class seen on release 1.8's
+  layouts;
 - ``ring_resets`` at ss (both revisions): removal on ``u_ring_node.u_core_reset_sync.stage2_reg``,
   short by 178 and 177 ps. That is the ring node's copy of the core reset synchronizer, released
   by ``rst_core_n`` on both stages at once, so the proof given for the core's own second stage
