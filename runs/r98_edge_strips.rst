@@ -92,6 +92,25 @@ nothing before the trial global route changed, except r99.
      - ``make signoff`` from a clean checkout of ``c59ba26``
      - the same final DEF as r101 (``71ee54dd``); results below.
 
+After release 1.9 one more run tried the bottom strips that carry no clock net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - run
+     - change
+     - result
+   * - r103
+     - r101, and the strips over 1B, 4B and 5B closed too (from the trial global route on, not
+       committed)
+     - trial global route: spine 16,394 H and 2,403 V, channel halves up to 17 tracks (ch12 top
+       and ch12 bottom). Routed channel count at most 71.8% (gap45 top), gap23 bottom unchanged
+       at 71.7%, since its nets come over the strips over 2B and 3B, which stay open. The wire
+       report rose at ch12 top to 90.9% and at gap45 top to 89.4%. Clock at ss: insertion 3.380
+       ns, skew 0.222 ns; setup in the routed repair +0.089 ns (r101: +0.324). No mouth gained,
+       and the run was not kept.
+
 The lagging branch
 ------------------
 

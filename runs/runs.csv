@@ -100,3 +100,4 @@ r99,commit 2f7bf16,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.1
 r100,commit 90c35a0,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,503027,48.66,75.4,82.9,,,,,,16419,2393,gap23 bottom,71.7,not run,3.468,0.312,,,"edge strips over 1T to 4T closed; routed channel count passes; skew 0.312 ns from the gap23 top parser branch routed through the spine"
 r101,commit c59ba26,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,503027,48.66,75.4,82.9,,,,,,16419,2393,gap23 bottom,71.7,not run,3.419,0.263,0.131,,"routed stage sizes a lagging mouth branch (buf_4 to buf_8); final DEF 71ee54dd"
 r102,commit c59ba26,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,503027,48.66,75.4,82.9,557377,0.497,0.000,1.615,0.107,16419,2393,gap23 bottom,71.7,0,3.419,0.263,0.131,,release 1.9: make signoff from a clean checkout; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses; routed channel count passes
+r103,commit 4c3a2eb,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,503027,48.66,75.4,82.9,,,,,,16394,2403,gap45 top,71.8,not run,3.380,0.222,,,"r101 with the edge strips over 1B, 4B and 5B closed too (not committed); no mouth gained, gap23 bottom 71.7% as before; routed-repair setup +0.089 ns; not kept"
