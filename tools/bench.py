@@ -9,6 +9,7 @@ import shlex
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 
@@ -88,6 +89,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="simulator command and its options")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--config", help="sign-off configuration whose [[extra_bench]] runs of the same top are added")
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--out", default="build/sim")
     parser.add_argument("--only", help="run only the runs whose plusargs hold this text")
@@ -124,8 +126,13 @@ def main():
     words += files
 
     # RUNS
+    runs = list(bench["plusargs"])
+    if args.config:
+        for extra in tomllib.loads(Path(args.config).read_text()).get("extra_bench", []):
+            if extra["top"] == bench["top"]:
+                runs += [plusargs for plusargs in extra["plusargs"] if plusargs not in runs]
     passed, failed = 0, 0
-    for plusargs in bench["plusargs"]:
+    for plusargs in runs:
         if args.only and args.only not in plusargs:
             continue
         name = plusargs.replace("+", "").replace(" ", ",") or "default"

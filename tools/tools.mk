@@ -54,13 +54,13 @@ SIM_SDF := $(SIM) --threads $(TOOL_THREADS) --timescale 1ns/1ps -neg_tchk -D L1D
     -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v
 SIM_SDF_ANNOTATE = -sdf $(3):$(1)=$(2) -sdf_mtm $(3) -sdf_port_wires -tchk_report $(4)
 SIM_PARAM := -G
-SIM_BENCH = python3 tools/bench.py --sim "$(SIM) $(SIM_FLAGS)" --models $(MACRO_MODELS)
+SIM_BENCH = python3 tools/bench.py --sim "$(SIM) $(SIM_FLAGS)" --models $(MACRO_MODELS) --config signoff/$(TOP).toml
 # The bench on a netlist with the flop delays of SIM_GATE, called with --netlist FILE and the bench's plusargs.
-SIM_GATE_BENCH = python3 tools/bench.py --sim "$(SIM_GATE)" --models $(MACRO_MODELS)
+SIM_GATE_BENCH = python3 tools/bench.py --sim "$(SIM_GATE)" --models $(MACRO_MODELS) --config signoff/$(TOP).toml
 # The bench on a netlist with one corner's SDF, called as $(call SIM_SDF_BENCH,SCOPE,SDF,min|max) with --netlist FILE,
 # --waivers FILE and the bench's plusargs. Each run writes its own timing-check report.
 SIM_SDF_BENCH = python3 tools/bench.py --sim "$(SIM_SDF) $(call SIM_SDF_ANNOTATE,$(1),$(2),$(3),{report})" \
-    --models $(MACRO_MODELS) --timing-checks $(1)
+    --models $(MACRO_MODELS) --config signoff/$(TOP).toml --timing-checks $(1)
 
 # EQUIVALENCE
 # Called as $(EQUIV) NETLIST STAGES_DIR WORK_DIR RTL_FILES..
