@@ -36,8 +36,11 @@ model:
 lint:
 	$(LINT) $(RTL_FILES)
 
+# SIM_ONLY picks runs by their plusargs.
+SIM_ONLY ?=
+
 sim:
-	$(SIM_BENCH) --out $(BUILD)/sim
+	$(SIM_BENCH) --out $(BUILD)/sim $(if $(SIM_ONLY),--only $(SIM_ONLY))
 
 # UNIT BENCHES
 # The decoder runs at every accepted lane count, which the top-level bench cannot set.
