@@ -39,7 +39,7 @@ and in the README.
      - Two combine stores. A started decode finishes, then the store completed first goes
        next, the L1 store first on a tie.
      - Decoder unit bench at LANES 16, 32 and 64 (collision, same-cycle completion, split
-       header). ``workload`` prints ``header_cycles`` against the 2,048-cycle limit.
+       header). ``workload`` prints ``header_cycles`` and fails above 2,048.
    * - R3
      - After each header decode the tracker releases the cells held back at one per cycle, on
        a demapper link with no flow control.

@@ -108,8 +108,8 @@ block's pin earlier than to the partners' registers by that latency, since the p
 count from the block's registers.
 
 Both resets assert asynchronously and are released through a two-flop synchronizer in their own
-domain, so each domain leaves reset two cycles of its own clock after its pin rises, and that clock
-must run for the release. The ring node also samples the core reset on clk_ring. While the core is
+domain. The pin may rise while the clock stands, and the domain leaves reset on the second edge
+of its clock. The ring node also samples the core reset on clk_ring. While the core is
 in reset, the link-up outputs are low and the ring answers core accesses with a refusal. In test
 mode each reset goes from its pin straight to its registers.
 
@@ -128,7 +128,8 @@ of each link must
 - on the tdi links, return the frame and set marks with the cell that carried them out.
 
 Each ``*_peer_up`` input passes a two-flop synchronizer inside the block and may change at any
-time.
+time. A partner holds its peer-up low for at least three clk_core cycles, because the block sees
+a drop two or three cycles late and may miss one shorter than a cycle.
 
 Port timing
 -----------
@@ -257,6 +258,10 @@ ends with a check against the routed database. The abstract must have every port
 supplies, each model every port, each SPEF every net of two pins or more and the netlist every
 cell but taps and fill, and the GDS must span exactly the abstract's outline. The report, with the
 size of each view, is ``work/check.txt``.
+
+The SRAM has a single timing view, typical at 1.8 V and 25 C. The macro arcs of the ss and ff
+models, and every ss or ff figure of a path through a macro, use that view with its delays derated
+by 0.90 early and 1.10 late, so they are estimates.
 
 Each timing model is written in a session with only its own corner loaded. With several corners
 loaded, the fast model got the slow corner's clock-to-output, which hides hold misses at the chip

@@ -228,6 +228,8 @@ asynchronously at its own reset.
 - ``l1d`` keeps at most 8 tdi_in credits outstanding. The partners' credits must not exceed 255.
 - A codeword cut on the FEC links by a reset or a link drop is abandoned by both sides. After a
   reset the parser ignores ``fec_bit`` bytes until one with ``fec_bit_first``.
+- A codeword whose stream starts, or is under way, while the FEC link is down is abandoned and not
+  sent when the link comes back.
 - A new preamble that arrives while a codeword is sent does not cut it short. The rest of that
   codeword goes out as zero LLRs up to beat 4,049, so the decoder's framing holds (the block then
   fails), and the new codeword follows.
@@ -237,8 +239,9 @@ The tdi_in credits are coupled to the demapper's. A tdi_in credit for a payload 
 selected PLP is issued only after one demapper credit is reserved for it. Header cells and the
 payload of other PLPs are credited freely. After the 32nd cell of an FEC-frame header no credit is
 issued until the header is decoded. When the tdi link drops, the reserved demapper credits return
-to the pool. When the demapper link drops, pool and reservations are cleared, and cells that
-arrive on older reservations are discarded without spending a demapper credit.
+to the pool. When the demapper link drops, pool and reservations are cleared and the rest of the
+frame in progress is credited freely and discarded. A frame of the selected PLP goes to the
+demapper, whole, when its header is decided while the demapper link is up.
 
 Equalizer bus
 -------------
@@ -263,7 +266,8 @@ symbol is read out only once it is complete, at most one cell per cycle.
 - A symbol that lost a cell to the write walk (a second cell arrived before the walk placed it)
   is marked bad on every cell, and the cells written before the first lost one leave in their
   places. The data of its other cells is not defined, because it depends on the pace of the
-  write walk, and neither is the data of a cell marked bad after any other overrun.
+  write walk, and neither is the data of a cell marked bad after any other overrun. Such a symbol
+  is complete at the next data symbol start.
 
 The time de-interleaver returns the frame and set marks on ``tdi_in`` with the cell that carried
 them. The header tracker keeps the old active set until the set mark returns.
@@ -351,7 +355,7 @@ Registers are 8 bits wide and sit in the core domain. Unlisted addresses read 0 
      - CONTROL
      - RW
      - 0x00
-     - bit 0 RUN: 0 drops every equalizer cell
+     - bit 0 RUN: 0 drops every cell, while symbols are still counted. Bits 7 to 1 read 0.
    * - 0x03, 0x04
      - WINDOW_START_LO, _HI
      - RW
@@ -413,11 +417,11 @@ Registers are 8 bits wide and sit in the core domain. Unlisted addresses read 0 
 Table entries as copied into TABLE_DATA, from bit 0 up:
 
 - slice: id 8, start 16, end 16, num_plp 8,
-- PLP: id 8, start 14, fec_type 1, mod 3, cod 3, type 2, slice index 3,
+- PLP: id 8, start 14, fec_type 1, mod 3, cod 3, type 2, 6 zero bits, slice index 3,
 - notch: start 16, width 12.
 
 An entry at or past its table's count in the last good block, and table code 3, copy as zero.
-TABLE_SELECT bit 5 is ignored.
+TABLE_SELECT bit 5 reads back as written and has no effect.
 
 The parser keeps one copy of the tables and writes each entry whole as its record arrives.
 STATE.L1_VALID falls with the first byte of a block that has no ``fec_bit_error`` and rises at
@@ -437,11 +441,13 @@ those of other PLPs. STATE bits 3 to 5 read 1 when the link is up on both sides.
 Active set
 ----------
 
-After every good block the parser searches its tables for the active set of SEL_SLICE and
-SEL_PLP, counts the slice's cells and hands the set to the cell mapper. The mapper compares it with
-the set offered last, which is the set waiting for a data symbol if there is one and the set in
-use otherwise. An equal set changes nothing. A different set is offered: STATUS.SET_CHANGED is set,
-STATE.SET_VALID rises, and the mapper and the slice buffer take the set at a data symbol start.
+After every good block the parser searches its tables for the active set of SEL_SLICE and SEL_PLP,
+counts the slice's cells and hands the set to the cell mapper. If two slices carry the selected
+DSLICE_ID, or two PLPs of that slice the selected PLP_ID, the first in table order is used. The
+mapper compares it with the set offered last, which is the set waiting for a data symbol if there
+is one and the set in use otherwise. An equal set changes nothing. A different set is offered:
+STATUS.SET_CHANGED is set, STATE.SET_VALID rises, and the mapper and the slice buffer take the set
+at a data symbol start.
 
 The set is taken at the first data symbol whose first cell (``eq_valid`` and ``eq_symbol_start``
 with ``eq_preamble`` low) is on the equalizer bus R cycles or more after the cycle with the
@@ -475,11 +481,11 @@ set, and so does every symbol that starts before R.
 A set waits in the mapper while no data symbol starts. If the next good block gives a different
 set before then, that set replaces the waiting one, which is never used.
 
-When a good block lacks the selected slice or PLP, or the slice is empty or wider than 3,408
-carriers, STATUS.SET_MISSING is set and STATE.SET_VALID falls. If the set offered last was valid,
-an invalid set is offered in its place, and every data symbol that starts 99 cycles or more after
-the block's last byte is dropped until a valid set is taken. Ring accesses can add up to 40
-cycles to that figure.
+When a good block lacks the selected slice or PLP, or the slice is empty (DSLICE_END at or below
+DSLICE_START) or wider than 3,408 carriers, STATUS.SET_MISSING is set and STATE.SET_VALID falls. If
+the set offered last was valid, an invalid set is offered in its place, and every data symbol that
+starts 99 cycles or more after the block's last byte is dropped until a valid set is taken. Ring
+accesses can add up to 40 cycles to that figure.
 
 A failed block does not change the active set. The search for the set of a good block is stopped
 by the next block when one of these bytes is on ``fec_bit`` before cycle R - 2:
@@ -556,7 +562,9 @@ Throughput
 
 The workload run of the bench reports ``header_cycles``, the largest number of clk_core cycles
 from the cycle in which the 32nd cell of an FEC-frame header is accepted on tdi_in to the next
-cycle with ``tdi_in_credit`` high. The specification's limit is 2,048.
+cycle with ``tdi_in_credit`` high. It is at most 32,768 / LANES + 64 cycles when the decoder is
+idle, and at most 2 x 32,768 / LANES + 64 cycles when an L1 header's decode comes first (1,088 and
+2,112 at 32 lanes).
 
 ECO revision
 ------------

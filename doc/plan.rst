@@ -149,7 +149,11 @@ The demapper works on v = 2 x + 1 for x = i4 or q4, so v is odd in -15..15. The 
 0, 2, 3 or 4 for codes 0 to 3, so code 0 is an erasure. A sign bit uses y = v, an amplitude bit
 y = 9 - ``|v|``, and the LLR is sign(y) min(15, (``|y|`` w) >> 2), positive for bit 0. The reader sends
 the 16,200 LLRs as 4,050 beats of four, once the L1 header of preamble symbol 0 is decoded and
-the preamble has ended. A new preamble abandons a stream in progress.
+the preamble has ended. A codeword is being sent from the cycle its stream starts (its L1 header
+decoded and its preamble ended), before its first beat. A new preamble that arrives while a
+codeword is sent does not cut it short: the rest goes out as zero LLRs up to beat 4,049, and the
+new codeword follows. A codeword that has sent no beat by then goes out as 4,050 beats of zero
+LLRs.
 
 L1 part 2 parsing
 -----------------
