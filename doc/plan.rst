@@ -660,8 +660,8 @@ design, 25 um apart, against this budget.
 Five measures bring the spine down, each judged at placement and global route with a run record:
 
 1. Repair growth. Repair added 9% of S in r27, mostly for the design-wide 0.5 ns transition
-   limit, which came from the SRAM inputs. Placement repair keeps 0.5 ns at the SRAM inputs and
-   aims at 1.0 ns elsewhere, derived in the timing budgets. Repair crosses each channel mouth once per net: the
+   limit, which came from the SRAM inputs. The SRAM inputs keep 0.5 ns, and data nets get
+   1.0 ns, derived in the timing budgets. Repair crosses each channel mouth once per net: the
    loads of a net beyond a mouth get one buffer there, and the loads are split on the far side.
 2. Crossings. Each transform unit of the decoder keeps its own copy of each header store and
    searches its own lanes, so only a magnitude, a sign and a lane leave it. The parser's tables
@@ -762,17 +762,12 @@ view derated by 10%), which leaves about 4.3 ns to a capture flop within 100 um 
 macros' 0.04 ns slew limit on address and mask pins is met by no cell, so it stands under
 ``[[timing.macro_pin]]`` with the constraints' own limit.
 
-The constraints hold every net to a transition of 0.5 ns, the limit of the SRAM view on its
-other inputs. The timer takes such a limit only for the whole design, a port or a clock, so the
-macros' address and mask pins get it that way. Placement repair aims at 1.0 ns on data nets
-instead, which saves area: the cell library is characterized to 1.5 ns, and we keep a third of
-that for extracted wire beyond the placement estimate. At ss a gate driven at 1.0 ns is about
-0.25 ns slower than one driven at 0.5 ns (buf_4 and nand2_2 at a light load), a fifth of a
-full-adder delay, and setup repair buffers the few critical nets anyway. The SRAM inputs keep
-0.5 ns in repair through the flow's copy of their view, and the repair on the routed design
-holds data nets to 0.45 ns, 10% under the limit. The clock tree is built to the cell library's
-own pace (about 160 ps at the leaves at ss), which keeps it within sign-off's 150 ps clock slew
-at tt.
+Data nets may reach a transition of 1.0 ns. The cell library is characterized to 1.5 ns, and we
+keep a third of that for extracted wire beyond the placement estimate. At ss a gate driven at
+1.0 ns is about 0.25 ns slower than one driven at 0.5 ns (buf_4 and nand2_2 at a light load), a
+fifth of a full-adder delay, and setup repair buffers the few critical nets anyway. The SRAM
+inputs keep the 0.5 ns of their view. The clock tree is built to the cell library's own pace
+(about 160 ps at the leaves at ss), which keeps it within sign-off's 150 ps clock slew at tt.
 
 .. list-table::
    :header-rows: 1

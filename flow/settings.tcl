@@ -184,7 +184,7 @@ set strip_pin_clearance 10.0           ;# um kept open beside the pins of a macr
 set channel_max_use 0.75
 set route_setup_margin 0.1             ;# ns, for extraction after the detailed route
 set routed_setup_margin 0.05           ;# ns, aimed at by the repair on the routed design
-set routed_max_transition 0.45         ;# ns, data nets in the routed repair, 10% under sign-off's 0.5 ns
+set routed_max_transition 0.9          ;# ns, data nets in the routed repair, for sign-off's heavier extraction
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30                  ;# percent kept below the antenna ratios
 set route_threads 8                    ;# detailed route only, pinned so that runs repeat

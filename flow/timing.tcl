@@ -9,7 +9,7 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_thread_count $route_threads
 
 # Sign-off's extraction read one long wire's slew 12% above the repair's own (1.068 against 0.955 ns
-# in run r48), so the routed repair holds data nets 10% under sign-off's limit.
+# in run r48), so the routed repair holds data nets 10% under the 1.0 ns limit.
 set_max_transition $routed_max_transition [current_design]
 
 remove_fillers

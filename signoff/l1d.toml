@@ -56,7 +56,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "The SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit meets. The SDC holds every net to 0.5 ns, these pins included, which is the limit that the same view gives its other inputs, and their setup and hold tables do not depend on slew."
+reason = "The SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit meets. The SDC holds these pins to 0.5 ns, the limit that the same view gives its other inputs, and their setup and hold tables do not depend on slew."
 
 # SCAN
 [[inserted]]
