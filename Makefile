@@ -118,7 +118,7 @@ SRAM_LEF ?= $(LAYOUT_DIR)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 place: $(PLACED_DEF) $(PLACED_NETLIST) check-constraints
 
-early: $(PLACED_DEF) $(SRAM_LEF)
+early: $(PLACED_DEF) $(SRAM_LEF) $(SRAM_TIMING)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(TOOL_THREADS)
 
 check-floorplan: $(PLACED_DEF)
@@ -220,7 +220,7 @@ ECO_RECORD = { head -1 runs/signoff.csv; { grep -v '^$(TOP)_eco,' runs/signoff.c
 
 # The scan flush runs on the routed netlist, whose chains follow the stitch report. Each own check runs all its
 # parts (-k), so that a miss at one corner still leaves the reports of the others.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LEF) $(SRAM_TIMING)
 	@mkdir -p $(BUILD)/logs
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_base.log 2>&1 \

@@ -79,7 +79,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring] ;# no
 # TRANSITION LIMITS
 # Data nets may reach 1.0 ns, two thirds of the cell library's own limit, which leaves room for extracted wire over
 # the placement estimate (derived in the plan's timing budgets). The SRAM inputs keep the 0.5 ns of their view. Its
-# 0.04 ns on address and mask pins is met by no cell, so the layout reads a copy of the view with 0.5 ns on those
-# pins too. Clocks get no limit of their own: with 0.5 ns on the clock paths the tree builder aimed its leaves at
-# 326 ps and the routed tree reached 280 ps at tt, against 150 ps (r38); without it, it aims at the libraries' pace.
+# 0.04 ns on address and mask pins is met by no cell, so layout and sign-off read a copy of the view with 0.5 ns on
+# those pins too, since a transition limit here binds only a whole design, a port or a clock. Clocks get no limit of
+# their own: with 0.5 ns on the clock paths the tree builder aimed its leaves at 326 ps and the routed tree reached
+# 280 ps at tt, against 150 ps (r38); without it, it aims at the libraries' pace.
 set_max_transition 1.0 [current_design]

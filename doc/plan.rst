@@ -759,8 +759,10 @@ flop-to-flop path keeps about 9.6 ns for logic and wire, eight full-adder delays
 
 The SRAM read path starts at the falling edge (6.08 ns) plus 0.58 ns clock to data (the typical
 view derated by 10%), which leaves about 4.3 ns to a capture flop within 100 um of the pins. The
-macros' 0.04 ns slew limit on address and mask pins is met by no cell, so it stands under
-``[[timing.macro_pin]]`` with the constraints' own limit.
+macros' 0.04 ns slew limit on address and mask pins is met by no cell. Layout and sign-off read a
+run-time copy of the view that limits those pins to 0.5 ns, the limit that it gives the other
+inputs, since a transition limit in the constraints binds only a whole design, a port or a
+clock.
 
 Data nets may reach a transition of 1.0 ns. The cell library is characterized to 1.5 ns, and we
 keep a third of that for extracted wire beyond the placement estimate. At ss a gate driven at

@@ -22,7 +22,7 @@ $(SRAM_LEF): scripts/sram_lef.py
 	python3 scripts/sram_lef.py $(KIT_SRAM)/lef/$(SRAM_NAME).lef $(KIT_SRAM)/gds/$(SRAM_NAME).gds $@
 
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so repair would
-# buffer those nets over and over. The flow reads a copy that gives those pins the 0.5 ns of the
+# buffer those nets over and over. The flow and sign-off read a copy that gives those pins the 0.5 ns of the
 # view's other inputs.
 $(SRAM_TIMING): $(KIT_SRAM)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)

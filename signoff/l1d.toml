@@ -48,15 +48,15 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 # MACROS
-# The layout is made with a run-time copy of the kit's LEF that gives every input pin an antenna gate area.
+# The layout is made with run-time copies of the kit's LEF, which gives every input pin an antenna gate area, and of
+# its typical Liberty view, which limits the address and mask pins to 0.5 ns in place of 0.04 ns, a limit that no
+# cell of the kit meets. The timer takes no transition limit for a single pin from the constraints, so sign-off
+# reads the same copy of the view and holds those pins to 0.5 ns, the limit that the view gives its other inputs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/layout/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/layout/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "The SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit meets. The SDC holds these pins to 0.5 ns, the limit that the same view gives its other inputs, and their setup and hold tables do not depend on slew."
 
 # SCAN
 [[inserted]]
