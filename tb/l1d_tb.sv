@@ -697,6 +697,7 @@ module l1d_tb;
   //   reset_partners  R5 partner resets, S2
   //   ring_resets     R6, S4
   //   conflict        S5, slice overrun
+  //   reader_lag      slice overrun with four finished symbols waiting for the reader
   //   csi             S1
   //   errors          refused headers and blocks, header errors, register map
 
@@ -793,6 +794,104 @@ module l1d_tb;
     if (tdi.extra_bad == 0) fail("conflict: no cell marked bad after the overrun");
     reg_write(REG_STATUS, STATUS_OVERRUN);
     reg_expect(REG_STATUS, 8'h00, STATUS_OVERRUN);
+  endtask
+
+  // READER LAG
+  // slice_narrow read with one tdi_out credit at a time and a 2% chance of a grant in a cycle, until four
+  // finished symbols wait behind the one being read, then with free credits.
+  localparam int LAG_FIRST_SYMBOL = 2;    // data symbol of the case that carries the first slice symbol
+  localparam int LAG_SLICE_BIN = 24;      // lowest slice bin of the case
+  localparam int LAG_WAITING = 4;
+
+  int          lag_start_symbol[$];       // eq data symbols started when each tdi_out symbol began
+  int          lag_start_bin[$];          // and the last eq bin sent
+  logic        lag_start_free[$];         // and whether credits were free
+
+  always @(posedge clk_core) begin
+    if (tdi_out_valid && tdi_out_symbol_start) begin
+      lag_start_symbol.push_back(eq.data_symbols_started);
+      lag_start_bin.push_back(eq.last_bin);
+      lag_start_free.push_back(tdi.credit_limit != 1);
+    end
+  end
+
+  task automatic run_reader_lag();
+    int sampled;
+    int waiting;
+    int most_waiting;
+    int symbols;
+    int own;
+    int overwritten;
+    int clean;
+    int counts[$];
+    open_case("slice_narrow");
+    for (int w = 1; w <= tdo_count; w++) begin
+      if (tdo_vec[w][32]) counts.push_back(0);
+      counts[counts.size() - 1]++;
+    end
+    symbols = counts.size();
+    lag_start_symbol.delete();
+    lag_start_bin.delete();
+    lag_start_free.delete();
+    start_case();
+
+    // A symbol counts as finished once the next data symbol has started on eq.
+    sampled = 0;
+    most_waiting = 0;
+    while (!eq.finished()) begin
+      @(posedge clk_core);
+      if (eq.data_symbols_started == sampled) continue;
+      sampled = eq.data_symbols_started;
+      wait_cycles(200);
+      waiting = sampled - LAG_FIRST_SYMBOL - tdi.symbols_seen;
+      if (waiting > most_waiting) most_waiting = waiting;
+      if (waiting >= LAG_WAITING && tdi.credit_limit == 1) begin
+        info($sformatf("reader_lag: %0d finished symbols wait at data symbol %0d, credits now free", waiting, sampled));
+        tdi.credit_limit = 255;
+        tdi.credit_percent = 100;
+      end
+    end
+    wait_complete();
+
+    checks++;
+    if (most_waiting != LAG_WAITING)
+      fail($sformatf("reader_lag: at most %0d finished symbols waited, the run needs %0d", most_waiting, LAG_WAITING));
+    expect_equal("reader_lag: data symbols on eq", eq.data_symbols_started, symbols + LAG_FIRST_SYMBOL - 1);
+    expect_equal("reader_lag: cells beyond the expected stream", tdi.extra_cells, 0);
+
+    // A symbol that began to leave after the next one was written whole was overwritten while it waited, so
+    // every cell is bad. One that began on free credits before the next one reached the slice is clean.
+    overwritten = 0;
+    clean = 0;
+    for (int k = 0; k < symbols; k++) begin
+      checks++;
+      if (k >= tdi.symbol_cells.size()) begin
+        fail($sformatf("reader_lag: symbol %0d never left", k));
+        continue;
+      end
+      own = k + LAG_FIRST_SYMBOL;
+      info($sformatf("reader_lag: symbol %0d began at bin %0d of data symbol %0d, %0d of %0d cells bad",
+                     k, lag_start_bin[k], lag_start_symbol[k], tdi.symbol_bad[k], tdi.symbol_cells[k]));
+      if (lag_start_symbol[k] >= own + 2) begin
+        overwritten++;
+        if (tdi.symbol_bad[k] != counts[k])
+          fail($sformatf("reader_lag: overwritten symbol %0d has %0d of %0d cells marked bad",
+                         k, tdi.symbol_bad[k], counts[k]));
+      end else if (lag_start_free[k] && (lag_start_symbol[k] <= own || lag_start_bin[k] < LAG_SLICE_BIN)) begin
+        clean++;
+        if (tdi.symbol_bad[k] != 0)
+          fail($sformatf("reader_lag: symbol %0d has %0d cells marked bad", k, tdi.symbol_bad[k]));
+      end
+    end
+    checks++;
+    if (overwritten < 3 || clean == 0)
+      fail($sformatf("reader_lag: %0d overwritten and %0d clean symbols, the run needs three and one",
+                     overwritten, clean));
+
+    reg_expect(REG_STATUS, STATUS_OVERRUN, STATUS_OVERRUN);
+    reg_write(REG_STATUS, STATUS_OVERRUN);
+    reg_expect(REG_STATUS, 8'h00, STATUS_OVERRUN);
+    check_links_up();
   endtask
 
   task automatic run_csi();
@@ -1135,6 +1234,11 @@ module l1d_tb;
         tdi.credit_percent = 35;
         tdi.credit_limit = 3;
       end
+      "reader_lag": begin
+        tdi.credit_percent = 2;
+        tdi.credit_limit = 1;
+        tdi.allow_overrun = 1'b1;
+      end
       default: ;
     endcase
   endtask
@@ -1169,6 +1273,7 @@ module l1d_tb;
       "conflict":       run_conflict();
       "csi":            run_csi();
       "errors":         run_errors();
+      "reader_lag":     run_reader_lag();
       default:          fail({"unknown test ", test_name});
     endcase
     end_run();

@@ -48,6 +48,8 @@ module tdi_partner (
   int          superseded_cells;
   int          superseded_symbols;
   int          overrun_cells;
+  int          symbol_cells[$];           // cells received of each expected symbol
+  int          symbol_bad[$];             // of them marked bad
   int          extra_cells;               // cells past the expected stream
   int          extra_bad;
   int          next_in;                   // next tdi_vec word to send
@@ -110,6 +112,8 @@ module tdi_partner (
     superseded_cells = 0;
     superseded_symbols = 0;
     overrun_cells = 0;
+    symbol_cells.delete();
+    symbol_bad.delete();
     extra_cells = 0;
     extra_bad = 0;
     next_in = 1;
@@ -196,6 +200,12 @@ module tdi_partner (
     if (got[32]) begin
       tail = 1'b0;
       symbols_seen++;
+      symbol_cells.push_back(0);
+      symbol_bad.push_back(0);
+    end
+    if (symbol_cells.size() > 0) begin
+      symbol_cells[symbol_cells.size() - 1]++;
+      if (got[35]) symbol_bad[symbol_bad.size() - 1]++;
     end
     if (got[34]) set_starts_seen++;
     if (got[34:32] != want[34:32]) begin
