@@ -206,11 +206,10 @@ module slice_buffer (
     // Finished symbols wait here while the reader is still on an older one.
     // A symbol is {count, read order, mode, frame start, set start, bad, zero}.
     localparam DESC = 19;
+    localparam DEPTH = 4;
 
-    reg              queue_valid0;
-    reg              queue_valid1;
-    reg  [DESC-1:0]  queue_desc0;
-    reg  [DESC-1:0]  queue_desc1;
+    reg  [DEPTH-1:0] queue_valid;   // entries 0 up, oldest first
+    reg  [DESC-1:0]  queue_desc [0:DEPTH-1];
 
     reg              read_active;
     reg              read_zero;
@@ -231,21 +230,32 @@ module slice_buffer (
 
     wire [DESC-1:0]  push_desc = {write_count, ~write_interleaved, write_mode,
                                   write_frame_start, write_set_start, write_bad | overflow_cell, 1'b0};
-    wire             load = ~read_active & queue_valid0 & tdi_up;
-    wire [DESC-1:0]  load_desc = queue_desc0;
+    wire             load = ~read_active & queue_valid[0] & tdi_up;
+    wire [DESC-1:0]  load_desc = queue_desc[0];
 
     // OVERRUN CHECK
     // The write of symbol l+1 is checked against the reader of symbol l,
     // which is the newest queued symbol or, with the queue empty, the one
     // being read.
-    wire             tail_zero = queue_valid1 ? queue_desc1[0] : queue_desc0[0];
-    wire [11:0]      tail_count = queue_valid1 ? queue_desc1[DESC-1:DESC-12] : queue_desc0[DESC-1:DESC-12];
-    wire             check_queue = queue_valid0 & ~tail_zero;
-    wire             check_reader = ~queue_valid0 & read_active & ~read_zero;
+    wire [DEPTH-1:0] tail = queue_valid & ~(queue_valid >> 1);
+    reg  [DESC-1:0]  tail_desc;
+    integer          scan;
+
+    always @(*) begin
+        tail_desc = {DESC{1'b0}};
+        for (scan = 0; scan < DEPTH; scan = scan + 1) begin
+            tail_desc = tail_desc | ({DESC{tail[scan]}} & queue_desc[scan]);
+        end
+    end
+
+    wire             tail_zero = tail_desc[0];
+    wire [11:0]      tail_count = tail_desc[DESC-1:DESC-12];
+    wire             check_queue = queue_valid[0] & ~tail_zero;
+    wire             check_reader = ~queue_valid[0] & read_active & ~read_zero;
     wire             queue_clash = check_queue & (write_addr < tail_count);
     wire             reader_clash = check_reader & (write_index >= read_index) & (write_addr < read_count);
     wire             overrun_write = write_fire & (queue_clash | reader_clash);
-    wire             queue_full = queue_valid0 & queue_valid1 & ~load;
+    wire             queue_full = queue_valid[DEPTH-1] & ~load;
     wire             overrun = overrun_write | (push & tdi_up & queue_full) | overflow_cell;
 
     // READ ISSUE
@@ -271,67 +281,65 @@ module slice_buffer (
         .done        (read_done)
     );
 
-    reg              next_valid0;
-    reg              next_valid1;
-    reg  [DESC-1:0]  next_desc0;
-    reg  [DESC-1:0]  next_desc1;
+    reg  [DEPTH-1:0] next_valid;
+    reg  [DESC-1:0]  next_desc [0:DEPTH-1];
+    reg              pushed;
+    integer          entry;
+    integer          slot;
 
     always @(*) begin
-        next_valid0 = queue_valid0;
-        next_valid1 = queue_valid1;
-        next_desc0 = queue_desc0;
-        next_desc1 = queue_desc1;
-
-        if (overrun_write & queue_clash) begin
-            if (queue_valid1)
-                next_desc1[1] = 1'b1;
-            else
-                next_desc0[1] = 1'b1;
+        next_valid = queue_valid;
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+            next_desc[entry] = queue_desc[entry];
+            if (overrun_write & queue_clash & tail[entry]) begin
+                next_desc[entry][1] = 1'b1;
+            end
         end
 
         if (load) begin
-            next_valid0 = next_valid1;
-            next_desc0 = next_desc1;
-            next_valid1 = 1'b0;
+            next_valid = next_valid >> 1;
+            for (entry = 0; entry < DEPTH - 1; entry = entry + 1) begin
+                next_desc[entry] = next_desc[entry + 1];
+            end
         end
 
-        if (push) begin
-            if (!next_valid0) begin
-                next_valid0 = 1'b1;
-                next_desc0 = push_desc;
-            end else if (!next_valid1) begin
-                next_valid1 = 1'b1;
-                next_desc1 = push_desc;
+        // A symbol finished with the queue full is lost
+        pushed = 1'b0;
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+            if (push & ~pushed & ~next_valid[entry]) begin
+                next_valid[entry] = 1'b1;
+                next_desc[entry] = push_desc;
+                pushed = 1'b1;
             end
         end
 
         if (take_fire) begin
-            next_desc0[1:0] = 2'b11;
-            next_desc1[1:0] = 2'b11;
+            for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+                next_desc[entry][1:0] = 2'b11;
+            end
         end
 
         if (!tdi_up) begin
-            next_valid0 = 1'b0;
-            next_valid1 = 1'b0;
+            next_valid = {DEPTH{1'b0}};
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_valid0 <= 1'b0;
-            queue_valid1 <= 1'b0;
-            queue_desc0  <= {DESC{1'b0}};
-            queue_desc1  <= {DESC{1'b0}};
+            queue_valid <= {DEPTH{1'b0}};
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+                queue_desc[slot] <= {DESC{1'b0}};
+            end
         end else begin
-            queue_valid0 <= next_valid0;
-            queue_valid1 <= next_valid1;
-            queue_desc0  <= next_desc0;
-            queue_desc1  <= next_desc1;
+            queue_valid <= next_valid;
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+                queue_desc[slot] <= next_desc[slot];
+            end
         end
     end
 
     // READER
-    wire             load_bad = load_desc[1] | (overrun_write & queue_clash & ~queue_valid1);
+    wire             load_bad = load_desc[1] | (overrun_write & queue_clash & tail[0]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
