@@ -64,6 +64,13 @@ top = "l1d_tb"
 files = ["tb/l1d_tb_pkg.sv", "tb/eq_source.sv", "tb/tdi_partner.sv", "tb/fec_partner.sv", "tb/dmp_partner.sv", "tb/ring_master.sv", "tb/l1d_tb.sv", "tb/models/*.v"]
 plusargs = ["+test=reader_lag"]
 
+# PLANTED FAULTS
+[[fault]]
+name = "read_queue_two"
+patch = "tests/faults/read_queue_two.patch"
+command = "make sim SIM_ONLY=test=reader_lag"
+says = "FAIL  test=reader_lag"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
