@@ -824,6 +824,10 @@ module l1d_tb;
     int overwritten;
     int clean;
     int counts[$];
+    int replay;
+    int cells_before;
+    int symbols_before;
+    int waited;
     open_case("slice_narrow");
     for (int w = 1; w <= tdo_count; w++) begin
       if (tdo_vec[w][32]) counts.push_back(0);
@@ -891,6 +895,36 @@ module l1d_tb;
     reg_expect(REG_STATUS, STATUS_OVERRUN, STATUS_OVERRUN);
     reg_write(REG_STATUS, STATUS_OVERRUN);
     reg_expect(REG_STATUS, 8'h00, STATUS_OVERRUN);
+
+    // full queue cleared by a partner reset
+    // Credits are held, so of five replays of the last data symbol one stays with the reader and four wait. After
+    // the reset nothing may leave until new symbols are written, and then each leaves once. An entry that the
+    // reset left valid would leave among the four replays that follow.
+    tdi.hold = 1'b1;
+    replay = data_symbol_from_end(1);
+    for (int n = 0; n <= LAG_WAITING; n++) begin
+      eq.start_at(replay);
+      while (!eq.finished()) @(posedge clk_core);
+    end
+    wait_cycles(200);
+    cells_before = tdi.cells_seen;
+    tdi_reset(30, 1.9);
+    tdi.hold = 1'b0;
+    `WAIT_FOR(tdi.up_count > 2000, 10_000, "tdi link back after its reset")
+    expect_equal("reader_lag: cells after the reset of a full queue", tdi.cells_seen, cells_before);
+    symbols_before = lag_start_symbol.size();
+    for (int n = 0; n < LAG_WAITING; n++) begin
+      eq.start_at(replay);
+      while (!eq.finished()) @(posedge clk_core);
+    end
+    wait_cycles(1000);
+    `WAIT_FOR(tdi.quiet_out > 2000, 20_000, "tdi_out quiet after the replays")
+    expect_equal("reader_lag: symbols after the reset", lag_start_symbol.size(), symbols_before + LAG_WAITING);
+    checks++;
+    if (tdi.cells_seen - cells_before < LAG_WAITING * counts.min()[0]
+        || tdi.cells_seen - cells_before > LAG_WAITING * counts.max()[0])
+      fail($sformatf("reader_lag: %0d cells in the %0d symbols after the reset", tdi.cells_seen - cells_before,
+                     LAG_WAITING));
     check_links_up();
   endtask
 
