@@ -19,6 +19,8 @@ module dmp_partner (
 
   // SETTINGS
   int          depth;                     // cell buffer, and so the most credits out at once
+  int          settle;                    // cycles of link up before the first grant
+  logic        rise_at_edge;              // peer-up rises on a clock edge, with the first grant
   int          stall_percent;             // chance that a take slot is skipped
   logic        resync;                    // after our reset the stream resumes at a later frame
   int unsigned seed;
@@ -27,6 +29,8 @@ module dmp_partner (
   logic        in_reset;
   logic        stray_credit;
   logic        link_was_ok;
+  logic        rise_pending;
+  logic        fresh;                     // no dmp cell yet in this link session
   int          up_count;
   int          window;
   int          outstanding;
@@ -42,6 +46,10 @@ module dmp_partner (
 
   initial begin
     depth = 8;
+    settle = SETTLE;
+    rise_at_edge = 1'b0;
+    rise_pending = 1'b0;
+    fresh = 1'b0;
     stall_percent = 10;
     resync = 1'b0;
     seed = 32'h0d3b_0001;
@@ -68,7 +76,15 @@ module dmp_partner (
     frames_after_reset = 0;
   endtask
 
+  // A rise at an edge lands just after it, so that l1d samples it together
+  // with the grant made on that edge.
   task automatic set_up(logic value);
+    if (value && rise_at_edge) begin
+      @(negedge clk);
+      rise_pending = 1'b1;
+      @(posedge clk);
+      #(0.01);
+    end
     dmp_peer_up = value;
     in_reset = !value;
   endtask
@@ -80,6 +96,13 @@ module dmp_partner (
     repeat (cycles) @(posedge clk);
     #(offset_ns);
     set_up(1'b1);
+  endtask
+
+  // Credits and cells of an earlier link session no longer count.
+  task automatic start_session();
+    window = 0;
+    outstanding = 0;
+    fresh = 1'b1;
   endtask
 
   function automatic logic done();
@@ -135,6 +158,7 @@ module dmp_partner (
   // LINK, CREDITS AND CELLS
   always @(posedge clk) begin
     logic link_ok;
+    logic session;
     logic grant;
 
     link_ok = dmp_peer_up && dmp_link_up;
@@ -149,6 +173,7 @@ module dmp_partner (
       end
       up_count = 0;
     end else begin
+      if (!link_was_ok) start_session();
       up_count++;
     end
     link_was_ok = link_ok;
@@ -165,7 +190,12 @@ module dmp_partner (
             if (buffered > depth) fail($sformatf("dmp: buffer overflow, %0d cells", buffered));
           end
         end
+        // the frame in flight is dropped with the link, so a new session starts with a frame
         if (link_ok && !in_reset) begin
+          if (fresh && !dmp_frame_start)
+            fail({"dmp: cell of a dropped link session after the link came up again: ",
+                  show({dmp_fec_type, dmp_cod, dmp_mod, dmp_frame_start, dmp_cell})});
+          fresh = 1'b0;
           cells_seen++;
           check_cell({dmp_fec_type, dmp_cod, dmp_mod, dmp_frame_start, dmp_cell});
         end
@@ -188,8 +218,20 @@ module dmp_partner (
       end
     end
 
+    // peer-up rising on this edge opens the session in the same cycle
+    session = link_ok && !in_reset;
+    if (rise_pending) begin
+      rise_pending = 1'b0;
+      if (dmp_link_up) begin
+        start_session();
+        up_count = 1;
+        link_was_ok = 1'b1;
+        session = 1'b1;
+      end
+    end
+
     grant = 1'b0;
-    if (link_ok && !in_reset && up_count > SETTLE && outstanding + buffered < depth) grant = 1'b1;
+    if (session && up_count > settle && outstanding + buffered < depth) grant = 1'b1;
     if (grant) outstanding++;
     dmp_credit <= grant || stray_credit;
     stray_credit = 1'b0;

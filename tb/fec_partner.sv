@@ -21,6 +21,8 @@ module fec_partner (
 
   // SETTINGS
   int          credit_limit;
+  int          settle;                    // cycles of link up before the first grant
+  logic        rise_at_edge;              // peer-up rises on a clock edge, with the first grant
   logic        stalls;                    // random credit and byte pacing
   logic        resync;                    // a stream may match a later one after a loss
   int          delay_min;
@@ -32,6 +34,7 @@ module fec_partner (
   logic        stray_beat;
   logic        stray_credit;
   logic        link_was_ok;
+  logic        rise_pending;
   int          up_count;
   int          window;
   int          outstanding;
@@ -55,6 +58,9 @@ module fec_partner (
 
   initial begin
     credit_limit = 255;
+    settle = SETTLE;
+    rise_at_edge = 1'b0;
+    rise_pending = 1'b0;
     stalls = 1'b0;
     resync = 1'b0;
     delay_min = 40;
@@ -96,7 +102,15 @@ module fec_partner (
     for (int b = 0; b < MAX_BLOCKS; b++) block_done[b] = -1;
   endtask
 
+  // A rise at an edge lands just after it, so that l1d samples it together
+  // with the grant made on that edge.
   task automatic set_up(logic value);
+    if (value && rise_at_edge) begin
+      @(negedge clk);
+      rise_pending = 1'b1;
+      @(posedge clk);
+      #(0.01);
+    end
     fec_peer_up = value;
     in_reset = !value;
   endtask
@@ -176,6 +190,7 @@ module fec_partner (
   // LINK, CREDITS, BEATS AND BLOCKS
   always @(posedge clk) begin
     logic link_ok;
+    logic session;
     logic grant;
     logic [11:0] word;
 
@@ -190,6 +205,10 @@ module fec_partner (
       end
       up_count = 0;
     end else begin
+      if (!link_was_ok) begin
+        window = 0;
+        outstanding = 0;
+      end
       up_count++;
     end
     link_was_ok = link_ok;
@@ -229,7 +248,19 @@ module fec_partner (
       else if (draw(0, 1) == 1) open_cycles = draw(1, 48);
       else closed_cycles = draw(1, 120);
     end
-    if (link_ok && !in_reset && up_count > SETTLE && outstanding < credit_limit)
+    // peer-up rising on this edge opens the session in the same cycle
+    session = link_ok && !in_reset;
+    if (rise_pending) begin
+      rise_pending = 1'b0;
+      if (fec_link_up) begin
+        window = 0;
+        outstanding = 0;
+        up_count = 1;
+        link_was_ok = 1'b1;
+        session = 1'b1;
+      end
+    end
+    if (session && up_count > settle && outstanding < credit_limit)
       grant = stalls ? (open_cycles > 0 && draw(0, 2) != 0) : 1'b1;
     if (grant) outstanding++;
     fec_llr_credit <= grant || stray_credit;

@@ -699,6 +699,7 @@ module l1d_tb;
   //   conflict        S5, slice overrun
   //   csi             S1
   //   errors          refused headers and blocks, header errors, register map
+  //   link_credits    first credits of every link at its link-up, small credits
 
   task automatic run_workload();
     play_case("workload");
@@ -882,6 +883,72 @@ module l1d_tb;
     check_links_up();
     checks++;
     if (fec.lost != 1) fail($sformatf("reset_partners: %0d L1 blocks lost, expected the one cut", fec.lost));
+  endtask
+
+  // LINK CREDITS
+  // Every partner grants from the first cycle it sees the link up, and each
+  // one with a credit of 1 or 2, so that a credit lost at a link-up stops its
+  // link. The link-ups come from the core reset release and from partner
+  // resets, with peer-up rising between edges or on an edge together with
+  // the first grant.
+  task automatic partner_resets(logic at_edge, real offset_ns);
+    tdi.rise_at_edge = at_edge;
+    fec.rise_at_edge = at_edge;
+    dmp.rise_at_edge = at_edge;
+    fork
+      tdi.own_reset(4, offset_ns);
+      fec.own_reset(5, offset_ns + 2.3);
+      dmp.own_reset(6, offset_ns + 4.1);
+    join
+    wait_cycles(20);
+  endtask
+
+  // Each link must move within the limit, and one that does not is named.
+  task automatic expect_traffic(int tdi_cells, int fec_beats, int dmp_cells, int limit, string when);
+    int waited;
+    waited = 0;
+    while (!(tdi.cells_seen >= tdi_cells && fec.beats_total >= fec_beats && dmp.cells_seen >= dmp_cells)
+           && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    checks++;
+    if (tdi.cells_seen < tdi_cells)
+      fail($sformatf("%s: %0d tdi_out cells in %0d cycles, expected %0d", when, tdi.cells_seen, waited, tdi_cells));
+    if (fec.beats_total < fec_beats)
+      fail($sformatf("%s: %0d fec_llr beats in %0d cycles, expected %0d", when, fec.beats_total, waited, fec_beats));
+    if (dmp.cells_seen < dmp_cells)
+      fail($sformatf("%s: %0d dmp cells in %0d cycles, expected %0d", when, dmp.cells_seen, waited, dmp_cells));
+  endtask
+
+  task automatic run_link_credits();
+    int waited;
+    int frames;
+    open_case("base");
+
+    // partner resets before any traffic, then the case on credits of 1
+    partner_resets(1'b0, 3.7);
+    partner_resets(1'b1, 0.0);
+    start_case();
+    expect_traffic(60, 200, 60, 150_000, "credit of 1 after partner resets");
+    tdi.credit_limit = 2;
+    fec.credit_limit = 2;
+
+    // demapper resets in a frame, with credits of 1 and 2
+    for (int step = 0; step < 3; step++) begin
+      dmp.depth = (step == 0) ? 1 : 2;
+      dmp.rise_at_edge = (step == 2);
+      `WAIT_FOR(dmp_valid && !dmp_frame_start, 200_000, "dmp cells moving")
+      frames = dmp.frames_seen;
+      dmp.own_reset(3 + step, 1.3 + 3.1 * step);
+      `WAIT_FOR(dmp.frames_seen > frames, 200_000, "a dmp frame after a demapper reset")
+      wait_cycles(200);
+    end
+
+    // link-up by the core reset release, with the partners still granting at once
+    core_reset(5);
+    start_case();
+    expect_traffic(60, 200, 60, 150_000, "credits after the core reset");
   endtask
 
   `undef WAIT_FOR
@@ -1135,6 +1202,17 @@ module l1d_tb;
         tdi.credit_percent = 35;
         tdi.credit_limit = 3;
       end
+      "link_credits": begin
+        tdi.settle = 0;
+        fec.settle = 0;
+        dmp.settle = 0;
+        tdi.credit_limit = 1;
+        fec.credit_limit = 1;
+        dmp.depth = 1;
+        tdi.resync = 1'b1;
+        fec.resync = 1'b1;
+        dmp.resync = 1'b1;
+      end
       default: ;
     endcase
   endtask
@@ -1169,6 +1247,7 @@ module l1d_tb;
       "conflict":       run_conflict();
       "csi":            run_csi();
       "errors":         run_errors();
+      "link_credits":   run_link_credits();
       default:          fail({"unknown test ", test_name});
     endcase
     end_run();

@@ -23,6 +23,8 @@ module tdi_partner (
 
   // SETTINGS
   int          credit_limit;              // tdi_out credits out at once
+  int          settle;                    // cycles of link up before the first grant
+  logic        rise_at_edge;              // peer-up rises on a clock edge, with the first grant
   int          credit_percent;            // chance of a grant in a cycle that may grant
   logic        hold;                      // grant nothing
   int          send_percent;              // chance of sending a tdi_in cell when allowed
@@ -36,6 +38,8 @@ module tdi_partner (
   logic        in_reset;
   logic        stray_credit;
   logic        link_was_ok;
+  logic        rise_pending;
+  logic        fresh;                     // no tdi_out cell yet in this link session
   int          up_count;
   int          window;
   int          outstanding;
@@ -67,6 +71,10 @@ module tdi_partner (
 
   initial begin
     credit_limit = 255;
+    settle = SETTLE;
+    rise_at_edge = 1'b0;
+    rise_pending = 1'b0;
+    fresh = 1'b0;
     credit_percent = 100;
     hold = 1'b0;
     send_percent = 100;
@@ -119,7 +127,15 @@ module tdi_partner (
     header_open = 1'b0;
   endtask
 
+  // A rise at an edge lands just after it, so that l1d samples it together
+  // with the grant made on that edge.
   task automatic set_up(logic value);
+    if (value && rise_at_edge) begin
+      @(negedge clk);
+      rise_pending = 1'b1;
+      @(posedge clk);
+      #(0.01);
+    end
     tdi_peer_up = value;
     in_reset = !value;
   endtask
@@ -131,6 +147,20 @@ module tdi_partner (
     repeat (cycles) @(posedge clk);
     #(offset_ns);
     set_up(1'b1);
+  endtask
+
+  task automatic short_reset(real length_ns);
+    info($sformatf("tdi: own reset for %.1f ns", length_ns));
+    set_up(1'b0);
+    #(length_ns);
+    set_up(1'b1);
+  endtask
+
+  // Credits and cells of an earlier link session no longer count.
+  task automatic start_session();
+    window = 0;
+    outstanding = 0;
+    fresh = 1'b1;
   endtask
 
   function automatic logic done();
@@ -228,6 +258,7 @@ module tdi_partner (
   // TDI_OUT SIDE
   always @(posedge clk) begin
     logic link_ok;
+    logic session;
     logic grant;
 
     link_ok = tdi_peer_up && tdi_link_up;
@@ -240,6 +271,7 @@ module tdi_partner (
       end
       up_count = 0;
     end else begin
+      if (!link_was_ok) start_session();
       up_count++;
     end
     link_was_ok = link_ok;
@@ -249,6 +281,13 @@ module tdi_partner (
       if (link_ok && !in_reset || window > 0) begin
         if (outstanding == 0) fail("tdi: tdi_out cell without a credit");
         else outstanding--;
+        // l1d drops the symbol in flight with the link, so a new session starts with a symbol
+        if (link_ok && !in_reset) begin
+          if (fresh && !tdi_out_symbol_start)
+            fail({"tdi: cell of a dropped link session after the link came up again: ",
+                  show({tdi_out_bad, tdi_out_set_start, tdi_out_frame_start, tdi_out_symbol_start, tdi_out_cell})});
+          fresh = 1'b0;
+        end
         cells_seen++;
         check_cell({tdi_out_bad, tdi_out_set_start, tdi_out_frame_start, tdi_out_symbol_start, tdi_out_cell});
       end else begin
@@ -260,8 +299,20 @@ module tdi_partner (
       if (window == 0) outstanding = 0;
     end
 
+    // peer-up rising on this edge opens the session in the same cycle
+    session = link_ok && !in_reset;
+    if (rise_pending) begin
+      rise_pending = 1'b0;
+      if (tdi_link_up) begin
+        start_session();
+        up_count = 1;
+        link_was_ok = 1'b1;
+        session = 1'b1;
+      end
+    end
+
     grant = 1'b0;
-    if (link_ok && !in_reset && up_count > SETTLE && !hold && outstanding < credit_limit)
+    if (session && up_count > settle && !hold && outstanding < credit_limit)
       grant = (credit_percent >= 100) || (draw(0, 99) < credit_percent);
     if (grant) outstanding++;
     tdi_out_credit <= grant || stray_credit;
