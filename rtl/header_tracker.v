@@ -74,12 +74,10 @@ module header_tracker (
     reg        in_set_start;
     reg        in_dmp_credit;
     reg        tdi_link;   // link state of the previous cycle
-    reg        dmp_link;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tdi_link <= 1'b0;
-            dmp_link <= 1'b0;
             in_valid <= 1'b0;
             in_cell <= 32'd0;
             in_frame_start <= 1'b0;
@@ -87,7 +85,6 @@ module header_tracker (
             in_dmp_credit <= 1'b0;
         end else begin
             tdi_link <= tdi_up;
-            dmp_link <= dmp_up;
             in_valid <= tdi_in_valid;
             in_cell <= tdi_in_cell;
             in_frame_start <= tdi_in_frame_start;
@@ -170,7 +167,7 @@ module header_tracker (
     wire        header_cell = header_first || (incoming && cell_state == HEADER);
     wire [4:0]  store_index = header_first ? 5'd0 : header_index;
     wire        payload_cell = incoming && cell_state == PAYLOAD;
-    wire        send = payload_cell && frame_selected && dmp_up && dmp_link;
+    wire        send = payload_cell && frame_selected && dmp_up;
 
     // DECISION
     wire        decision = tdi_link && cell_state == DECIDE && fh_done;
@@ -178,7 +175,7 @@ module header_tracker (
     wire [13:0] frame_length = frame_cells(fh_msg[8], fh_msg[11:9]);
     wire        header_good = decision && !header_bad;
     wire        header_error = decision && header_bad;
-    wire        selected = fh_msg[7:0] == set_plp_id && dmp_link;
+    wire        selected = fh_msg[7:0] == set_plp_id && dmp_up;
 
     reg  [2:0]  state_next;
 
@@ -233,7 +230,7 @@ module header_tracker (
                     payload_left <= payload_left - 1'b1;
                 if (send)
                     frame_first <= 1'b0;
-                if (!dmp_link)
+                if (!dmp_up)
                     frame_selected <= 1'b0;
             end
         end
@@ -384,7 +381,7 @@ module header_tracker (
             pay_reserve <= 1'b0;
         else if (header_good)
             pay_reserve <= selected;
-        else if (!dmp_link)
+        else if (!dmp_up)
             pay_reserve <= 1'b0;
     end
 
@@ -393,8 +390,11 @@ module header_tracker (
     // credit. Reservations go back to the free credits when their cells will not be sent.
     // The empty flag is formed from the current state and the late reserve alone, so that
     // no counter sum lies on the credit path.
+    // While the link is down the pool holds the credit of that cycle instead of zero. A
+    // partner may grant as it raises peer-up, which the synchronizer shows later, and it
+    // grants nothing while its peer-up is low, so such a credit is always a new one.
     wire       release_reserved = !tdi_link || header_error || new_set;
-    wire       credit_add = dmp_link && in_dmp_credit;
+    wire       credit_add = in_dmp_credit;
     wire       free_one = dmp_free == 8'd1;
     reg        dmp_empty_next;
 
@@ -414,10 +414,10 @@ module header_tracker (
             dmp_free <= 8'd0;
             dmp_reserved <= 4'd0;
             dmp_empty <= 1'b1;
-        end else if (!dmp_link) begin
-            dmp_free <= 8'd0;
+        end else if (!dmp_up) begin
+            dmp_free <= {7'd0, in_dmp_credit};
             dmp_reserved <= 4'd0;
-            dmp_empty <= 1'b1;
+            dmp_empty <= !in_dmp_credit;
         end else if (release_reserved) begin
             dmp_free <= dmp_free + {4'd0, dmp_reserved} + {7'd0, credit_add};
             dmp_reserved <= 4'd0;

@@ -215,6 +215,8 @@ end
 
 // CREDITS
 // The count takes each spent credit a cycle late, so the issue decision never feeds its adder.
+// While the link is down the count holds the credit of that cycle, since a partner may grant as it
+// raises peer-up, ahead of the synchronized link.
 wire credit_ok = (credit_count != 8'd0) && !((credit_count == 8'd1) && spent);
 wire beat_reads = (|beat_mask) && !flushing;
 wire write_due = write_left[0] && !write_left[1];
@@ -234,7 +236,7 @@ always @(posedge clk or negedge rst_n) begin
         credit_pulse <= fec_llr_credit;
         if (!fec_up) begin
             spent <= 1'b0;
-            credit_count <= 8'd0;
+            credit_count <= {7'd0, credit_pulse};
         end else begin
             spent <= issue;
             credit_count <= credit_count + {7'd0, credit_pulse} - {7'd0, spent};

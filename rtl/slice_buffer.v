@@ -345,8 +345,10 @@ module slice_buffer (
             read_sent        <= 12'd0;
             credits          <= 8'd0;
         end else begin
+            // A partner may grant as it raises peer-up, ahead of the synchronized
+            // link, so the credit of a down cycle is kept.
             if (!tdi_up) begin
-                credits <= 8'd0;
+                credits <= {7'd0, credit_in};
             end else begin
                 credits <= credits + {7'd0, credit_in} - {7'd0, read_fire};
             end
