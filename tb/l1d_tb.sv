@@ -332,6 +332,7 @@ module l1d_tb;
   // A netlist whose flops have a clock-to-Q delay drops the links only after
   // the reset synchronizer has switched, so a gate-level run sets this later.
   real         link_drop_ns;              // from rst_core_n falling to the link check
+  int          readout_cells;             // tdi_out cells of the symbol being read
 
   initial begin
     rst_core_n = 1'b0;
@@ -346,8 +347,12 @@ module l1d_tb;
     final_reached = 1'b0;
     seed = 32'h5eed_0001;
     link_drop_ns = 0.2;
+    readout_cells = 0;
     void'($value$plusargs("link_drop_ns=%f", link_drop_ns));
   end
+
+  always @(posedge clk_core)
+    if (tdi_out_valid) readout_cells <= tdi_out_symbol_start ? 1 : readout_cells + 1;
 
   function automatic real draw_ns(real low, real high);
     seed = next_random(seed);
@@ -700,6 +705,7 @@ module l1d_tb;
   //   csi             S1
   //   errors          refused headers and blocks, header errors, register map
   //   link_credits    first credits of every link at its link-up, small credits
+  //   tdi_drop_readout short tdi partner resets during a readout
 
   task automatic run_workload();
     play_case("workload");
@@ -949,6 +955,56 @@ module l1d_tb;
     core_reset(5);
     start_case();
     expect_traffic(60, 200, 60, 150_000, "credits after the core reset");
+  endtask
+
+  // SHORT TDI RESETS DURING A READOUT
+  // The tdi partner drops peer-up for 3 to 6 cycles at several points of a
+  // symbol's readout and grants its full credit from the first cycle up, the
+  // last time from the edge on which it raises peer-up. The full credit is 255
+  // and then 16. The symbol in flight is lost, and the next one must start
+  // with its first cell.
+  localparam int READOUT_DROPS = 6;
+
+  task automatic drops_in_readouts(output int done);
+    int waited;
+    int symbols;
+    real lengths [0:READOUT_DROPS-1];
+    int points [0:READOUT_DROPS-1];
+    lengths = '{3.0, 3.5, 4.0, 4.5, 6.0, 5.0};
+    points = '{40, 700, 1500, 2300, 2900, 3300};
+    done = 0;
+    for (int drop = 0; drop < READOUT_DROPS; drop++) begin
+      tdi.rise_at_edge = (drop == READOUT_DROPS - 1);
+      tdi.credit_limit = (drop < READOUT_DROPS / 2) ? 255 : 16;
+      `WAIT_FOR(tdi_out_valid && !tdi_out_symbol_start && readout_cells == points[drop] - 1, 200_000,
+                "tdi_out readout at the drop point")
+      symbols = tdi.symbols_seen;
+      #(draw_ns(0.2, period_ns - 0.2));
+      fork
+        tdi.short_reset(lengths[drop] * period_ns);
+        begin
+          wait (!tdi_peer_up);
+          dmp.loose = 1'b1;
+        end
+      join
+      `WAIT_FOR(tdi.symbols_seen > symbols, 200_000, "a tdi_out symbol after the reset")
+      done++;
+    end
+  endtask
+
+  // The case has a single frame mark on tdi_in, so the demapper stream ends
+  // at the first reset and is not waited for.
+  task automatic run_tdi_drop_readout();
+    int waited;
+    int drops;
+    open_case("workload");
+    start_case();
+    drops_in_readouts(drops);
+    `WAIT_FOR(eq.finished() && tdi.done() && fec.done(), 400_000, "the tdi_out stream through after the resets")
+    wait_cycles(2000);
+    check_links_up();
+    checks++;
+    if (drops != READOUT_DROPS) fail($sformatf("tdi_drop_readout: %0d of %0d resets made", drops, READOUT_DROPS));
   endtask
 
   `undef WAIT_FOR
@@ -1213,6 +1269,12 @@ module l1d_tb;
         fec.resync = 1'b1;
         dmp.resync = 1'b1;
       end
+      "tdi_drop_readout": begin
+        tdi.settle = 0;
+        tdi.resync = 1'b1;
+        fec.resync = 1'b1;
+        dmp.resync = 1'b1;
+      end
       default: ;
     endcase
   endtask
@@ -1248,6 +1310,7 @@ module l1d_tb;
       "csi":            run_csi();
       "errors":         run_errors();
       "link_credits":   run_link_credits();
+      "tdi_drop_readout": run_tdi_drop_readout();
       default:          fail({"unknown test ", test_name});
     endcase
     end_run();
