@@ -564,7 +564,7 @@ module slice_buffer (
             merged_3b4b      <= 32'd0;
             merged_5b        <= 32'd0;
         end else begin
-            pipe_valid       <= {pipe_valid[2:0], read_fire};
+            pipe_valid       <= tdi_up ? {pipe_valid[2:0], read_fire} : 4'd0;
             pipe_first       <= {pipe_first[2:0], read_first};
             pipe_frame_start <= {pipe_frame_start[2:0], read_first & read_frame_start};
             pipe_set_start   <= {pipe_set_start[2:0], read_first & read_set_start};
