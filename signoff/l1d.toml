@@ -98,3 +98,16 @@ reason = "Four-phase handshake between the ring node and the register bank. Each
 scheme = "qualified"
 from = ["u_ring_node.hold_addr", "u_ring_node.hold_wdata", "u_ring_node.hold_write", "u_reg_bank.rdata"]
 reason = "Held words, loaded only while their own side of the handshake is idle and read only after the synchronized req (core side) or ack (ring side) has risen."
+
+# PLANTED FAULTS
+[[fault]]
+name = "dmp_credit_lag"
+patch = "tests/faults/dmp_credit_lag.patch"
+command = "make sim SIM_ONLY=test=link_credits"
+says = "FAIL  test=link_credits"
+
+[[fault]]
+name = "tdi_pipe_session"
+patch = "tests/faults/tdi_pipe_session.patch"
+command = "make sim SIM_ONLY=test=tdi_drop_readout"
+says = "FAIL  test=tdi_drop_readout"
