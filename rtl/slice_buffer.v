@@ -353,8 +353,10 @@ module slice_buffer (
             read_sent        <= 12'd0;
             credits          <= 8'd0;
         end else begin
+            // A partner may grant as it raises peer-up, ahead of the synchronized
+            // link, so the credit of a down cycle is kept.
             if (!tdi_up) begin
-                credits <= 8'd0;
+                credits <= {7'd0, credit_in};
             end else begin
                 credits <= credits + {7'd0, credit_in} - {7'd0, read_fire};
             end
@@ -570,7 +572,7 @@ module slice_buffer (
             merged_3b4b      <= 32'd0;
             merged_5b        <= 32'd0;
         end else begin
-            pipe_valid       <= {pipe_valid[2:0], read_fire};
+            pipe_valid       <= tdi_up ? {pipe_valid[2:0], read_fire} : 4'd0;
             pipe_first       <= {pipe_first[2:0], read_first};
             pipe_frame_start <= {pipe_frame_start[2:0], read_first & read_frame_start};
             pipe_set_start   <= {pipe_set_start[2:0], read_first & read_set_start};

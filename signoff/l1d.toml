@@ -62,14 +62,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[extra_bench]]
 top = "l1d_tb"
 files = ["tb/l1d_tb_pkg.sv", "tb/eq_source.sv", "tb/tdi_partner.sv", "tb/fec_partner.sv", "tb/dmp_partner.sv", "tb/ring_master.sv", "tb/l1d_tb.sv", "tb/models/*.v"]
-plusargs = ["+test=reader_lag"]
-
-# PLANTED FAULTS
-[[fault]]
-name = "read_queue_two"
-patch = "tests/faults/read_queue_two.patch"
-command = "make sim SIM_ONLY=test=reader_lag"
-says = "FAIL  test=reader_lag"
+plusargs = ["+test=reader_lag", "+test=link_credits", "+test=tdi_drop_readout"]
 
 # SCAN
 [[inserted]]
@@ -105,3 +98,22 @@ reason = "Four-phase handshake between the ring node and the register bank. Each
 scheme = "qualified"
 from = ["u_ring_node.hold_addr", "u_ring_node.hold_wdata", "u_ring_node.hold_write", "u_reg_bank.rdata"]
 reason = "Held words, loaded only while their own side of the handshake is idle and read only after the synchronized req (core side) or ack (ring side) has risen."
+
+# PLANTED FAULTS
+[[fault]]
+name = "read_queue_two"
+patch = "tests/faults/read_queue_two.patch"
+command = "make sim SIM_ONLY=test=reader_lag"
+says = "FAIL  test=reader_lag"
+
+[[fault]]
+name = "dmp_credit_lag"
+patch = "tests/faults/dmp_credit_lag.patch"
+command = "make sim SIM_ONLY=test=link_credits"
+says = "FAIL  test=link_credits"
+
+[[fault]]
+name = "tdi_pipe_session"
+patch = "tests/faults/tdi_pipe_session.patch"
+command = "make sim SIM_ONLY=test=tdi_drop_readout"
+says = "FAIL  test=tdi_drop_readout"

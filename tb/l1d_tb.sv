@@ -332,6 +332,7 @@ module l1d_tb;
   // A netlist whose flops have a clock-to-Q delay drops the links only after
   // the reset synchronizer has switched, so a gate-level run sets this later.
   real         link_drop_ns;              // from rst_core_n falling to the link check
+  int          readout_cells;             // tdi_out cells of the symbol being read
 
   initial begin
     rst_core_n = 1'b0;
@@ -346,8 +347,12 @@ module l1d_tb;
     final_reached = 1'b0;
     seed = 32'h5eed_0001;
     link_drop_ns = 0.2;
+    readout_cells = 0;
     void'($value$plusargs("link_drop_ns=%f", link_drop_ns));
   end
+
+  always @(posedge clk_core)
+    if (tdi_out_valid) readout_cells <= tdi_out_symbol_start ? 1 : readout_cells + 1;
 
   function automatic real draw_ns(real low, real high);
     seed = next_random(seed);
@@ -700,6 +705,8 @@ module l1d_tb;
   //   reader_lag      slice overrun with four finished symbols waiting for the reader
   //   csi             S1
   //   errors          refused headers and blocks, header errors, register map
+  //   link_credits    first credits of every link at its link-up, small credits
+  //   tdi_drop_readout short tdi partner resets during a readout
 
   task automatic run_workload();
     play_case("workload");
@@ -1017,6 +1024,122 @@ module l1d_tb;
     if (fec.lost != 1) fail($sformatf("reset_partners: %0d L1 blocks lost, expected the one cut", fec.lost));
   endtask
 
+  // LINK CREDITS
+  // Every partner grants from the first cycle it sees the link up, and each
+  // one with a credit of 1 or 2, so that a credit lost at a link-up stops its
+  // link. The link-ups come from the core reset release and from partner
+  // resets, with peer-up rising between edges or on an edge together with
+  // the first grant.
+  task automatic partner_resets(logic at_edge, real offset_ns);
+    tdi.rise_at_edge = at_edge;
+    fec.rise_at_edge = at_edge;
+    dmp.rise_at_edge = at_edge;
+    fork
+      tdi.own_reset(4, offset_ns);
+      fec.own_reset(5, offset_ns + 2.3);
+      dmp.own_reset(6, offset_ns + 4.1);
+    join
+    wait_cycles(20);
+  endtask
+
+  // Each link must move within the limit, and one that does not is named.
+  task automatic expect_traffic(int tdi_cells, int fec_beats, int dmp_cells, int limit, string when);
+    int waited;
+    waited = 0;
+    while (!(tdi.cells_seen >= tdi_cells && fec.beats_total >= fec_beats && dmp.cells_seen >= dmp_cells)
+           && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    checks++;
+    if (tdi.cells_seen < tdi_cells)
+      fail($sformatf("%s: %0d tdi_out cells in %0d cycles, expected %0d", when, tdi.cells_seen, waited, tdi_cells));
+    if (fec.beats_total < fec_beats)
+      fail($sformatf("%s: %0d fec_llr beats in %0d cycles, expected %0d", when, fec.beats_total, waited, fec_beats));
+    if (dmp.cells_seen < dmp_cells)
+      fail($sformatf("%s: %0d dmp cells in %0d cycles, expected %0d", when, dmp.cells_seen, waited, dmp_cells));
+  endtask
+
+  task automatic run_link_credits();
+    int waited;
+    int frames;
+    open_case("base");
+
+    // partner resets before any traffic, then the case on credits of 1
+    partner_resets(1'b0, 3.7);
+    partner_resets(1'b1, 0.0);
+    start_case();
+    expect_traffic(60, 200, 60, 150_000, "credit of 1 after partner resets");
+    tdi.credit_limit = 2;
+    fec.credit_limit = 2;
+
+    // demapper resets in a frame, with credits of 1 and 2
+    for (int step = 0; step < 3; step++) begin
+      dmp.depth = (step == 0) ? 1 : 2;
+      dmp.rise_at_edge = (step == 2);
+      `WAIT_FOR(dmp_valid && !dmp_frame_start, 200_000, "dmp cells moving")
+      frames = dmp.frames_seen;
+      dmp.own_reset(3 + step, 1.3 + 3.1 * step);
+      `WAIT_FOR(dmp.frames_seen > frames, 200_000, "a dmp frame after a demapper reset")
+      wait_cycles(200);
+    end
+
+    // link-up by the core reset release, with the partners still granting at once
+    core_reset(5);
+    start_case();
+    expect_traffic(60, 200, 60, 150_000, "credits after the core reset");
+  endtask
+
+  // SHORT TDI RESETS DURING A READOUT
+  // The tdi partner drops peer-up for 3 to 6 cycles at several points of a
+  // symbol's readout and grants its full credit from the first cycle up, the
+  // last time from the edge on which it raises peer-up. The full credit is 255
+  // and then 16. The symbol in flight is lost, and the next one must start
+  // with its first cell.
+  localparam int READOUT_DROPS = 6;
+
+  task automatic drops_in_readouts(output int done);
+    int waited;
+    int symbols;
+    real lengths [0:READOUT_DROPS-1];
+    int points [0:READOUT_DROPS-1];
+    lengths = '{3.0, 3.5, 4.0, 4.5, 6.0, 5.0};
+    points = '{40, 700, 1500, 2300, 2900, 3300};
+    done = 0;
+    for (int drop = 0; drop < READOUT_DROPS; drop++) begin
+      tdi.rise_at_edge = (drop == READOUT_DROPS - 1);
+      tdi.credit_limit = (drop < READOUT_DROPS / 2) ? 255 : 16;
+      `WAIT_FOR(tdi_out_valid && !tdi_out_symbol_start && readout_cells == points[drop] - 1, 200_000,
+                "tdi_out readout at the drop point")
+      symbols = tdi.symbols_seen;
+      #(draw_ns(0.2, period_ns - 0.2));
+      fork
+        tdi.short_reset(lengths[drop] * period_ns);
+        begin
+          wait (!tdi_peer_up);
+          dmp.loose = 1'b1;
+        end
+      join
+      `WAIT_FOR(tdi.symbols_seen > symbols, 200_000, "a tdi_out symbol after the reset")
+      done++;
+    end
+  endtask
+
+  // The case has a single frame mark on tdi_in, so the demapper stream ends
+  // at the first reset and is not waited for.
+  task automatic run_tdi_drop_readout();
+    int waited;
+    int drops;
+    open_case("workload");
+    start_case();
+    drops_in_readouts(drops);
+    `WAIT_FOR(eq.finished() && tdi.done() && fec.done(), 400_000, "the tdi_out stream through after the resets")
+    wait_cycles(2000);
+    check_links_up();
+    checks++;
+    if (drops != READOUT_DROPS) fail($sformatf("tdi_drop_readout: %0d of %0d resets made", drops, READOUT_DROPS));
+  endtask
+
   `undef WAIT_FOR
 
   // RING RESETS
@@ -1273,6 +1396,23 @@ module l1d_tb;
         tdi.credit_limit = 1;
         tdi.allow_overrun = 1'b1;
       end
+      "link_credits": begin
+        tdi.settle = 0;
+        fec.settle = 0;
+        dmp.settle = 0;
+        tdi.credit_limit = 1;
+        fec.credit_limit = 1;
+        dmp.depth = 1;
+        tdi.resync = 1'b1;
+        fec.resync = 1'b1;
+        dmp.resync = 1'b1;
+      end
+      "tdi_drop_readout": begin
+        tdi.settle = 0;
+        tdi.resync = 1'b1;
+        fec.resync = 1'b1;
+        dmp.resync = 1'b1;
+      end
       default: ;
     endcase
   endtask
@@ -1308,6 +1448,8 @@ module l1d_tb;
       "csi":            run_csi();
       "errors":         run_errors();
       "reader_lag":     run_reader_lag();
+      "link_credits":   run_link_credits();
+      "tdi_drop_readout": run_tdi_drop_readout();
       default:          fail({"unknown test ", test_name});
     endcase
     end_run();
