@@ -455,4 +455,58 @@ def noise():
     return case
 
 
-ALL = [base, workload, slice_narrow, slice_notch, tables_max, l1_change, csi, errors, noise]
+# SET CHANGES WITHIN THE DE-INTERLEAVER'S DELAY
+
+# Three PLPs of one slice, each FEC frame 1,382 cells with its header.
+SET_PLPS = [Plp(21, 0, 0, 4, 2, 0), Plp(22, 1382, 0, 4, 3, 0), Plp(23, 2764, 0, 4, 4, 0)]
+
+
+def _set_frames(plps):
+    return [("frame", plp.plp_id, plp.fec_type, plp.mod, plp.cod) for plp in plps]
+
+
+def set_changes():
+    case = Case("set_changes", 909, 12000, 3, 22)
+    tables = Tables(guard_interval=0, frame_length=64, change_counter=0x30)
+    tables.slices = [Slice(3, 12240, 14160, SET_PLPS)]
+    padding = case.padding(tables, 120)
+
+    # SEL_PLP moves after every block, so the sets of PLPs 22, 23, 21 and 22
+    # are taken at data symbols 2 to 5, one a C2 frame. The bench returns each
+    # set mark 100,000 to 140,000 cycles after it left, by which time up to
+    # three sets wait for their marks. The fifth block's set is never taken.
+    case.frames = [Frame(tables, 1, padding=padding) for _ in range(5)]
+    case.register_writes = {1: {"sel_plp": 23}, 2: {"sel_plp": 21}, 3: {"sel_plp": 22}, 4: {"sel_plp": 23}}
+    case.payload_sent_whole = False
+    for _ in range(4):
+        case.tdi.segment(_set_frames(SET_PLPS), set_start=True)
+    return case
+
+
+# A SET MARK LOST IN THE PARTNER'S RESET
+
+def set_mark_lost():
+    case = Case("set_mark_lost", 910, 12000, 3, 21)
+    tables = Tables(guard_interval=0, frame_length=64, change_counter=0x31)
+    plps = SET_PLPS[:2]
+    tables.slices = [Slice(3, 12240, 14160, plps)]
+    padding = case.padding(tables, 120)
+
+    # PLP 21's set is taken at data symbol 1 of the first frame and PLP 22's at
+    # data symbol 1 of the second. The first frame's four data symbols let the
+    # first set mark return before the second set is offered. The bench resets
+    # the tdi partner after the second set mark has left, so it never returns,
+    # and PLP 22's frames follow on tdi_in without one.
+    case.frames = [Frame(tables, 4, padding=padding), Frame(tables, 2, padding=padding),
+                   Frame(tables, 1, padding=padding)]
+    case.register_writes = {1: {"sel_plp": 22}}
+    case.payload_sent_whole = False
+    case.tdi.segment(_set_frames(plps) * 2, set_start=True)
+    case.tdi.partner_reset(1)
+    case.tdi.segment(_set_frames(plps) * 2)
+    case.tdi.segment(_set_frames(plps) * 2)
+    return case
+
+
+ALL = [base, workload, slice_narrow, slice_notch, tables_max, l1_change, csi, errors, noise, set_changes,
+       set_mark_lost]

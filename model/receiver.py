@@ -80,9 +80,12 @@ class TdiCell:
     frame_start: int = 0
     set_start: int = 0
     header_last: int = 0
+    after_reset: int = 0    # the partner's reset comes first
+    lost_marks: int = 0     # set marks lost in that reset
 
     def word(self):
-        return (self.header_last << 34) | (self.set_start << 33) | (self.frame_start << 32) | self.cell
+        return ((self.after_reset << 35) | (self.header_last << 34) | (self.set_start << 33)
+                | (self.frame_start << 32) | self.cell)
 
 
 @dataclass
@@ -466,6 +469,13 @@ class Receiver:
         payload_left = 0
         frame = None
         for position, cell in enumerate(cells):
+            if cell.after_reset:
+                # The link drop unlocks the tracker, and the sets of the lost marks are taken at once.
+                for _ in range(cell.lost_marks):
+                    self.tracker_set = next(takeovers, None)
+                    if self.tracker_set is None:
+                        raise ValueError("tdi_in reset before cell %d loses a set mark never sent" % position)
+                self.tracker_locked = False
             if cell.set_start:
                 self.tracker_set = next(takeovers, None)
                 if self.tracker_set is None:

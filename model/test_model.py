@@ -289,6 +289,21 @@ class Cases(unittest.TestCase):
         self.assertEqual(model.header_count, 1)
         self.assertFalse(model.tracker_locked)
 
+    def test_set_changes_take_each_set_at_its_own_mark(self):
+        case = cases.set_changes()
+        _, model = l1d_model.run_case(case)
+        self.assertEqual([active.plp_id for active in model.set_takeovers], [22, 23, 21, 22])
+        self.assertEqual([cell.cod for cell in model.dmp if cell.frame_start], [3, 4, 2, 3])
+
+    def test_partner_reset_takes_the_set_of_the_lost_mark(self):
+        case = cases.set_mark_lost()
+        _, model = l1d_model.run_case(case)
+        self.assertEqual([cell.cod for cell in model.dmp if cell.frame_start], [2, 2, 3, 3, 3, 3])
+        lost = next(cell for cell in case.tdi.cells if cell.after_reset)
+        lost.lost_marks = 2
+        with self.assertRaises(ValueError):
+            model.run_tdi(case.tdi.cells)
+
     def test_notch_move_check_fails_on_a_mapping_with_the_new_notch(self):
         case = cases.l1_change()
         _, model = l1d_model.run_case(case)

@@ -205,6 +205,7 @@ class TdiBuilder:
         self.level = level
         self.cells = []
         self.sent_payload = []      # (plp_id, mod, cod, fec_type, words)
+        self._reset = None
 
     def _next_marks(self):
         marks = self._marks
@@ -214,6 +215,14 @@ class TdiBuilder:
     def _put(self, word):
         frame_start, set_start = self._next_marks()
         self.cells.append(TdiCell(word, frame_start, set_start))
+        if self._reset is not None:
+            self.cells[-1].after_reset = 1
+            self.cells[-1].lost_marks = self._reset
+            self._reset = None
+
+    def partner_reset(self, lost_marks):
+        """The partner's reset before the next cell, losing the given number of set marks."""
+        self._reset = lost_marks
 
     def header(self, message):
         for re, im in reed_muller.header_cells(message, self.level):

@@ -58,6 +58,12 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "The SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit meets. The SDC holds these pins to 0.5 ns, the limit that the same view gives its other inputs, and their setup and hold tables do not depend on slew."
 
+# RUNS BEYOND THE TWELVE
+[[extra_bench]]
+top = "l1d_tb"
+files = ["tb/l1d_tb_pkg.sv", "tb/eq_source.sv", "tb/tdi_partner.sv", "tb/fec_partner.sv", "tb/dmp_partner.sv", "tb/ring_master.sv", "tb/l1d_tb.sv", "tb/models/*.v"]
+plusargs = ["+test=set_changes", "+test=set_mark_lost"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -699,6 +699,8 @@ module l1d_tb;
   //   conflict        S5, slice overrun
   //   csi             S1
   //   errors          refused headers and blocks, header errors, register map
+  //   set_changes     a set change every C2 frame, up to three sets waiting for their marks
+  //   set_mark_lost   a set mark lost in a tdi partner reset
 
   task automatic run_workload();
     play_case("workload");
@@ -882,6 +884,33 @@ module l1d_tb;
     check_links_up();
     checks++;
     if (fec.lost != 1) fail($sformatf("reset_partners: %0d L1 blocks lost, expected the one cut", fec.lost));
+  endtask
+
+  // SET MARKS
+  task automatic run_set_changes();
+    play_case("set_changes");
+    info($sformatf("set_changes: up to %0d set marks in the de-interleaver at once", tdi.most_marks_out));
+    checks++;
+    if (tdi.most_marks_out < 2) fail("set_changes: never two set marks in the de-interleaver at once");
+  endtask
+
+  // The partner resets once the second set mark has left on tdi_out and every
+  // tdi_in cell before the reset has been taken.
+  task automatic reset_after_second_set_mark();
+    int waited;
+    `WAIT_FOR(tdi.set_starts_seen >= 2 && tdi.next_in <= tdi_count && tdi_vec[tdi.next_in][35], 600_000,
+              "second set mark sent and the tdi_in cells before the reset taken")
+    wait_cycles(200);
+    tdi.own_reset(int'(draw_ns(20.0, 400.0)), draw_ns(0.5, period_ns - 0.5));
+  endtask
+
+  task automatic run_set_mark_lost();
+    fork
+      reset_after_second_set_mark();
+    join_none
+    play_case("set_mark_lost");
+    checks++;
+    if (tdi.own_resets != 1) fail($sformatf("set_mark_lost: %0d tdi partner resets, expected 1", tdi.own_resets));
   endtask
 
   `undef WAIT_FOR
@@ -1131,6 +1160,17 @@ module l1d_tb;
         fec.resync = 1'b1;
         dmp.resync = 1'b1;
       end
+      "set_changes": begin
+        tdi.return_min = 100_000;
+        tdi.return_max = 140_000;
+        // The last set mark is held after the equalizer stream has ended.
+        idle_limit = 200_000;
+      end
+      "set_mark_lost": begin
+        tdi.return_min = 60_000;
+        tdi.return_max = 70_000;
+        tdi.resync = 1'b1;
+      end
       "conflict": begin
         tdi.credit_percent = 35;
         tdi.credit_limit = 3;
@@ -1169,6 +1209,8 @@ module l1d_tb;
       "conflict":       run_conflict();
       "csi":            run_csi();
       "errors":         run_errors();
+      "set_changes":    run_set_changes();
+      "set_mark_lost":  run_set_mark_lost();
       default:          fail({"unknown test ", test_name});
     endcase
     end_run();

@@ -29,6 +29,8 @@ module tdi_partner (
   logic        allow_overrun;             // cells marked bad after an overrun are accepted
   logic        resync;                    // after our reset the stream may resume at a later symbol
   int          supersede_symbols;         // symbols from the start that may leave superseded
+  int          return_min;                // cycles from a set mark on tdi_out to its return, when above 0
+  int          return_max;
   int unsigned seed;
   int unsigned seed_in;
 
@@ -52,6 +54,10 @@ module tdi_partner (
   int          extra_bad;
   int          next_in;                   // next tdi_vec word to send
   int          set_starts_sent;
+  longint      set_returns[$];            // earliest cycle for each set mark's return
+  int          most_marks_out;            // set marks sent on tdi_out and not yet returned
+  int          own_resets;
+  int          resets_passed;             // tdi.hex cells that waited for a reset
   int          in_credits;
   int          max_in_credits;
   int          in_credit_pulses;
@@ -73,6 +79,8 @@ module tdi_partner (
     allow_overrun = 1'b0;
     resync = 1'b0;
     supersede_symbols = 1 << 30;
+    return_min = 0;
+    return_max = 0;
     seed = 32'h07d1_0001;
     seed_in = 32'h07d1_0002;
     in_cycle = 0;
@@ -114,6 +122,10 @@ module tdi_partner (
     extra_bad = 0;
     next_in = 1;
     set_starts_sent = 0;
+    set_returns.delete();
+    most_marks_out = 0;
+    own_resets = 0;
+    resets_passed = 0;
     in_sent = 0;
     in_credit_pulses = 0;
     header_open = 1'b0;
@@ -128,6 +140,7 @@ module tdi_partner (
     #(offset_ns);
     info($sformatf("tdi: own reset for %0d cycles", cycles));
     set_up(1'b0);
+    own_resets++;
     repeat (cycles) @(posedge clk);
     #(offset_ns);
     set_up(1'b1);
@@ -135,6 +148,11 @@ module tdi_partner (
 
   function automatic logic done();
     return expected > tdo_count && next_in > tdi_count;
+  endfunction
+
+  // The next set mark on tdi_in has been held as long as the de-interleaver holds it.
+  function automatic logic set_returned();
+    return set_starts_sent >= set_returns.size() || in_cycle >= set_returns[set_starts_sent];
   endfunction
 
   function automatic int draw(int low, int high);
@@ -251,6 +269,8 @@ module tdi_partner (
         else outstanding--;
         cells_seen++;
         check_cell({tdi_out_bad, tdi_out_set_start, tdi_out_frame_start, tdi_out_symbol_start, tdi_out_cell});
+        if (tdi_out_set_start && return_max > 0) set_returns.push_back(in_cycle + draw(return_min, return_max));
+        if (set_starts_seen - set_starts_sent > most_marks_out) most_marks_out = set_starts_seen - set_starts_sent;
       end else begin
         fail("tdi: tdi_out cell while the link is down");
       end
@@ -310,13 +330,15 @@ module tdi_partner (
     header_mark        <= 1'b0;
     if (link_ok && !in_reset && in_up_count > SETTLE && in_credits > 0 && next_in <= tdi_count) begin
       word = tdi_vec[next_in];
-      if ((!word[33] || set_starts_seen > set_starts_sent) && (send_percent >= 100 || draw_in(0, 99) < send_percent)) begin
+      if ((!word[33] || set_starts_seen > set_starts_sent && set_returned()) && (!word[35] || own_resets > resets_passed)
+          && (send_percent >= 100 || draw_in(0, 99) < send_percent)) begin
         tdi_in_valid       <= 1'b1;
         tdi_in_cell        <= word[31:0];
         tdi_in_frame_start <= word[32];
         tdi_in_set_start   <= word[33];
         header_mark        <= word[34];
         if (word[33]) set_starts_sent++;
+        if (word[35]) resets_passed++;
         in_credits--;
         next_in++;
       end
