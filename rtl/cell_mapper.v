@@ -43,6 +43,8 @@ module cell_mapper (
     output reg  [1:0]   sb_mode,         // 0: 1024, 1: 2048, 2: 4096
     output reg          sb_frame_start,
     output reg          sb_set_start,
+    output reg  [7:0]   sb_plp_id,       // of the set in use
+    output reg  [13:0]  sb_plp_start,
     output reg          sb_valid,
     output reg  [31:0]  sb_cell,
     output reg          sb_noise
@@ -217,8 +219,10 @@ module cell_mapper (
 
     // SHADOW SET
     // The 41 words of a set shift through the shadow, and each is compared
-    // with the word of the previous set that falls out. Notch count, frame
-    // length, PLP_START and PLP_ID sit above bit 528 for that comparison only.
+    // with the word of the previous set that falls out. Notch count and frame
+    // length sit above bit 528 for that comparison only. PLP_START and PLP_ID
+    // also go with the set in use, so that the tracker queues each set mark
+    // with the set it was mapped under.
     wire        shadow_shift = (set_op == SET_WORD);
     wire        shadow_check = (set_op == SET_CHECK);
     wire        shadow_fresh = shadow_differs | shadow_dirty | ~shadow_valid;
@@ -308,6 +312,8 @@ module cell_mapper (
             set_count2      <= 12'd0;
             set_count3      <= 12'd0;
             set_dx          <= 1'b0;
+            sb_plp_id       <= 8'd0;
+            sb_plp_start    <= 14'd0;
         end else begin
             set_valid       <= shadow_valid;
             set_notches     <= shadow[447:0];
@@ -318,6 +324,8 @@ module cell_mapper (
             set_count2      <= shadow[515:504];
             set_count3      <= shadow[527:516];
             set_dx          <= shadow[528];
+            sb_plp_id       <= shadow[567:560];
+            sb_plp_start    <= shadow[559:546];
         end
     end
 

@@ -23,9 +23,10 @@ module header_tracker (
     output reg  [2:0]  dmp_cod,
     output reg         dmp_fec_type,
 
-    // active set delivery from the parser
-    input  wire [2:0]  set_op,
-    input  wire [13:0] set_word,
+    // set marks leaving the mapper
+    input  wire        mark_sent,
+    input  wire [7:0]  mark_plp_id,
+    input  wire [13:0] mark_plp_start,
 
     // FEC-frame store of the decoder
     output reg         fh_clear,
@@ -47,10 +48,6 @@ module header_tracker (
     localparam [2:0] HEADER  = 3'd2;
     localparam [2:0] DECIDE  = 3'd3;   // header stored, waiting for the decoder
     localparam [2:0] PAYLOAD = 3'd4;
-
-    localparam [2:0] SET_WORD  = 3'd1;
-    localparam [2:0] SET_DROP  = 3'd4;
-    localparam [2:0] SET_OFFER = 3'd5;
 
     // Payload cells of an FEC frame by PLP_FEC_TYPE and PLP_MOD.
     function [13:0] frame_cells;
@@ -97,54 +94,60 @@ module header_tracker (
     end
 
     // ACTIVE SET
-    // An offered set waits here until its first cell returns with the set mark.
-    // PLP_ID is the last word of a delivery, and the offer that follows a
-    // delivery carries PLP_START.
-    reg  [7:0] word_plp_id;
-    reg        offer_pending;
-    reg        offer_valid;
-    reg [7:0]  offer_plp_id;
-    reg [13:0] offer_plp_start;
-    reg        set_valid;
-    reg [7:0]  set_plp_id;
-    reg [13:0] set_plp_start;
+    // Every set mark that leaves the mapper queues the set it was mapped under,
+    // and every mark that returns takes the oldest. A fifth mark replaces the
+    // newest set.
+    reg  [2:0]  waiting;         // sets queued, at most four
+    reg  [87:0] queue;           // {PLP_ID, PLP_START} of each, oldest in [21:0]
+    reg         set_valid;
+    reg  [7:0]  set_plp_id;
+    reg  [13:0] set_plp_start;
+    reg  [21:0] taken_set;
+    reg  [87:0] queue_next;
 
-    wire        offer_new = (set_op == SET_OFFER);
-    wire        offer_drop = (set_op == SET_DROP);
     wire        incoming = in_valid && tdi_link;
     wire        new_set = incoming && in_set_start;
-    wire        take_offer = new_set && offer_pending;
-    wire        use_valid = take_offer ? offer_valid : set_valid;
+    wire        take_offer = new_set && waiting != 3'd0;
+    wire [2:0]  taken = {2'd0, take_offer};
+    wire [2:0]  kept = waiting - taken;
+    wire [13:0] offer_plp_start = queue[13:0];
+    wire        use_valid = take_offer || set_valid;
     wire [13:0] use_plp_start = take_offer ? offer_plp_start : set_plp_start;
+
+    always @(*) begin
+        case (taken)
+            3'd2:    taken_set = queue[43:22];
+            3'd3:    taken_set = queue[65:44];
+            3'd4:    taken_set = queue[87:66];
+            default: taken_set = queue[21:0];
+        endcase
+
+        queue_next = queue >> (22 * taken);
+        if (mark_sent) begin
+            case (kept)
+                3'd0:    queue_next[21:0] = {mark_plp_id, mark_plp_start};
+                3'd1:    queue_next[43:22] = {mark_plp_id, mark_plp_start};
+                3'd2:    queue_next[65:44] = {mark_plp_id, mark_plp_start};
+                default: queue_next[87:66] = {mark_plp_id, mark_plp_start};
+            endcase
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_plp_id <= 8'd0;
-            offer_pending <= 1'b0;
-            offer_valid <= 1'b0;
-            offer_plp_id <= 8'd0;
-            offer_plp_start <= 14'd0;
+            waiting <= 3'd0;
+            queue <= 88'd0;
             set_valid <= 1'b0;
             set_plp_id <= 8'd0;
             set_plp_start <= 14'd0;
         end else begin
-            if (take_offer) begin
-                set_valid <= offer_valid;
-                set_plp_id <= offer_plp_id;
-                set_plp_start <= offer_plp_start;
+            if (taken != 3'd0) begin
+                set_valid <= 1'b1;
+                set_plp_id <= taken_set[21:14];
+                set_plp_start <= taken_set[13:0];
             end
-            if (offer_new) begin
-                offer_plp_id <= word_plp_id;
-                offer_plp_start <= set_word;
-            end
-            if (set_op == SET_WORD)
-                word_plp_id <= set_word[7:0];
-            if (offer_new || offer_drop) begin
-                offer_pending <= 1'b1;
-                offer_valid <= offer_new;
-            end else if (take_offer) begin
-                offer_pending <= 1'b0;
-            end
+            queue <= queue_next;
+            waiting <= kept + {2'd0, mark_sent && kept != 3'd4};
         end
     end
 

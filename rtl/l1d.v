@@ -185,6 +185,8 @@ module l1d #(
     wire [1:0]   sb_mode;
     wire         sb_frame_start;
     wire         sb_set_start;
+    wire [7:0]   sb_plp_id;
+    wire [13:0]  sb_plp_start;
     wire         sb_valid;
     wire [31:0]  sb_cell;
     wire         sb_noise;
@@ -256,6 +258,8 @@ module l1d #(
         .sb_mode          (sb_mode),
         .sb_frame_start   (sb_frame_start),
         .sb_set_start     (sb_set_start),
+        .sb_plp_id        (sb_plp_id),
+        .sb_plp_start     (sb_plp_start),
         .sb_valid         (sb_valid),
         .sb_cell          (sb_cell),
         .sb_noise         (sb_noise)
@@ -377,8 +381,9 @@ module l1d #(
         .dmp_mod            (dmp_mod),
         .dmp_cod            (dmp_cod),
         .dmp_fec_type       (dmp_fec_type),
-        .set_op             (set_op),
-        .set_word           (set_word),
+        .mark_sent          (sb_set_start),
+        .mark_plp_id        (sb_plp_id),
+        .mark_plp_start     (sb_plp_start),
         .fh_clear           (fh_clear),
         .fh_valid           (fh_valid),
         .fh_index           (fh_index),
