@@ -23,10 +23,11 @@ module header_tracker (
     output reg  [2:0]  dmp_cod,
     output reg         dmp_fec_type,
 
-    // set marks leaving the mapper
+    // set marks leaving the mapper, and those still in the slice buffer
     input  wire        mark_sent,
     input  wire [7:0]  mark_plp_id,
     input  wire [13:0] mark_plp_start,
+    input  wire [1:0]  marks_ahead,
 
     // FEC-frame store of the decoder
     output reg         fh_clear,
@@ -95,8 +96,9 @@ module header_tracker (
 
     // ACTIVE SET
     // Every set mark that leaves the mapper queues the set it was mapped under,
-    // and every mark that returns takes the oldest. A fifth mark replaces the
-    // newest set.
+    // and every mark that returns takes the oldest. While the tdi link is down the
+    // marks in flight are lost, so all but the sets of the marks still ahead in
+    // the slice buffer are taken at once. A fifth mark replaces the newest set.
     reg  [2:0]  waiting;         // sets queued, at most four
     reg  [87:0] queue;           // {PLP_ID, PLP_START} of each, oldest in [21:0]
     reg         set_valid;
@@ -108,7 +110,8 @@ module header_tracker (
     wire        incoming = in_valid && tdi_link;
     wire        new_set = incoming && in_set_start;
     wire        take_offer = new_set && waiting != 3'd0;
-    wire [2:0]  taken = {2'd0, take_offer};
+    wire        marks_lost = !tdi_link && waiting > {1'b0, marks_ahead};
+    wire [2:0]  taken = take_offer ? 3'd1 : marks_lost ? waiting - {1'b0, marks_ahead} : 3'd0;
     wire [2:0]  kept = waiting - taken;
     wire [13:0] offer_plp_start = queue[13:0];
     wire        use_valid = take_offer || set_valid;

@@ -187,6 +187,7 @@ module l1d #(
     wire         sb_set_start;
     wire [7:0]   sb_plp_id;
     wire [13:0]  sb_plp_start;
+    wire [1:0]   sb_marks_ahead;
     wire         sb_valid;
     wire [31:0]  sb_cell;
     wire         sb_noise;
@@ -352,6 +353,7 @@ module l1d #(
         .sb_valid             (sb_valid),
         .sb_cell              (sb_cell),
         .sb_noise             (sb_noise),
+        .sb_marks_ahead       (sb_marks_ahead),
         .tdi_up               (tdi_up),
         .tdi_out_credit       (tdi_out_credit),
         .tdi_out_valid        (tdi_out_valid),
@@ -384,6 +386,7 @@ module l1d #(
         .mark_sent          (sb_set_start),
         .mark_plp_id        (sb_plp_id),
         .mark_plp_start     (sb_plp_start),
+        .marks_ahead        (sb_marks_ahead),
         .fh_clear           (fh_clear),
         .fh_valid           (fh_valid),
         .fh_index           (fh_index),

@@ -13,6 +13,7 @@ module slice_buffer (
     input  wire         sb_valid,
     input  wire [31:0]  sb_cell,
     input  wire         sb_noise,
+    output wire [1:0]   sb_marks_ahead,  // set-marked symbols not yet handed to the read queue
 
     input  wire         tdi_up,
     input  wire         tdi_out_credit,
@@ -79,6 +80,8 @@ module slice_buffer (
     wire        start_fire = token_fire & token_start;
     wire        push = write_active & (write_done | (token_fire & token_end));
     wire        start_interleaved = ~take_fire & parity;
+
+    assign sb_marks_ahead = {1'b0, token_valid & token_start & token_set_start} + {1'b0, write_active & write_set_start};
 
     slice_order u_write_order (
         .clk         (clk),
