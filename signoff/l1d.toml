@@ -98,3 +98,16 @@ reason = "Four-phase handshake between the ring node and the register bank. Each
 scheme = "qualified"
 from = ["u_ring_node.hold_addr", "u_ring_node.hold_wdata", "u_ring_node.hold_write", "u_reg_bank.rdata"]
 reason = "Held words, loaded only while their own side of the handshake is idle and read only after the synchronized req (core side) or ack (ring side) has risen."
+
+# PLANTED FAULTS
+[[fault]]
+name = "set_queue_one"
+patch = "tests/faults/set_queue_one.patch"
+command = "make sim SIM_ONLY=test=set_changes"
+says = "FAIL  test=set_changes"
+
+[[fault]]
+name = "set_mark_lost_kept"
+patch = "tests/faults/set_mark_lost_kept.patch"
+command = "make sim SIM_ONLY=test=set_mark_lost"
+says = "FAIL  test=set_mark_lost"
