@@ -699,8 +699,6 @@ module l1d_tb;
   //   conflict        S5, slice overrun
   //   csi             S1
   //   errors          refused headers and blocks, header errors, register map
-  //   set_changes     a set change every C2 frame, up to three sets waiting for their marks
-  //   set_mark_lost   a set mark lost in a tdi partner reset
 
   task automatic run_workload();
     play_case("workload");
@@ -887,6 +885,9 @@ module l1d_tb;
   endtask
 
   // SET MARKS
+  // set_changes changes the set every C2 frame, with up to three set marks in
+  // the de-interleaver at once, and set_mark_lost loses one in a tdi partner
+  // reset. Both are listed in the sign-off configuration beyond the twelve.
   task automatic run_set_changes();
     play_case("set_changes");
     info($sformatf("set_changes: up to %0d set marks in the de-interleaver at once", tdi.most_marks_out));
