@@ -508,5 +508,24 @@ def set_mark_lost():
     return case
 
 
+def set_mark_ahead():
+    case = Case("set_mark_ahead", 911, 12000, 3, 22)
+    tables = Tables(guard_interval=0, frame_length=64, change_counter=0x32)
+    tables.slices = [Slice(3, 12240, 14160, SET_PLPS)]
+    padding = case.padding(tables, 120)
+
+    # As in set_changes, the sets of PLPs 22, 23, 21 and 22 are taken at data
+    # symbols 2 to 5. The bench resets the tdi partner while data symbol 3, the
+    # first under PLP 23's set, is written. PLP 22's set mark is lost in the
+    # partner, and PLP 23's leaves after the reset, so its set waits on.
+    case.frames = [Frame(tables, 1, padding=padding) for _ in range(5)]
+    case.register_writes = {1: {"sel_plp": 23}, 2: {"sel_plp": 21}, 3: {"sel_plp": 22}, 4: {"sel_plp": 23}}
+    case.payload_sent_whole = False
+    case.tdi.partner_reset(1)
+    for _ in range(3):
+        case.tdi.segment(_set_frames(SET_PLPS), set_start=True)
+    return case
+
+
 ALL = [base, workload, slice_narrow, slice_notch, tables_max, l1_change, csi, errors, noise, set_changes,
-       set_mark_lost]
+       set_mark_lost, set_mark_ahead]

@@ -304,6 +304,11 @@ class Cases(unittest.TestCase):
         with self.assertRaises(ValueError):
             model.run_tdi(case.tdi.cells)
 
+    def test_set_mark_ahead_of_a_partner_reset_returns(self):
+        case = cases.set_mark_ahead()
+        _, model = l1d_model.run_case(case)
+        self.assertEqual([cell.cod for cell in model.dmp if cell.frame_start], [4, 2, 3])
+
     def test_notch_move_check_fails_on_a_mapping_with_the_new_notch(self):
         case = cases.l1_change()
         _, model = l1d_model.run_case(case)

@@ -62,7 +62,7 @@ reason = "The SRAM view limits address and mask slew to 0.04 ns, which no cell o
 [[extra_bench]]
 top = "l1d_tb"
 files = ["tb/l1d_tb_pkg.sv", "tb/eq_source.sv", "tb/tdi_partner.sv", "tb/fec_partner.sv", "tb/dmp_partner.sv", "tb/ring_master.sv", "tb/l1d_tb.sv", "tb/models/*.v"]
-plusargs = ["+test=set_changes", "+test=set_mark_lost"]
+plusargs = ["+test=set_changes", "+test=set_mark_lost", "+test=set_mark_ahead"]
 
 # SCAN
 [[inserted]]

@@ -887,7 +887,9 @@ module l1d_tb;
   // SET MARKS
   // set_changes changes the set every C2 frame, with up to three set marks in
   // the de-interleaver at once, and set_mark_lost loses one in a tdi partner
-  // reset. Both are listed in the sign-off configuration beyond the twelve.
+  // reset. set_mark_ahead resets the partner while the first symbol under a new
+  // set is written, so one set mark is lost and the next one still returns.
+  // All three are listed in the sign-off configuration beyond the twelve.
   task automatic run_set_changes();
     play_case("set_changes");
     info($sformatf("set_changes: up to %0d set marks in the de-interleaver at once", tdi.most_marks_out));
@@ -912,6 +914,25 @@ module l1d_tb;
     play_case("set_mark_lost");
     checks++;
     if (tdi.own_resets != 1) fail($sformatf("set_mark_lost: %0d tdi partner resets, expected 1", tdi.own_resets));
+  endtask
+
+  // Bin 1000 lies inside the slice of data symbol 3.
+  task automatic reset_while_writing();
+    int waited;
+    `WAIT_FOR(tdi.set_starts_seen >= 1 && eq.data_symbols_started >= 3 && eq.last_bin >= 1000, 600_000,
+              "data symbol 3 written into its slice")
+    tdi.own_reset(int'(draw_ns(20.0, 400.0)), draw_ns(0.5, period_ns - 0.5));
+  endtask
+
+  task automatic run_set_mark_ahead();
+    fork
+      reset_while_writing();
+    join_none
+    play_case("set_mark_ahead");
+    checks++;
+    if (tdi.own_resets != 1) fail($sformatf("set_mark_ahead: %0d tdi partner resets, expected 1", tdi.own_resets));
+    checks++;
+    if (tdi.set_starts_lost != 1) fail($sformatf("set_mark_ahead: %0d set marks lost, expected 1", tdi.set_starts_lost));
   endtask
 
   `undef WAIT_FOR
@@ -1167,6 +1188,12 @@ module l1d_tb;
         // The last set mark is held after the equalizer stream has ended.
         idle_limit = 200_000;
       end
+      "set_mark_ahead": begin
+        tdi.return_min = 100_000;
+        tdi.return_max = 140_000;
+        tdi.resync = 1'b1;
+        idle_limit = 200_000;
+      end
       "set_mark_lost": begin
         tdi.return_min = 60_000;
         tdi.return_max = 70_000;
@@ -1212,6 +1239,7 @@ module l1d_tb;
       "errors":         run_errors();
       "set_changes":    run_set_changes();
       "set_mark_lost":  run_set_mark_lost();
+      "set_mark_ahead": run_set_mark_ahead();
       default:          fail({"unknown test ", test_name});
     endcase
     end_run();

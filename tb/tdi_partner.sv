@@ -57,6 +57,7 @@ module tdi_partner (
   longint      set_returns[$];            // earliest cycle for each set mark's return
   int          most_marks_out;            // set marks sent on tdi_out and not yet returned
   int          own_resets;
+  int          set_starts_lost;           // set marks held at our resets, never returned
   int          resets_passed;             // tdi.hex cells that waited for a reset
   int          in_credits;
   int          max_in_credits;
@@ -125,6 +126,7 @@ module tdi_partner (
     set_returns.delete();
     most_marks_out = 0;
     own_resets = 0;
+    set_starts_lost = 0;
     resets_passed = 0;
     in_sent = 0;
     in_credit_pulses = 0;
@@ -141,6 +143,7 @@ module tdi_partner (
     info($sformatf("tdi: own reset for %0d cycles", cycles));
     set_up(1'b0);
     own_resets++;
+    set_starts_lost = set_starts_seen - set_starts_sent;
     repeat (cycles) @(posedge clk);
     #(offset_ns);
     set_up(1'b1);
@@ -152,7 +155,9 @@ module tdi_partner (
 
   // The next set mark on tdi_in has been held as long as the de-interleaver holds it.
   function automatic logic set_returned();
-    return set_starts_sent >= set_returns.size() || in_cycle >= set_returns[set_starts_sent];
+    int mark;
+    mark = set_starts_sent + set_starts_lost;
+    return mark >= set_returns.size() || in_cycle >= set_returns[mark];
   endfunction
 
   function automatic int draw(int low, int high);
@@ -270,7 +275,8 @@ module tdi_partner (
         cells_seen++;
         check_cell({tdi_out_bad, tdi_out_set_start, tdi_out_frame_start, tdi_out_symbol_start, tdi_out_cell});
         if (tdi_out_set_start && return_max > 0) set_returns.push_back(in_cycle + draw(return_min, return_max));
-        if (set_starts_seen - set_starts_sent > most_marks_out) most_marks_out = set_starts_seen - set_starts_sent;
+        if (set_starts_seen - set_starts_sent - set_starts_lost > most_marks_out)
+          most_marks_out = set_starts_seen - set_starts_sent - set_starts_lost;
       end else begin
         fail("tdi: tdi_out cell while the link is down");
       end
@@ -330,7 +336,7 @@ module tdi_partner (
     header_mark        <= 1'b0;
     if (link_ok && !in_reset && in_up_count > SETTLE && in_credits > 0 && next_in <= tdi_count) begin
       word = tdi_vec[next_in];
-      if ((!word[33] || set_starts_seen > set_starts_sent && set_returned()) && (!word[35] || own_resets > resets_passed)
+      if ((!word[33] || set_starts_seen > set_starts_sent + set_starts_lost && set_returned()) && (!word[35] || own_resets > resets_passed)
           && (send_percent >= 100 || draw_in(0, 99) < send_percent)) begin
         tdi_in_valid       <= 1'b1;
         tdi_in_cell        <= word[31:0];
