@@ -111,3 +111,9 @@ name = "set_mark_lost_kept"
 patch = "tests/faults/set_mark_lost_kept.patch"
 command = "make sim SIM_ONLY=test=set_mark_lost"
 says = "FAIL  test=set_mark_lost"
+
+[[fault]]
+name = "set_marks_ahead_ignored"
+patch = "tests/faults/set_marks_ahead_ignored.patch"
+command = "make sim SIM_ONLY=test=set_mark_ahead"
+says = "FAIL  test=set_mark_ahead"
