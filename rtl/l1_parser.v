@@ -16,7 +16,7 @@ module l1_parser (
     input  wire [7:0]   cfg_sel_slice,
     input  wire [7:0]   cfg_sel_plp,
 
-    // active set delivery to the mapper and the tracker
+    // active set delivery to the mapper
     output reg  [2:0]   set_op,
     output reg  [13:0]  set_word,
     input  wire         set_new,            // mapper: the checked set differs from the last one offered
@@ -467,7 +467,7 @@ wire hit_other = hit_cp || |(hit_notch & notch_live);
 
 // set words
 // Words 0 to 31 are the halves of the notch entries, zero past the count, and words 32 to 40 the rest of the
-// set. PLP_ID goes last, where the tracker picks it up.
+// set, with PLP_ID last.
 wire         send_live  = {1'b0, send_index[4:1]} < num_notch;
 wire [27:0]  send_notch = send_live ? read_data[27:0] : 28'd0;
 wire [13:0]  send_half  = send_index[0] ? send_notch[27:14] : send_notch[13:0];
