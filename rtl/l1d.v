@@ -185,6 +185,9 @@ module l1d #(
     wire [1:0]   sb_mode;
     wire         sb_frame_start;
     wire         sb_set_start;
+    wire [7:0]   sb_plp_id;
+    wire [13:0]  sb_plp_start;
+    wire [1:0]   sb_marks_ahead;
     wire         sb_valid;
     wire [31:0]  sb_cell;
     wire         sb_noise;
@@ -256,6 +259,8 @@ module l1d #(
         .sb_mode          (sb_mode),
         .sb_frame_start   (sb_frame_start),
         .sb_set_start     (sb_set_start),
+        .sb_plp_id        (sb_plp_id),
+        .sb_plp_start     (sb_plp_start),
         .sb_valid         (sb_valid),
         .sb_cell          (sb_cell),
         .sb_noise         (sb_noise)
@@ -348,6 +353,7 @@ module l1d #(
         .sb_valid             (sb_valid),
         .sb_cell              (sb_cell),
         .sb_noise             (sb_noise),
+        .sb_marks_ahead       (sb_marks_ahead),
         .tdi_up               (tdi_up),
         .tdi_out_credit       (tdi_out_credit),
         .tdi_out_valid        (tdi_out_valid),
@@ -377,8 +383,10 @@ module l1d #(
         .dmp_mod            (dmp_mod),
         .dmp_cod            (dmp_cod),
         .dmp_fec_type       (dmp_fec_type),
-        .set_op             (set_op),
-        .set_word           (set_word),
+        .mark_sent          (sb_set_start),
+        .mark_plp_id        (sb_plp_id),
+        .mark_plp_start     (sb_plp_start),
+        .marks_ahead        (sb_marks_ahead),
         .fh_clear           (fh_clear),
         .fh_valid           (fh_valid),
         .fh_index           (fh_index),

@@ -62,7 +62,8 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[extra_bench]]
 top = "l1d_tb"
 files = ["tb/l1d_tb_pkg.sv", "tb/eq_source.sv", "tb/tdi_partner.sv", "tb/fec_partner.sv", "tb/dmp_partner.sv", "tb/ring_master.sv", "tb/l1d_tb.sv", "tb/models/*.v"]
-plusargs = ["+test=reader_lag", "+test=link_credits", "+test=tdi_drop_readout"]
+plusargs = ["+test=reader_lag", "+test=link_credits", "+test=tdi_drop_readout", "+test=set_changes", "+test=set_mark_lost",
+    "+test=set_mark_ahead"]
 
 # SCAN
 [[inserted]]
@@ -117,3 +118,21 @@ name = "tdi_pipe_session"
 patch = "tests/faults/tdi_pipe_session.patch"
 command = "make sim SIM_ONLY=test=tdi_drop_readout"
 says = "FAIL  test=tdi_drop_readout"
+
+[[fault]]
+name = "set_queue_one"
+patch = "tests/faults/set_queue_one.patch"
+command = "make sim SIM_ONLY=test=set_changes"
+says = "FAIL  test=set_changes"
+
+[[fault]]
+name = "set_mark_lost_kept"
+patch = "tests/faults/set_mark_lost_kept.patch"
+command = "make sim SIM_ONLY=test=set_mark_lost"
+says = "FAIL  test=set_mark_lost"
+
+[[fault]]
+name = "set_marks_ahead_ignored"
+patch = "tests/faults/set_marks_ahead_ignored.patch"
+command = "make sim SIM_ONLY=test=set_mark_ahead"
+says = "FAIL  test=set_mark_ahead"
