@@ -1138,6 +1138,8 @@ module l1d_tb;
     check_links_up();
     checks++;
     if (drops != READOUT_DROPS) fail($sformatf("tdi_drop_readout: %0d of %0d resets made", drops, READOUT_DROPS));
+  endtask
+
   // SET MARKS
   // set_changes changes the set every C2 frame, with up to three set marks in
   // the de-interleaver at once, and set_mark_lost loses one in a tdi partner
