@@ -32,7 +32,7 @@
    end
  
    always @(posedge clk_core) cycle++;
-@@ -221,6 +230,7 @@
+@@ -313,6 +322,7 @@
    localparam logic [7:0] REG_STATE        = 8'h08;
    localparam logic [7:0] REG_TABLE_SELECT = 8'h10;
    localparam logic [7:0] STATUS_OVERRUN   = 8'h04;
@@ -40,7 +40,7 @@
  
    logic [7:0] writable [0:5];
    logic [7:0] implemented [0:5];          // bits that hold a field
-@@ -595,12 +605,13 @@
+@@ -697,13 +707,14 @@
    //                   that loses a cell to the write walk
    //   l1_change       R7 superseded symbols and failed block, S3 set marks, seven-cell slice,
    //                   a notch moved in mid-symbol, a block refused after its notch records
@@ -50,14 +50,15 @@
    //   reset_partners  R5 partner resets, S2
    //   ring_resets     R6, S4
    //   conflict        S5, slice overrun
+   //   reader_lag      slice overrun with four finished symbols waiting for the reader
 -  //   csi             S1
 +  //   csi             the ingress-noise flag on every kind of carrier, NOISE against RUN at 0,
 +  //                   clearing writes and a core reset, then S1
    //   errors          refused headers and blocks, header errors, register map
- 
-   task automatic run_workload();
-@@ -698,16 +709,136 @@
-     reg_expect(REG_STATUS, 8'h00, STATUS_OVERRUN);
+   //   link_credits    first credits of every link at its link-up, small credits
+   //   tdi_drop_readout short tdi partner resets during a readout
+@@ -935,16 +946,136 @@
+     check_links_up();
    endtask
  
 +  // No tdi_out credit from the start of the given data symbol until just after
@@ -194,7 +195,7 @@
      for (int a = 8'h02; a <= 8'h17; a++) begin
        if (a == REG_STATE) reg_expect(8'(a), 8'h38);
        else reg_expect(8'(a), 8'h00);
-@@ -980,8 +1111,6 @@
+@@ -1428,8 +1559,6 @@
          fec.stalls = 1'b1;
          fec.credit_limit = 7;
          fec.delay_max = 1000;
