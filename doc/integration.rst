@@ -125,7 +125,9 @@ of each link must
 - grant at most 255 credits,
 - on the FEC link, send the BCH status with the first byte of a block and abandon a codeword cut
   by a reset,
-- on the tdi links, return the frame and set marks with the cell that carried them out.
+- on the tdi links, return the frame and set marks with the cell that carried them out,
+- on tdi_out, grant credit fast enough that at most four finished symbols wait, and hold the
+  set marks of at most four set changes at once.
 
 Each ``*_peer_up`` input passes a two-flop synchronizer inside the block and may change at any
 time. A partner holds its peer-up low for at least three clk_core cycles, because the block sees

@@ -225,6 +225,12 @@ asynchronously at its own reset.
 - Both sides clear their credit state while the link is down, and the sender drops the transfer in
   flight. Credits are granted only while the link is up, so after a reset of either side the
   receiver grants its full credit again.
+- ``l1d`` counts every credit granted while the link is up, from the cycle in which the
+  partner's peer-up rises, before its synchronizer shows it. This holds for a peer-up that is
+  driven by a clk_core flop, and a partner never grants while its peer-up is low.
+- After a partner's peer-up falls, ``l1d`` can still make transfers for up to three cycles, which
+  the partner drops. No transfer of one link session leaves in the next. tdi_out resumes with the
+  first cell of a symbol and dmp with the first cell of a frame.
 - ``l1d`` keeps at most 8 tdi_in credits outstanding. The partners' credits must not exceed 255.
 - A codeword cut on the FEC links by a reset or a link drop is abandoned by both sides. After a
   reset the parser ignores ``fec_bit`` bytes until one with ``fec_bit_first``.
@@ -268,9 +274,19 @@ symbol is read out only once it is complete, at most one cell per cycle.
   places. The data of its other cells is not defined, because it depends on the pace of the
   write walk, and neither is the data of a cell marked bad after any other overrun. Such a symbol
   is complete at the next data symbol start.
+- Up to four finished data symbols wait for tdi_out besides the one being read. Each waiting
+  symbol has been overwritten by the one written after it, so it leaves with its full count and
+  its marks and every cell marked bad. A symbol finished while four wait is lost whole and sets
+  STATUS.SLICE_OVERRUN, and a frame or set mark that it carries is lost with it.
 
 The time de-interleaver returns the frame and set marks on ``tdi_in`` with the cell that carried
-them. The header tracker keeps the old active set until the set mark returns.
+them. The header tracker uses a frame start mark only while it is unlocked or counting towards
+PLP_START. At a set mark it drops the rest of the frame in progress and its lock, unless the same
+cell carries a frame start mark. A tdi link drop, or a header with HEADER_ERROR, also unlocks it.
+Unlocked, it locks again at the next frame start mark and takes the header at PLP_START.
+STATE.TRACKER_LOCKED reads 1 from the frame start mark that it uses until it unlocks. A decision
+that comes after the block sees a tdi link drop gives no result and is not counted in
+HEADER_COUNT, and the first cell of the next header clears the FEC-frame store.
 
 ``dmp`` carries the payload cells of every FEC frame of the selected PLP, in order, with the first
 marked by ``dmp_frame_start``. ``dmp_mod``, ``dmp_cod`` and ``dmp_fec_type`` come from the frame's
@@ -501,7 +517,18 @@ is offered even if it equals the set in use. A data symbol that starts 41 to 1 c
 does not take a waiting set.
 
 The header tracker keeps its set until the set mark of a symbol mapped under the new set returns
-on ``tdi_in_set_start``.
+on ``tdi_in_set_start``, and takes each set at its own mark, in order. At most four sets may be
+on their way at once, each from the first data symbol mapped under it until its marked cell
+returns, which bounds the set changes within the de-interleaver's delay. A fifth set replaces the
+newest waiting one, whose symbols are then tracked with the fifth set's PLP_ID and PLP_START.
+When the tdi link drops, the de-interleaver loses the cells it holds and ``l1d`` drops the
+symbols that wait for tdi_out. Every waiting set whose mark has left the block or was dropped is
+then taken at once, and the tracker goes on under the newest of them from the next frame start
+mark. A set mark lost while the link stays up (a symbol lost whole beyond the four waiting) makes
+the tracker take every later set one mark early, until a tdi link drop or a core reset.
+
+A selected slice with a count of 0 in some scattered-pilot phase is not supported, because a
+symbol of that phase sends nothing on tdi_out and a frame or set mark that falls on it is lost.
 
 Where requests meet
 -------------------

@@ -224,11 +224,11 @@ end, so the parser sends it over a narrow port of 18 nets instead: a 3-bit opera
      - a delivery was cut short
    * - 4
      - drop
-     - the selected slice or PLP is missing while the set offered last was valid, so mapper
-       and tracker are offered an invalid set
+     - the selected slice or PLP is missing while the set offered last was valid, so the
+       mapper is offered an invalid set
    * - 5
      - offer
-     - to the tracker, after a reply: the checked set is offered, and the word holds PLP_START
+     - after a reply: the checked set was new, which sets STATUS.SET_CHANGED
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +247,13 @@ end, so the parser sends it over a narrow port of 18 nets instead: a 3-bit opera
    * - 40
      - PLP_ID in bits 7:0
 
-The words shift through a shadow copy in the mapper, and each word is compared with the word of
-the previous set that leaves the shadow at the same time. A full delivery therefore both loads
-the shadow and tells whether anything changed, with one 14-bit comparator. The mapper keeps the
-set in use in registers beside its comparators and loads them from the shadow only at a data
-symbol start. The tracker takes PLP_ID from the last word and PLP_START from the offer. Zero
-notches never match, so the mapper needs no notch valid bits, and NUM_NOTCH is sent for the
+The words shift through a shadow copy in the mapper, and each word is compared with the word of the
+previous set that leaves the shadow at the same time. A full delivery therefore both loads the
+shadow and tells whether anything changed, with one 14-bit comparator. The mapper keeps the set in
+use in registers beside its comparators and loads them from the shadow only at a data symbol start,
+PLP_ID and PLP_START among them. It hands these two to the tracker with the first symbol of each
+new set, and the tracker keeps up to four such sets, each until its set mark returns on tdi_in.
+Zero notches never match, so the mapper needs no notch valid bits, and NUM_NOTCH is sent for the
 comparison alone.
 
 The parser sends the words after the count walk, from its candidate registers and from the notch
