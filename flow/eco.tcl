@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] slew.tcl]
 
 set base_dir $::env(BASE_LAYOUT)
 set ::clock_tree_built 1
@@ -319,71 +320,10 @@ detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/eco_d
 # read 1.167 ns). After the route, each changed signal net whose slew at ss passes routed_max_transition gets the
 # smallest drive of its driver's own function that brings it under, and the driver is placed and routed again.
 # Clock nets are left as the tree built them.
-proc net_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        set slew [get_property [get_pins [$iterm getName]] slew_max]
-        if {$slew ne "" && $slew > $worst} {
-            set worst $slew
-        }
-    }
-    return $worst
-}
-
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $results_dir/eco_routed.spef
 read_spef $results_dir/eco_routed.spef
-set resized_drivers {}
-foreach name [lsort -unique $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set slew [net_slew $net]
-    if {$slew <= $routed_max_transition} {
-        continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
-    if {![regexp {^(.*__[a-z0-9]+)_([0-9]+)$} $master - family size] || [string match *__clk* $master]
-            || [string match *__sdlclkp* $master]} {
-        puts [format "ECO routed slew %s %.3f ns, driver %s not sized" $name $slew $master]
-        continue
-    }
-    set sizes {}
-    foreach cell [get_lib_cells */${family}_*] {
-        set candidate [get_property $cell name]
-        set allowed 1
-        foreach pattern $dont_use {
-            if {[string match $pattern $candidate]} {
-                set allowed 0
-            }
-        }
-        if {$allowed && [regexp "^${family}_(\\d+)\$" $candidate - drive] && $drive > $size} {
-            lappend sizes [list $drive $candidate]
-        }
-    }
-    set chosen $master
-    set chosen_slew $slew
-    foreach pair [lsort -integer -index 0 $sizes] {
-        replace_cell [get_cells [$driver getName]] [lindex $pair 1]
-        set chosen [lindex $pair 1]
-        set chosen_slew [net_slew $net]
-        if {$chosen_slew <= $routed_max_transition} {
-            break
-        }
-    }
-    puts [format "ECO routed slew %s %.3f ns, %s %s to %s: %.3f ns" $name $slew [$driver getName] $master $chosen \
-        $chosen_slew]
-    if {$chosen ne $master} {
-        lappend resized_drivers $driver
-    }
-}
+set resized_drivers [size_slow_drivers $touched_nets "ECO routed slew"]
 if {[llength $resized_drivers]} {
     global_route -start_incremental
     set locked {}

@@ -71,7 +71,7 @@ $(eval $(call layout_stage,11_groute,groute,$(call settings,ROUTING) $(LAYOUT_DI
 $(eval $(call layout_stage,12_route,route,$(call settings,REPAIR CTS ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb flow/strips.tcl \
     $(wildcard constraints/*.sdc) tools/tools.mk))
 $(eval $(call layout_stage,13_timing,timing,$(call settings,CTS ROUTING BRANCHES) $(LAYOUT_DIR)/12_route.odb \
-    $(wildcard constraints/*.sdc) tools/tools.mk tools/routed_repair.tcl))
+    $(wildcard constraints/*.sdc) tools/tools.mk tools/routed_repair.tcl flow/slew.tcl))
 
 # FINAL LAYOUT
 # The routed repair writes the final DEF and netlist beside its database. KLayout streams the DEF with the

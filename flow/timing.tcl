@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] slew.tcl]
 
 # Setup at the slow corner and hold at the fast one, on extracted parasitics.
 set ::clock_tree_built 1
@@ -289,6 +290,30 @@ puts "Cells beside a padded cell after the routed repair: [dict size $crowded]"
 if {[dict size $crowded]} {
     global_route -start_incremental
     place_and_route_again [dict values $crowded]
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/13_timing_drc.rpt -verbose 1
+}
+
+# ROUTED SLEW
+# The last round of the routed repair places its new buffers where their wires went round and routes them, and
+# nothing reads those wires again. In the layout of commit ad0e001 one of them, a clkbuf_4 in the row at the south
+# edge, drove 1,160 um of wire to a buffer in the spine, 1.11 ns at ss in sign-off's extraction against 1.0 ns. Every
+# signal net is read again on its extracted wires, and one over routed_max_transition gets a stronger driver of its
+# own function, which is placed and routed again.
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $results_dir/13_routed_slew.spef
+read_spef $results_dir/13_routed_slew.spef
+set signal_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+        lappend signal_nets [$net getName]
+    }
+}
+set slow_drivers [size_slow_drivers $signal_nets "Routed slew"]
+puts "Drivers sized for routed slew: [llength $slow_drivers]"
+if {[llength $slow_drivers]} {
+    global_route -start_incremental
+    place_and_route_again $slow_drivers
     global_route -end_incremental
     detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/13_timing_drc.rpt -verbose 1
 }
