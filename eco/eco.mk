@@ -101,7 +101,7 @@ $(ECO_PATCH): $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_NETLIST) scripts/e
 	    --lib $(SLOW_LIB) --out $@ | tee $(@D)/patch.log
 
 $(ECO_DB) $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_CHAINS) &: $(ECO_PATCH) $(ECO_BASE)/13_timing.odb $(ECO_BASE)/scan_chains.tsv \
-    flow/eco.tcl flow/slew.tcl $(FLOW_COMMON) $(call settings,ROUTING) tools/tools.mk
+    flow/eco.tcl flow/slew.tcl $(FLOW_COMMON) $(call settings,ROUTING SLEW) tools/tools.mk
 	LAYOUT_DIR=$(ECO_LAYOUT_DIR) BASE_LAYOUT=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) SRAM_LEF=$(SRAM_LEF) \
 	    SRAM_LIB=$(SRAM_TIMING) FLOW_SDC=$(FLOW_SDC) ROUTE_ARGS="$(ROUTE_ARGS)" \
 	    RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \

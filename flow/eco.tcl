@@ -317,7 +317,7 @@ detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/eco_d
 # The repair above sees placement estimates, and routes around the crowded spine can come out far longer. On the
 # base layout of commit 8e8372b a copied read-mux gate, placed 63 um east of the gate that it replaced, took a
 # 268 um route from a base buffer of size 1 (1.145 ns at ss against the limit of 1.0 ns; sign-off's extraction
-# read 1.167 ns). After the route, each changed signal net whose slew at ss passes routed_max_transition gets the
+# read 1.167 ns). After the route, each changed signal net whose slew at ss passes routed_slew_limit gets the
 # smallest drive of its driver's own function that brings it under, and the driver is placed and routed again.
 # Clock nets are left as the tree built them.
 extract_parasitics -ext_model_file $::env(RC_RULES)

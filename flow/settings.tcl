@@ -196,6 +196,10 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 set branch_clock_lead 0.02             ;# ns, a mouth buffer's clock branch ahead of or behind every other register before it is sized
 set mouth_branch_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8}
 
+# SLEW
+# Drivers sized after the routed repair and in the ECO stage (flow/slew.tcl).
+set routed_slew_limit 0.72             ;# ns, nets read again after the routed repair and in the ECO stage
+
 # MEASURED
 source [file join [file dirname [info script]] area.tcl]
 source [file join [file dirname [info script]] channels.tcl]

@@ -10,7 +10,7 @@ proc net_slew {net} {
     return $worst
 }
 
-# Each signal net among names whose slew passes routed_max_transition gets the smallest drive of its driver's own
+# Each signal net among names whose slew passes routed_slew_limit gets the smallest drive of its driver's own
 # function that brings it under. Clock buffers count as such a function on a signal net. The drivers that changed
 # are returned, for placing and routing again.
 proc size_slow_drivers {names label} {
@@ -22,7 +22,7 @@ proc size_slow_drivers {names label} {
             continue
         }
         set slew [net_slew $net]
-        if {$slew <= $::routed_max_transition} {
+        if {$slew <= $::routed_slew_limit} {
             continue
         }
         set driver ""
@@ -55,7 +55,7 @@ proc size_slow_drivers {names label} {
             replace_cell [get_cells [$driver getName]] [lindex $pair 1]
             set chosen [lindex $pair 1]
             set chosen_slew [net_slew $net]
-            if {$chosen_slew <= $::routed_max_transition} {
+            if {$chosen_slew <= $::routed_slew_limit} {
                 break
             }
         }

@@ -70,7 +70,7 @@ $(eval $(call layout_stage,10_cts_repair,cts_repair,$(call settings,REPAIR CTS) 
 $(eval $(call layout_stage,11_groute,groute,$(call settings,ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb flow/strips.tcl))
 $(eval $(call layout_stage,12_route,route,$(call settings,REPAIR CTS ROUTING) $(LAYOUT_DIR)/10_cts_repair.odb flow/strips.tcl \
     $(wildcard constraints/*.sdc) tools/tools.mk))
-$(eval $(call layout_stage,13_timing,timing,$(call settings,CTS ROUTING BRANCHES) $(LAYOUT_DIR)/12_route.odb \
+$(eval $(call layout_stage,13_timing,timing,$(call settings,CTS ROUTING BRANCHES SLEW) $(LAYOUT_DIR)/12_route.odb \
     $(wildcard constraints/*.sdc) tools/tools.mk tools/routed_repair.tcl flow/slew.tcl))
 
 # FINAL LAYOUT

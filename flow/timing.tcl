@@ -298,8 +298,9 @@ if {[dict size $crowded]} {
 # The last round of the routed repair places its new buffers where their wires went round and routes them, and
 # nothing reads those wires again. In the layout of commit ad0e001 one of them, a clkbuf_4 in the row at the south
 # edge, drove 1,160 um of wire to a buffer in the spine, 1.11 ns at ss in sign-off's extraction against 1.0 ns. Every
-# signal net is read again on its extracted wires, and one over routed_max_transition gets a stronger driver of its
-# own function, which is placed and routed again.
+# signal net is read again on its extracted wires, and one over routed_slew_limit gets a stronger driver of its own
+# function, which is placed and routed again. The limit keeps room for sign-off's extraction, which read another
+# such net of 1,160 um at 1.141 ns where this stage read 0.853 ns (commit fb2922b).
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $results_dir/13_routed_slew.spef
 read_spef $results_dir/13_routed_slew.spef
