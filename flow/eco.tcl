@@ -320,7 +320,7 @@ detailed_route -droute_end_iter $route_iterations -output_drc $results_dir/eco_d
 # read 1.167 ns). After the route, each changed signal net whose slew at ss passes routed_slew_limit gets the
 # smallest drive of its driver's own function that brings it under, and the driver is placed and routed again.
 # Clock nets are left as the tree built them.
-extract_parasitics -ext_model_file $::env(RC_RULES)
+extract_parasitics -ext_model_file $::env(RC_RULES) -exact
 write_spef $results_dir/eco_routed.spef
 read_spef $results_dir/eco_routed.spef
 set resized_drivers [size_slow_drivers $touched_nets "ECO routed slew"]

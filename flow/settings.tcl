@@ -198,7 +198,7 @@ set mouth_branch_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_f
 
 # SLEW
 # Drivers sized after the routed repair and in the ECO stage (flow/slew.tcl).
-set routed_slew_limit 0.72             ;# ns, nets read again after the routed repair and in the ECO stage
+set routed_slew_limit 0.8              ;# ns, nets read again, every net priced exactly, after the routed repair and in the ECO stage
 
 # MEASURED
 source [file join [file dirname [info script]] area.tcl]

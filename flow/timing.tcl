@@ -299,9 +299,11 @@ if {[dict size $crowded]} {
 # nothing reads those wires again. In the layout of commit ad0e001 one of them, a clkbuf_4 in the row at the south
 # edge, drove 1,160 um of wire to a buffer in the spine, 1.11 ns at ss in sign-off's extraction against 1.0 ns. Every
 # signal net is read again on its extracted wires, and one over routed_slew_limit gets a stronger driver of its own
-# function, which is placed and routed again. The limit keeps room for sign-off's extraction, which read another
-# such net of 1,160 um at 1.141 ns where this stage read 0.853 ns (commit fb2922b).
-extract_parasitics -ext_model_file $::env(RC_RULES)
+# function, which is placed and routed again. Every net is priced exactly here: the quick reading of most nets gave
+# another net of 1,160 um 0.853 ns where the exact one gave 0.926 ns and sign-off's 1.141 ns (commit fb2922b). The
+# limit keeps room for the rest of that difference. At 0.72 ns on the quick reading 611 drivers grew, and one flop
+# that found no room moved 186 um and left its input at 1.569 ns (commit dc18b16).
+extract_parasitics -ext_model_file $::env(RC_RULES) -exact
 write_spef $results_dir/13_routed_slew.spef
 read_spef $results_dir/13_routed_slew.spef
 set signal_nets {}
