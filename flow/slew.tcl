@@ -11,8 +11,9 @@ proc net_slew {net} {
 }
 
 # Each signal net among names whose slew passes routed_slew_limit gets the smallest drive of its driver's own
-# function that brings it under. Clock buffers count as such a function on a signal net, and drivers that the flow
-# holds (the mouth buffers) keep their size. The drivers that changed are returned, for placing and routing again.
+# function that brings it under. Clock buffers count as such a function on a signal net. Drivers that the flow
+# holds (the mouth buffers) keep their size, and so do flops: a decoder flop that grew found no room nearer than
+# 186 um (commit 1ba3507). The drivers that changed are returned, for placing and routing again.
 proc size_slow_drivers {names label} {
     set block [ord::get_db_block]
     set resized {}
@@ -32,7 +33,7 @@ proc size_slow_drivers {names label} {
             }
         }
         set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
-        if {$driver ne "" && [$driver isDoNotTouch]} {
+        if {$driver ne "" && ([$driver isDoNotTouch] || [[$driver getMaster] isSequential])} {
             puts [format "%s %s %.3f ns, driver %s %s held" $label $name $slew [$driver getName] $master]
             continue
         }
