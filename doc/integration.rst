@@ -99,11 +99,12 @@ SRAM read path starts at the falling edge of clk_core, so a duty-cycle error at 
 comes straight off that path's slack.
 
 The clk_core tree inside the block starts at its pin under gap23, and each Liberty view gives its
-latency to the registers as the pin's clock-tree path. In both revisions' views of the layouts
-of run r102 (release 1.9) the mean register arrival is 3.17 ns at ss, 1.76 ns at tt and 1.18 ns
-at ff for clk_core, and 1.42, 0.81 and 0.55 ns for clk_ring (run r97: 3.18, 1.77, 1.18 ns and
-1.41, 0.80, 0.55 ns; run r72: 3.19, 1.76, 1.18 ns and 1.82, 1.02, 0.68 ns). This is more than
-the specification's insertion aim of 3.0 ns at ss. The chip's tree must deliver each clock to the
+latency to the registers as the pin's clock-tree path. In both revisions' layouts of run r110
+(release 2.0) the mean register arrival is 3.69 ns at ss, 2.06 ns at tt and 1.37 ns at ff for
+clk_core, and 1.80, 1.02 and 0.69 ns for clk_ring, as the sign-off command reads them. The ss
+model gives the clk_core pin a clock-tree path of 3.41 to 4.60 ns (least to greatest, over its
+range of input slew). This is more than the
+specification's insertion aim of 3.0 ns at ss. The chip's tree must deliver each clock to the
 block's pin earlier than to the partners' registers by that latency, since the port budgets below
 count from the block's registers.
 
@@ -196,12 +197,19 @@ and shifts on the rising edge of its clock.
 
    * - chains
      - clock
-     - flops per chain
-   * - 0 to 6
+     - flops per chain, base
+     - flops per chain, ECO
+   * - 0 to 5
      - clk_core
-     - 1,267 to 1,269
+     - 1,362
+     - 1,362, but 1,365 in chain 1 and 1,367 in chain 2
+   * - 6
+     - clk_core
+     - 1,358
+     - 1,358
    * - 7
      - clk_ring
+     - 155
      - 155
 
 .. list-table::
@@ -226,7 +234,8 @@ and shifts on the rising edge of its clock.
 
 In shift every clock gate is open and every flop takes its scan input. In capture the resets come
 from their pins, and the functional mode's timing at 12.15 ns covers every other path. A load
-takes 1,269 shift cycles, about 51 us at 40 ns.
+takes 1,362 shift cycles in the base revision and 1,367 in the ECO revision, about 54.5 and 54.7 us
+at 40 ns (stitch reports of run r110).
 
 Hand-off views
 --------------

@@ -862,4 +862,5 @@ record. The outline froze with the RTL and did not change:
    * - utilization as defined under Floorplan
      - 48.11% at the freeze (runs r39 and r40), 48.56% since synthesis keeps the decoder's store
        copies apart (commit ``732106c``, runs r63 on), 48.66% with the netlist of commit
-       ``8e8372b`` (runs r94 on)
+       ``8e8372b`` (runs r94 to r103), 49.42% with the port mends (runs r105 on), over the
+       floorplan check's tolerance of one point

@@ -101,3 +101,10 @@ r100,commit 90c35a0,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.
 r101,commit c59ba26,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,503027,48.66,75.4,82.9,,,,,,16419,2393,gap23 bottom,71.7,not run,3.419,0.263,0.131,,"routed stage sizes a lagging mouth branch (buf_4 to buf_8); final DEF 71ee54dd"
 r102,commit c59ba26,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,503027,48.66,75.4,82.9,557377,0.497,0.000,1.615,0.107,16419,2393,gap23 bottom,71.7,0,3.419,0.263,0.131,,release 1.9: make signoff from a clean checkout; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses; routed channel count passes
 r103,commit 4c3a2eb,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,503027,48.66,75.4,82.9,,,,,,16394,2403,gap45 top,71.8,not run,3.380,0.222,,,"r101 with the edge strips over 1B, 4B and 5B closed too (not committed); no mouth gained, gap23 bottom 71.7% as before; routed-repair setup +0.089 ns; not kept"
+r104,commit f76b37b,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,,,,,,-1.608,-150.229,,,,,,,not run,,,,,"credit, pipeline and read queue mends alone; decoder store select -0.98 ns after the tree; not kept"
+r105,commit ad0e001,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,,49.42,,,,0.202,0.000,0.704,0.110,12351,2270,ch34 bottom,86.8,0,3.871,0.307,,,"every port mend; make signoff from RTL; electrical fails on one 1,160 um net (1.11 ns at ss) in both revisions"
+r106,commit fb2922b,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,,49.42,,,,,,,,,,,,not run,,,,,"routed slew step at 0.9 ns on the quick extraction, one driver; electrical fails (1.141 ns, 5 pins); stopped after the base sign-off"
+r107,commit 48420f4,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,,,,,,,,,,,,,,,,,,,routed slew step at 0.72 ns; stopped resizing a held mouth buffer (ODB-0368)
+r108,commit dc18b16,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,,,,,,,,,,,,,,not run,,,,,"611 drivers sized; a decoder flop moved 186 um; electrical fails (1.569 ns, 4 pins)"
+r109,commit 1ba3507,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,,,,,,,,,,,,,,not run,,,,,"exact extraction, 0.8 ns, 153 drivers; the same flop moved 186 um; electrical fails (1.588 ns, 20 pins)"
+r110,commit 2842e2c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,,49.42,,,,0.201,0.000,0.710,0.110,12351,2270,ch34 bottom,86.8,0,3.871,0.307,0.084,,"release 2.0: flops keep their size, 147 drivers sized; SIGNOFF PASS for l1d and l1d_eco; overflow, clock insertion and skew, channel mouth and utilization misses"
