@@ -560,8 +560,8 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset.
 
-*rst_core_n alone.* All core logic returns to its reset state: tables, active set, stores,
-counters and registers. The three link-up outputs fall at once, so partners clear their credits
+*rst_core_n alone.* All core logic returns to its reset state: tables (their counts clear, and
+no entry reads until a block writes it), active set, stores, counters and registers. The three link-up outputs fall at once, so partners clear their credits
 and abandon transfers. While the core is in reset the ring node answers core accesses with status
 0x01 and raises no request. After release the link-up outputs rise, the partners grant credit
 again, and the parser waits for a block with ``fec_bit_first``. The first data symbols are dropped

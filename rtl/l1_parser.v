@@ -264,7 +264,8 @@ wire [383:0]  slices;
 wire [1087:0] plps;
 wire [447:0]  notches;
 
-// Every entry has its own clock gate in place of a load enable.
+// Every entry has its own clock gate in place of a load enable. Entries have no reset, because the
+// counts clear at reset and every read past a count is masked, so an entry is seen only once written.
 genvar g;
 generate
     for (g = 0; g < 8; g = g + 1) begin : g_slice
@@ -276,12 +277,8 @@ generate
             .SCE  (scan_en),
             .GCLK (entry_clk)
         );
-        always @(posedge entry_clk or negedge rst_n) begin
-            if (!rst_n)
-                entry <= 48'd0;
-            else
-                entry <= slice_entry;
-        end
+        always @(posedge entry_clk)
+            entry <= slice_entry;
         assign slices[48*g +: 48] = entry;
     end
     for (g = 0; g < 32; g = g + 1) begin : g_plp
@@ -293,12 +290,8 @@ generate
             .SCE  (scan_en),
             .GCLK (entry_clk)
         );
-        always @(posedge entry_clk or negedge rst_n) begin
-            if (!rst_n)
-                entry <= 34'd0;
-            else
-                entry <= plp_entry;
-        end
+        always @(posedge entry_clk)
+            entry <= plp_entry;
         assign plps[34*g +: 34] = entry;
     end
     for (g = 0; g < 16; g = g + 1) begin : g_notch
@@ -310,12 +303,8 @@ generate
             .SCE  (scan_en),
             .GCLK (entry_clk)
         );
-        always @(posedge entry_clk or negedge rst_n) begin
-            if (!rst_n)
-                entry <= 28'd0;
-            else
-                entry <= notch_entry;
-        end
+        always @(posedge entry_clk)
+            entry <= notch_entry;
         assign notches[28*g +: 28] = entry;
     end
 endgenerate
