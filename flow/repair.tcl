@@ -72,7 +72,7 @@ insert_mouth_buffers $mouth_buffer
 # The fanout limit builds the trees of the reset, scan enable and other wide data nets. It is set
 # here and not in the constraints, so sign-off keeps the limits of the cells.
 set_max_fanout $max_fanout [current_design]
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin
 
 # The padded cells keep a free site on each side, as in detailed placement.
 set_placement_padding -masters $padded_masters -left 1 -right 1

@@ -151,6 +151,10 @@ set eco_room_density 40               ;# percent, against about 53% for the whol
 set tie_ports {HI LO}
 set max_fanout 20                      ;# flow limit, builds the reset and scan enable trees
 set max_wire_length 1000               ;# um, slew limits cut most wires well before this
+# The buffer trees keep 30% of each slew limit in hand. Built to the limit itself, the decoder's
+# source select reached the transform unit's muxes through three buffers of 0.8 ns slew in a row, and
+# the setup repair could not take back the 1.0 ns that they lost (r111).
+set repair_slew_margin 30
 set port_buffer sky130_fd_sc_hd__buf_4
 set sram_pin_buffer sky130_fd_sc_hd__buf_2
 set sram_pin_reach 40.0                ;# um from driver to SRAM input beyond which the pin gets a buffer
