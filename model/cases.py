@@ -25,6 +25,7 @@ class Case:
         self.noise_probes = {}           # data symbol number: clear STATUS.NOISE after reading it
         self.run_writes = {}             # data symbol number: (bin, CONTROL.RUN written there)
         self.walk_either = False         # the faster pace of the write walk decides a loss
+        self.reader_held = None          # (first, last) data symbol of a tdi_out credit hold
         self.revisions = ("base", "eco")
 
     def transmitter(self):
@@ -527,5 +528,28 @@ def set_mark_ahead():
     return case
 
 
+# A SET TAKEN WHILE TWO SYMBOLS WAIT
+
+def set_behind_waiting():
+    case = Case("set_behind_waiting", 912, 12000, 3, 21)
+    tables = Tables(guard_interval=0, frame_length=64, change_counter=0x33)
+    tables.slices = [Slice(3, 12240, 14160, SET_PLPS)]
+    padding = case.padding(tables, 120)
+
+    # PLP 21's set is taken at data symbol 2 and PLP 22's at data symbol 5,
+    # data symbol 1 of the second frame. The bench grants no tdi_out credit
+    # until data symbol 5 is written, so symbol 2 stays with the reader and
+    # symbols 3 and 4 wait behind it when PLP 22's set is taken. All three
+    # leave as zero cells marked bad, and PLP 22's first symbol, the third
+    # one waiting, follows them whole.
+    case.frames = [Frame(tables, 3, padding=padding), Frame(tables, 2, padding=padding)]
+    case.register_writes = {1: {"sel_plp": 22}}
+    case.reader_held = (2, 5)
+    case.payload_sent_whole = False
+    case.tdi.segment(_set_frames(SET_PLPS), set_start=True)
+    case.tdi.segment(_set_frames(SET_PLPS), set_start=True)
+    return case
+
+
 ALL = [base, workload, slice_narrow, slice_notch, tables_max, l1_change, csi, errors, noise, set_changes,
-       set_mark_lost, set_mark_ahead]
+       set_mark_lost, set_mark_ahead, set_behind_waiting]

@@ -160,7 +160,7 @@ def walk_losses(indices, bins, positions):
 
 class Receiver:
     def __init__(self, registers, superseding=False, revision="base", noise_probes=None, run_writes=None,
-                 walk_either=False):
+                 walk_either=False, reader_held=None):
         self.registers = registers
         self.superseding = superseding      # sets may be taken before the old symbol is read
         self.eco = revision == "eco"
@@ -168,6 +168,8 @@ class Receiver:
         self.noise_probes = noise_probes or {}  # data symbol number: clear NOISE after the read
         self.run_writes = run_writes or {}      # data symbol number: (bin, CONTROL.RUN written there)
         self.walk_either = walk_either          # the walk's pace decides a loss, and the faster pace is taken
+        self.reader_held = reader_held          # (first, last) data symbols of a tdi_out credit hold
+        self.held_start = None                  # tdo index of the first symbol finished during the hold
         self.events = []            # ("block", snapshot index), ("probe", symbol, NOISE, clear) and
                                     # ("run", symbol, bin, value) in time order
 
@@ -338,8 +340,11 @@ class Receiver:
             self.previous_data = None
             return
 
-        if self.offered is not None:
+        if self._held(self.data_symbols) == "last":
+            self._supersede_held()
+        elif self.offered is not None:
             self._check_buffer_empty()
+        if self.offered is not None:
             self.active = self.offered[0]
             self.offered = None
             self.parity = 0
@@ -392,6 +397,12 @@ class Receiver:
         if self.eco and flagged > NOISE_LIMIT:
             self.status |= NOISE
 
+        held = self._held(self.data_symbols)
+        if held == "first":
+            self.held_start = len(self.tdo)
+        elif held == "later":
+            # The writer passes the reader, which waits for a credit.
+            self.status |= SLICE_OVERRUN
         output = [memory[address] for address in orders.read_order(size, count, self.parity)]
         for index, word in enumerate(output):
             first = index == 0
@@ -449,6 +460,29 @@ class Receiver:
         self.events.append(("probe", self.data_symbols, int(bool(self.status & NOISE)), clear))
         if clear:
             self.status &= ~NOISE
+
+    def _held(self, number):
+        """Where data symbol number lies in the tdi_out credit hold: "first" and
+        "later" for the symbols written while no credit is granted, "last" for
+        the symbol whose new set supersedes them, None outside the hold."""
+        if self.reader_held is None:
+            return None
+        first, last = self.reader_held
+        if number == last:
+            return "last"
+        if first <= number < last:
+            return "first" if number == first else "later"
+        return None
+
+    def _supersede_held(self):
+        """Every symbol finished during the hold is still unread when the new set
+        is taken, so all of its cells leave as zero cells marked bad."""
+        first, last = self.reader_held
+        if self.offered is None or self.held_start is None or not 3 <= last - first <= 5:
+            raise ValueError("the credit hold must end at a new set with two to four symbols waiting")
+        for index in range(self.held_start, len(self.tdo)):
+            cell = self.tdo[index]
+            self.tdo[index] = TdoCell(0, cell.symbol_start, cell.frame_start, cell.set_start, bad=1)
 
     def _check_buffer_empty(self):
         """A set change drops unread cells of the old set, which depends on timing,

@@ -63,7 +63,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 top = "l1d_tb"
 files = ["tb/l1d_tb_pkg.sv", "tb/eq_source.sv", "tb/tdi_partner.sv", "tb/fec_partner.sv", "tb/dmp_partner.sv", "tb/ring_master.sv", "tb/l1d_tb.sv", "tb/models/*.v"]
 plusargs = ["+test=reader_lag", "+test=link_credits", "+test=tdi_drop_readout", "+test=set_changes", "+test=set_mark_lost",
-    "+test=set_mark_ahead"]
+    "+test=set_mark_ahead", "+test=set_behind_waiting"]
 
 # SCAN
 [[inserted]]
@@ -136,3 +136,9 @@ name = "set_marks_ahead_ignored"
 patch = "tests/faults/set_marks_ahead_ignored.patch"
 command = "make sim SIM_ONLY=test=set_mark_ahead"
 says = "FAIL  test=set_mark_ahead"
+
+[[fault]]
+name = "take_first_waiting"
+patch = "tests/faults/take_first_waiting.patch"
+command = "make sim SIM_ONLY=test=set_behind_waiting"
+says = "FAIL  test=set_behind_waiting"

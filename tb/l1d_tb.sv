@@ -707,6 +707,7 @@ module l1d_tb;
   //   errors          refused headers and blocks, header errors, register map
   //   link_credits    first credits of every link at its link-up, small credits
   //   tdi_drop_readout short tdi partner resets during a readout
+  //   set_behind_waiting a new set taken while two finished symbols wait behind the reader
 
   task automatic run_workload();
     play_case("workload");
@@ -1191,6 +1192,39 @@ module l1d_tb;
     if (tdi.set_starts_lost != 1) fail($sformatf("set_mark_ahead: %0d set marks lost, expected 1", tdi.set_starts_lost));
   endtask
 
+  // SET TAKEN BEHIND WAITING SYMBOLS
+  // No tdi_out credit is granted from power-on until data symbol 5, the first
+  // under PLP 22's set, has been written. Data symbols 2 to 4 are finished by
+  // then, one with the reader and two waiting, and leave as zero cells.
+  localparam int HELD_FIRST = 2;
+  localparam int HELD_LAST = 5;
+  localparam int HELD_SLICE_END = 2160;   // bin above the slice
+
+  task automatic release_after_held_take();
+    int waited;
+    int waiting;
+    `WAIT_FOR(eq.data_symbols_started >= HELD_LAST, 600_000, "data symbol 5 started")
+    waiting = HELD_LAST - HELD_FIRST - tdi.symbols_seen - 1;
+    info($sformatf("set_behind_waiting: %0d finished symbols wait behind the reader as the set is taken", waiting));
+    checks++;
+    if (waiting < 2) fail($sformatf("set_behind_waiting: %0d symbols waited at the take, the run needs two", waiting));
+    `WAIT_FOR(eq.data_symbols_started > HELD_LAST || eq.last_bin >= HELD_SLICE_END + 40, 100_000,
+              "data symbol 5 written")
+    wait_cycles(100);
+    expect_equal("set_behind_waiting: symbols read before the release", tdi.symbols_seen, 0);
+    tdi.hold = 1'b0;
+  endtask
+
+  task automatic run_set_behind_waiting();
+    fork
+      release_after_held_take();
+    join_none
+    play_case("set_behind_waiting");
+    checks++;
+    if (tdi.superseded_symbols != 0 || tdi.overrun_cells != 0)
+      fail("set_behind_waiting: cells accepted beyond the expected stream's own");
+  endtask
+
   `undef WAIT_FOR
 
   // RING RESETS
@@ -1455,6 +1489,7 @@ module l1d_tb;
         tdi.return_max = 70_000;
         tdi.resync = 1'b1;
       end
+      "set_behind_waiting": tdi.hold = 1'b1;
       "conflict": begin
         tdi.credit_percent = 35;
         tdi.credit_limit = 3;
@@ -1521,6 +1556,7 @@ module l1d_tb;
       "set_changes":    run_set_changes();
       "set_mark_lost":  run_set_mark_lost();
       "set_mark_ahead": run_set_mark_ahead();
+      "set_behind_waiting": run_set_behind_waiting();
       default:          fail({"unknown test ", test_name});
     endcase
     end_run();
