@@ -26,6 +26,7 @@ class Case:
         self.run_writes = {}             # data symbol number: (bin, CONTROL.RUN written there)
         self.walk_either = False         # the faster pace of the write walk decides a loss
         self.reader_held = None          # (first, last) data symbol of a tdi_out credit hold
+        self.marks_held = 0              # set marks that all leave on tdi_out before the first returns
         self.revisions = ("base", "eco")
 
     def transmitter(self):
@@ -551,5 +552,26 @@ def set_behind_waiting():
     return case
 
 
+# A FIFTH SET WHILE FOUR WAIT
+
+def fifth_set():
+    case = Case("fifth_set", 913, 12000, 3, 22)
+    tables = Tables(guard_interval=0, frame_length=64, change_counter=0x34)
+    tables.slices = [Slice(3, 12240, 14160, SET_PLPS)]
+    padding = case.padding(tables, 120)
+
+    # The sets of PLPs 22, 23, 21, 22 and 23 are taken at data symbols 2 to 6,
+    # one a C2 frame, and the bench holds the first set mark on tdi_in until
+    # all five have left on tdi_out. PLP 23's second set replaces PLP 22's
+    # second, so the fourth mark brings PLP 23 and the fifth finds no set.
+    case.frames = [Frame(tables, 1, padding=padding) for _ in range(6)]
+    case.register_writes = {1: {"sel_plp": 23}, 2: {"sel_plp": 21}, 3: {"sel_plp": 22}, 4: {"sel_plp": 23}}
+    case.marks_held = 5
+    case.payload_sent_whole = False
+    for _ in range(5):
+        case.tdi.segment(_set_frames(SET_PLPS), set_start=True)
+    return case
+
+
 ALL = [base, workload, slice_narrow, slice_notch, tables_max, l1_change, csi, errors, noise, set_changes,
-       set_mark_lost, set_mark_ahead, set_behind_waiting]
+       set_mark_lost, set_mark_ahead, set_behind_waiting, fifth_set]

@@ -144,7 +144,7 @@ def run_case(case, revision="base"):
 
     registers = rx.Registers(case.window_start, case.sel_slice, case.sel_plp, 1)
     model = rx.Receiver(registers, case.superseding, revision, case.noise_probes, case.run_writes,
-                        case.walk_either, case.reader_held)
+                        case.walk_either, case.reader_held, case.marks_held)
     model.run_eq(transmitter.cells, transmitter.fec_blocks, case.register_writes)
     model.run_tdi(case.tdi.cells)
     for position in model.header_ends:

@@ -33,6 +33,8 @@ NOISE_PROBE_BINS = 400      # bins of a probed symbol that pass before its probe
 
 BITS_PER_CELL = {0: 4, 1: 6, 2: 8, 3: 10, 4: 12}
 
+SET_QUEUE = 4               # sets the tracker keeps on their way
+
 VERSION = {"base": 0x01, "eco": 0x02}
 
 
@@ -160,7 +162,7 @@ def walk_losses(indices, bins, positions):
 
 class Receiver:
     def __init__(self, registers, superseding=False, revision="base", noise_probes=None, run_writes=None,
-                 walk_either=False, reader_held=None):
+                 walk_either=False, reader_held=None, marks_held=0):
         self.registers = registers
         self.superseding = superseding      # sets may be taken before the old symbol is read
         self.eco = revision == "eco"
@@ -170,6 +172,7 @@ class Receiver:
         self.walk_either = walk_either          # the walk's pace decides a loss, and the faster pace is taken
         self.reader_held = reader_held          # (first, last) data symbols of a tdi_out credit hold
         self.held_start = None                  # tdo index of the first symbol finished during the hold
+        self.marks_held = marks_held            # set marks that all leave before the first returns
         self.events = []            # ("block", snapshot index), ("probe", symbol, NOISE, clear) and
                                     # ("run", symbol, bin, value) in time order
 
@@ -496,8 +499,26 @@ class Receiver:
 
     # TRACKER
 
+    def tracker_takes(self):
+        """The set that each returning set mark hands the tracker, in order, or
+        None where the mark finds no set waiting. Of the marks that are all on
+        their way at once, a fifth replaces the newest waiting set, so the
+        tracker takes it at the fourth mark and nothing at the fifth."""
+        held = self.set_takeovers[:self.marks_held]
+        kept = held[:SET_QUEUE - 1] + held[-1:] if len(held) > SET_QUEUE else held
+        if len(held) > SET_QUEUE + 1:
+            raise ValueError("more than five set marks on their way at once")
+        return kept + [None] * (len(held) - len(kept)) + self.set_takeovers[self.marks_held:]
+
+    def _take_set(self, takeovers, position):
+        taken = next(takeovers, False)
+        if taken is False:
+            raise ValueError("tdi_in set mark before cell %d has no set taken by the mapper" % position)
+        if taken is not None:
+            self.tracker_set = taken
+
     def run_tdi(self, cells):
-        takeovers = iter(self.set_takeovers)
+        takeovers = iter(self.tracker_takes())
         skip = 0
         header = []
         payload_left = 0
@@ -506,14 +527,10 @@ class Receiver:
             if cell.after_reset:
                 # The link drop unlocks the tracker, and the sets of the lost marks are taken at once.
                 for _ in range(cell.lost_marks):
-                    self.tracker_set = next(takeovers, None)
-                    if self.tracker_set is None:
-                        raise ValueError("tdi_in reset before cell %d loses a set mark never sent" % position)
+                    self._take_set(takeovers, position)
                 self.tracker_locked = False
             if cell.set_start:
-                self.tracker_set = next(takeovers, None)
-                if self.tracker_set is None:
-                    raise ValueError("tdi_in set start %d has no set taken by the mapper" % position)
+                self._take_set(takeovers, position)
                 self.tracker_locked = False
             if not self.tracker_locked:
                 if not cell.frame_start or self.tracker_set is None:

@@ -309,6 +309,27 @@ class Cases(unittest.TestCase):
         _, model = l1d_model.run_case(case)
         self.assertEqual([cell.cod for cell in model.dmp if cell.frame_start], [4, 2, 3])
 
+    def test_fifth_set_replaces_the_newest_waiting(self):
+        case = cases.fifth_set()
+        _, model = l1d_model.run_case(case)
+        self.assertEqual([active.plp_id for active in model.set_takeovers], [22, 23, 21, 22, 23])
+        self.assertEqual([cell.cod for cell in model.dmp if cell.frame_start], [3, 4, 2, 4, 4])
+        model.marks_held = 4
+        self.assertEqual([active.plp_id for active in model.tracker_takes()], [22, 23, 21, 22, 23])
+
+    def test_held_reader_leaves_superseded_symbols(self):
+        case = cases.set_behind_waiting()
+        _, model = l1d_model.run_case(case)
+        starts = [index for index, cell in enumerate(model.tdo) if cell.symbol_start]
+        self.assertEqual(len(starts), 4)
+        self.assertTrue(all(cell.bad and cell.cell == 0 for cell in model.tdo[:starts[3]]))
+        self.assertTrue(model.tdo[starts[3]].set_start and not any(cell.bad for cell in model.tdo[starts[3]:]))
+        self.assertTrue(model.status & receiver.SLICE_OVERRUN)
+        case = cases.set_behind_waiting()
+        case.reader_held = (2, 4)
+        with self.assertRaises(ValueError):
+            l1d_model.run_case(case)
+
     def test_notch_move_check_fails_on_a_mapping_with_the_new_notch(self):
         case = cases.l1_change()
         _, model = l1d_model.run_case(case)

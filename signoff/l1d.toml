@@ -63,7 +63,8 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 top = "l1d_tb"
 files = ["tb/l1d_tb_pkg.sv", "tb/eq_source.sv", "tb/tdi_partner.sv", "tb/fec_partner.sv", "tb/dmp_partner.sv", "tb/ring_master.sv", "tb/l1d_tb.sv", "tb/models/*.v"]
 plusargs = ["+test=reader_lag", "+test=link_credits", "+test=tdi_drop_readout", "+test=set_changes", "+test=set_mark_lost",
-    "+test=set_mark_ahead", "+test=set_behind_waiting"]
+    "+test=set_mark_ahead", "+test=set_behind_waiting",
+    "+test=fifth_set"]
 
 # SCAN
 [[inserted]]
@@ -142,3 +143,9 @@ name = "take_first_waiting"
 patch = "tests/faults/take_first_waiting.patch"
 command = "make sim SIM_ONLY=test=set_behind_waiting"
 says = "FAIL  test=set_behind_waiting"
+
+[[fault]]
+name = "fifth_set_dropped"
+patch = "tests/faults/fifth_set_dropped.patch"
+command = "make sim SIM_ONLY=test=fifth_set"
+says = "FAIL  test=fifth_set"

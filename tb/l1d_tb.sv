@@ -708,6 +708,7 @@ module l1d_tb;
   //   link_credits    first credits of every link at its link-up, small credits
   //   tdi_drop_readout short tdi partner resets during a readout
   //   set_behind_waiting a new set taken while two finished symbols wait behind the reader
+  //   fifth_set       a fifth set change while four sets wait for their marks
 
   task automatic run_workload();
     play_case("workload");
@@ -1225,6 +1226,15 @@ module l1d_tb;
       fail("set_behind_waiting: cells accepted beyond the expected stream's own");
   endtask
 
+  // FIFTH SET
+  // The first set mark returns only once all five have left on tdi_out, so the
+  // fifth set reaches the tracker while four wait.
+  task automatic run_fifth_set();
+    play_case("fifth_set");
+    info($sformatf("fifth_set: up to %0d set marks on their way at once", tdi.most_marks_out));
+    expect_equal("fifth_set: set marks on their way at once", tdi.most_marks_out, 5);
+  endtask
+
   `undef WAIT_FOR
 
   // RING RESETS
@@ -1490,6 +1500,7 @@ module l1d_tb;
         tdi.resync = 1'b1;
       end
       "set_behind_waiting": tdi.hold = 1'b1;
+      "fifth_set": tdi.marks_before_return = 5;
       "conflict": begin
         tdi.credit_percent = 35;
         tdi.credit_limit = 3;
@@ -1557,6 +1568,7 @@ module l1d_tb;
       "set_mark_lost":  run_set_mark_lost();
       "set_mark_ahead": run_set_mark_ahead();
       "set_behind_waiting": run_set_behind_waiting();
+      "fifth_set":      run_fifth_set();
       default:          fail({"unknown test ", test_name});
     endcase
     end_run();

@@ -33,6 +33,7 @@ module tdi_partner (
   int          supersede_symbols;         // symbols from the start that may leave superseded
   int          return_min;                // cycles from a set mark on tdi_out to its return, when above 0
   int          return_max;
+  int          marks_before_return;       // set marks out on tdi_out before the first returns
   int unsigned seed;
   int unsigned seed_in;
 
@@ -92,6 +93,7 @@ module tdi_partner (
     supersede_symbols = 1 << 30;
     return_min = 0;
     return_max = 0;
+    marks_before_return = 0;
     seed = 32'h07d1_0001;
     seed_in = 32'h07d1_0002;
     in_cycle = 0;
@@ -191,6 +193,7 @@ module tdi_partner (
   function automatic logic set_returned();
     int mark;
     mark = set_starts_sent + set_starts_lost;
+    if (set_starts_seen < marks_before_return) return 1'b0;
     return mark >= set_returns.size() || in_cycle >= set_returns[mark];
   endfunction
 
