@@ -552,6 +552,29 @@ def set_behind_waiting():
     return case
 
 
+# A SET MARK IN THE SLICE BUFFER'S TOKEN REGISTER
+
+def set_mark_token():
+    case = Case("set_mark_token", 914, 12000, 3, 21)
+    tables = Tables(guard_interval=0, frame_length=64, change_counter=0x35)
+    tables.slices = [Slice(3, 12240, 14160, SET_PLPS)]
+    padding = case.padding(tables, 120)
+
+    # PLP 21's set is taken at data symbol 2 and PLP 22's at data symbol 4.
+    # The bench resets the tdi partner from late in data symbol 3 until after
+    # data symbol 4 has started, so PLP 22's set mark enters the slice buffer
+    # while the link is down. It leaves after the reset, and the frames before
+    # it on tdi_in are still tracked under PLP 21's set.
+    case.frames = [Frame(tables, 2, padding=padding), Frame(tables, 2, padding=padding)]
+    case.register_writes = {1: {"sel_plp": 22}}
+    case.payload_sent_whole = False
+    case.tdi.segment(_set_frames(SET_PLPS), set_start=True)
+    case.tdi.partner_reset(0)
+    case.tdi.segment(_set_frames(SET_PLPS))
+    case.tdi.segment(_set_frames(SET_PLPS), set_start=True)
+    return case
+
+
 # A FIFTH SET WHILE FOUR WAIT
 
 def fifth_set():
@@ -574,4 +597,5 @@ def fifth_set():
 
 
 ALL = [base, workload, slice_narrow, slice_notch, tables_max, l1_change, csi, errors, noise, set_changes,
-       set_mark_lost, set_mark_ahead, set_behind_waiting, fifth_set]
+       set_mark_lost, set_mark_ahead, set_behind_waiting, fifth_set,
+       set_mark_token]

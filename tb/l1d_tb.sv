@@ -709,6 +709,7 @@ module l1d_tb;
   //   tdi_drop_readout short tdi partner resets during a readout
   //   set_behind_waiting a new set taken while two finished symbols wait behind the reader
   //   fifth_set       a fifth set change while four sets wait for their marks
+  //   set_mark_token  a tdi link drop while a set mark waits in the slice buffer's token register
 
   task automatic run_workload();
     play_case("workload");
@@ -1226,6 +1227,50 @@ module l1d_tb;
       fail("set_behind_waiting: cells accepted beyond the expected stream's own");
   endtask
 
+  // SET MARK IN THE TOKEN REGISTER
+  // The tdi partner resets from bin 3300 of data symbol 3 until well after data
+  // symbol 4, the first under PLP 22's set, has started. The mapper hands that
+  // symbol's start and set mark to the slice buffer a few cycles after its first
+  // cell, so the mark waits in the buffer's token register while the link is down.
+  localparam int TOKEN_SYMBOL = 4;
+  localparam int TOKEN_MARGIN = 20;       // cycles, beyond the mapper's latency to the token register
+
+  longint      token_drop_start;
+  longint      token_drop_end;
+  longint      token_symbol_start;
+
+  task automatic reset_around_set_symbol();
+    int waited;
+    `WAIT_FOR(eq.data_symbols_started == TOKEN_SYMBOL - 1 && eq.last_bin >= 3300 && tdi.next_in <= tdi_count
+              && tdi_vec[tdi.next_in][35], 600_000, "bin 3300 of data symbol 3 with the tdi_in cells before the reset taken")
+    token_drop_start = cycle;
+    tdi.own_reset(1500, draw_ns(0.5, period_ns - 0.5));
+    token_drop_end = cycle;
+  endtask
+
+  always @(posedge clk_core)
+    if (eq_valid && eq_symbol_start && !eq_preamble && eq.data_symbols_started == TOKEN_SYMBOL)
+      token_symbol_start = cycle;
+
+  task automatic run_set_mark_token();
+    token_drop_start = 0;
+    token_drop_end = 0;
+    token_symbol_start = 0;
+    fork
+      reset_around_set_symbol();
+    join_none
+    play_case("set_mark_token");
+    info($sformatf("set_mark_token: tdi partner reset from %0d cycles before to %0d cycles after data symbol %0d started",
+                   token_symbol_start - token_drop_start, token_drop_end - token_symbol_start, TOKEN_SYMBOL));
+    checks++;
+    if (token_symbol_start == 0 || token_drop_start > token_symbol_start - TOKEN_MARGIN
+        || token_drop_end < token_symbol_start + TOKEN_MARGIN)
+      fail("set_mark_token: the reset does not span the start of data symbol 4");
+    expect_equal("set_mark_token: tdi partner resets", tdi.own_resets, 1);
+    expect_equal("set_mark_token: set marks lost", tdi.set_starts_lost, 0);
+    expect_equal("set_mark_token: set marks returned", tdi.set_starts_sent, 2);
+  endtask
+
   // FIFTH SET
   // The first set mark returns only once all five have left on tdi_out, so the
   // fifth set reaches the tracker while four wait.
@@ -1501,6 +1546,7 @@ module l1d_tb;
       end
       "set_behind_waiting": tdi.hold = 1'b1;
       "fifth_set": tdi.marks_before_return = 5;
+      "set_mark_token": tdi.resync = 1'b1;
       "conflict": begin
         tdi.credit_percent = 35;
         tdi.credit_limit = 3;
@@ -1569,6 +1615,7 @@ module l1d_tb;
       "set_mark_ahead": run_set_mark_ahead();
       "set_behind_waiting": run_set_behind_waiting();
       "fifth_set":      run_fifth_set();
+      "set_mark_token": run_set_mark_token();
       default:          fail({"unknown test ", test_name});
     endcase
     end_run();
