@@ -106,6 +106,28 @@ def workload():
     return case
 
 
+# SHORT TDI RESETS BETWEEN FRAMES
+
+def tdi_drops():
+    case = Case("tdi_drops", 102, 11112, 1, 20)
+    tables = Tables(guard_interval=0, frame_length=448, change_counter=6)
+    tables.slices = [
+        Slice(1, 11112, 14520, [Plp(10, 0, 0, 3, 2, 1), Plp(20, 1652, 0, 4, 5, 0)]),
+        Slice(2, 14520, 17928, [Plp(30, 0, 1, 2, 3, 0)]),
+    ]
+    case.frames = [Frame(tables, 10, padding=case.padding(tables, 300))]
+
+    # The workload's slice, with a C2 frame on tdi_in before and after each of
+    # the six short resets that the bench makes during tdi_out readouts. Each
+    # carries one FEC frame of the selected PLP 20 after PLP_START.
+    frame = [("frame", 10, 0, 3, 2), ("frame", 20, 0, 4, 5), ("frame", 10, 0, 4, 2)]
+    case.tdi.segment(frame, set_start=True)
+    for _ in range(6):
+        case.tdi.partner_reset(0)
+        case.tdi.segment(frame)
+    return case
+
+
 # SLICE ONE DX NARROWER THAN THE WINDOW
 
 def slice_narrow():
@@ -596,6 +618,6 @@ def fifth_set():
     return case
 
 
-ALL = [base, workload, slice_narrow, slice_notch, tables_max, l1_change, csi, errors, noise, set_changes,
+ALL = [base, workload, tdi_drops, slice_narrow, slice_notch, tables_max, l1_change, csi, errors, noise, set_changes,
        set_mark_lost, set_mark_ahead, set_behind_waiting, fifth_set,
        set_mark_token]

@@ -1098,7 +1098,9 @@ module l1d_tb;
   // symbol's readout and grants its full credit from the first cycle up, the
   // last time from the edge on which it raises peer-up. The full credit is 255
   // and then 16. The symbol in flight is lost, and the next one must start
-  // with its first cell.
+  // with its first cell. On tdi_in each reset falls between two C2 frames of
+  // the case, each with one FEC frame of the selected PLP, and the demapper
+  // stream is compared whole.
   localparam int READOUT_DROPS = 6;
 
   task automatic drops_in_readouts(output int done);
@@ -1112,35 +1114,35 @@ module l1d_tb;
     for (int drop = 0; drop < READOUT_DROPS; drop++) begin
       tdi.rise_at_edge = (drop == READOUT_DROPS - 1);
       tdi.credit_limit = (drop < READOUT_DROPS / 2) ? 255 : 16;
+      `WAIT_FOR(tdi.resets_passed == drop && tdi.next_in <= tdi_count && tdi_vec[tdi.next_in][35], 200_000,
+                "tdi_in at the C2 frame after the next reset")
       `WAIT_FOR(tdi_out_valid && !tdi_out_symbol_start && readout_cells == points[drop] - 1, 200_000,
                 "tdi_out readout at the drop point")
       symbols = tdi.symbols_seen;
+      info($sformatf("tdi_drop_readout: reset %0d after %0d dmp frames", drop + 1, dmp.frames_seen));
+      expect_equal("tdi_drop_readout: dmp frames before the reset", dmp.frames_seen, drop + 1);
       #(draw_ns(0.2, period_ns - 0.2));
-      fork
-        tdi.short_reset(lengths[drop] * period_ns);
-        begin
-          wait (!tdi_peer_up);
-          dmp.loose = 1'b1;
-        end
-      join
+      tdi.short_reset(lengths[drop] * period_ns);
       `WAIT_FOR(tdi.symbols_seen > symbols, 200_000, "a tdi_out symbol after the reset")
       done++;
     end
   endtask
 
-  // The case has a single frame mark on tdi_in, so the demapper stream ends
-  // at the first reset and is not waited for.
   task automatic run_tdi_drop_readout();
     int waited;
     int drops;
-    open_case("workload");
+    open_case("tdi_drops");
     start_case();
-    drops_in_readouts(drops);
-    `WAIT_FOR(eq.finished() && tdi.done() && fec.done(), 400_000, "the tdi_out stream through after the resets")
-    wait_cycles(2000);
+    fork
+      drops_in_readouts(drops);
+      run_later_ops();
+    join
     check_links_up();
     checks++;
     if (drops != READOUT_DROPS) fail($sformatf("tdi_drop_readout: %0d of %0d resets made", drops, READOUT_DROPS));
+    info($sformatf("tdi_drop_readout: %0d dmp frames, %0d after the last reset", dmp.frames_seen,
+                   dmp.frames_seen - READOUT_DROPS));
+    expect_equal("tdi_drop_readout: dmp frames", dmp.frames_seen, READOUT_DROPS + 1);
   endtask
 
   // SET MARKS

@@ -174,6 +174,8 @@ module tdi_partner (
   task automatic short_reset(real length_ns);
     info($sformatf("tdi: own reset for %.1f ns", length_ns));
     set_up(1'b0);
+    own_resets++;
+    set_starts_lost = set_starts_seen - set_starts_sent;
     #(length_ns);
     set_up(1'b1);
   endtask
