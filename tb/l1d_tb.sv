@@ -1224,9 +1224,11 @@ module l1d_tb;
       release_after_held_take();
     join_none
     play_case("set_behind_waiting");
+    // Every cell must match the model's, none pass as superseded or overrun.
     checks++;
     if (tdi.superseded_symbols != 0 || tdi.overrun_cells != 0)
-      fail("set_behind_waiting: cells accepted beyond the expected stream's own");
+      fail($sformatf("set_behind_waiting: %0d superseded symbols and %0d overrun cells beyond the model's",
+                     tdi.superseded_symbols, tdi.overrun_cells));
   endtask
 
   // SET MARK IN THE TOKEN REGISTER
