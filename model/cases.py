@@ -574,6 +574,27 @@ def set_behind_waiting():
     return case
 
 
+# THREE SET MARKS LOST AT ONCE
+
+def set_marks_dropped():
+    case = Case("set_marks_dropped", 915, 12000, 3, 22)
+    tables = Tables(guard_interval=0, frame_length=64, change_counter=0x36)
+    tables.slices = [Slice(3, 12240, 14160, SET_PLPS)]
+    padding = case.padding(tables, 120)
+
+    # As in set_changes, the sets of PLPs 22, 23, 21 and 22 are taken at data
+    # symbols 2 to 5. No set mark returns before the bench resets the tdi
+    # partner, while data symbol 5 is written, so the first three are lost and
+    # taken at once. The tracker follows PLP 21 until the fourth mark returns.
+    case.frames = [Frame(tables, 1, padding=padding) for _ in range(5)]
+    case.register_writes = {1: {"sel_plp": 23}, 2: {"sel_plp": 21}, 3: {"sel_plp": 22}, 4: {"sel_plp": 23}}
+    case.payload_sent_whole = False
+    case.tdi.partner_reset(3)
+    case.tdi.segment(_set_frames(SET_PLPS))
+    case.tdi.segment(_set_frames(SET_PLPS), set_start=True)
+    return case
+
+
 # A SET MARK IN THE SLICE BUFFER'S TOKEN REGISTER
 
 def set_mark_token():
@@ -620,4 +641,4 @@ def fifth_set():
 
 ALL = [base, workload, tdi_drops, slice_narrow, slice_notch, tables_max, l1_change, csi, errors, noise, set_changes,
        set_mark_lost, set_mark_ahead, set_behind_waiting, fifth_set,
-       set_mark_token]
+       set_mark_token, set_marks_dropped]

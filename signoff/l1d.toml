@@ -64,7 +64,8 @@ top = "l1d_tb"
 files = ["tb/l1d_tb_pkg.sv", "tb/eq_source.sv", "tb/tdi_partner.sv", "tb/fec_partner.sv", "tb/dmp_partner.sv", "tb/ring_master.sv", "tb/l1d_tb.sv", "tb/models/*.v"]
 plusargs = ["+test=reader_lag", "+test=link_credits", "+test=tdi_drop_readout", "+test=set_changes", "+test=set_mark_lost",
     "+test=set_mark_ahead", "+test=set_behind_waiting",
-    "+test=fifth_set", "+test=set_mark_token"]
+    "+test=fifth_set", "+test=set_mark_token",
+    "+test=set_marks_dropped"]
 
 # SCAN
 [[inserted]]
@@ -155,3 +156,9 @@ name = "set_mark_token_ignored"
 patch = "tests/faults/set_mark_token_ignored.patch"
 command = "make sim SIM_ONLY=test=set_mark_token"
 says = "FAIL  test=set_mark_token"
+
+[[fault]]
+name = "drop_takes_second"
+patch = "tests/faults/drop_takes_second.patch"
+command = "make sim SIM_ONLY=test=set_marks_dropped"
+says = "FAIL  test=set_marks_dropped"

@@ -710,6 +710,7 @@ module l1d_tb;
   //   set_behind_waiting a new set taken while two finished symbols wait behind the reader
   //   fifth_set       a fifth set change while four sets wait for their marks
   //   set_mark_token  a tdi link drop while a set mark waits in the slice buffer's token register
+  //   set_marks_dropped three sets taken at once at a tdi link drop, one kept ahead of the reader
 
   task automatic run_workload();
     play_case("workload");
@@ -1275,6 +1276,26 @@ module l1d_tb;
     expect_equal("set_mark_token: set marks returned", tdi.set_starts_sent, 2);
   endtask
 
+  // THREE SET MARKS LOST AT ONCE
+  // The partner returns no set mark before its reset, which comes while data
+  // symbol 5, the first under the fourth set, is written. Three marks are lost
+  // and the fourth is still in the slice buffer.
+  task automatic reset_while_writing_fourth_set();
+    int waited;
+    `WAIT_FOR(eq.data_symbols_started >= 5 && eq.last_bin >= 1000, 600_000, "data symbol 5 written into its slice")
+    tdi.own_reset(int'(draw_ns(20.0, 400.0)), draw_ns(0.5, period_ns - 0.5));
+  endtask
+
+  task automatic run_set_marks_dropped();
+    fork
+      reset_while_writing_fourth_set();
+    join_none
+    play_case("set_marks_dropped");
+    info($sformatf("set_marks_dropped: %0d set marks lost in the reset", tdi.set_starts_lost));
+    expect_equal("set_marks_dropped: tdi partner resets", tdi.own_resets, 1);
+    expect_equal("set_marks_dropped: set marks lost", tdi.set_starts_lost, 3);
+  endtask
+
   // FIFTH SET
   // The first set mark returns only once all five have left on tdi_out, so the
   // fifth set reaches the tracker while four wait.
@@ -1551,6 +1572,7 @@ module l1d_tb;
       "set_behind_waiting": tdi.hold = 1'b1;
       "fifth_set": tdi.marks_before_return = 5;
       "set_mark_token": tdi.resync = 1'b1;
+      "set_marks_dropped": tdi.resync = 1'b1;
       "conflict": begin
         tdi.credit_percent = 35;
         tdi.credit_limit = 3;
@@ -1620,6 +1642,7 @@ module l1d_tb;
       "set_behind_waiting": run_set_behind_waiting();
       "fifth_set":      run_fifth_set();
       "set_mark_token": run_set_mark_token();
+      "set_marks_dropped": run_set_marks_dropped();
       default:          fail({"unknown test ", test_name});
     endcase
     end_run();
