@@ -576,11 +576,15 @@ module l1d_tb;
     dmp_delay = draw_ns(0.5, 20.0);
     #(draw_ns(1.0, 30.0));
     rst_ring_n = 1'b1;
+    // The peer-ups are waited for in place of a join. Verilator's coverage build
+    // split a joined fork here from its join once the run dispatch had grown,
+    // and its C++ output then lacked the fork's sync.
     fork
       begin #(tdi_delay); tdi.set_up(1'b1); end
       begin #(fec_delay); fec.set_up(1'b1); end
       begin #(dmp_delay); dmp.set_up(1'b1); end
-    join
+    join_none
+    wait (tdi_peer_up && fec_peer_up && dmp_peer_up);
     wait_cycles(3);
     #(draw_ns(0.5, period_ns - 0.5));
     rst_core_n = 1'b1;
