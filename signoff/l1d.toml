@@ -63,9 +63,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 top = "l1d_tb"
 files = ["tb/l1d_tb_pkg.sv", "tb/eq_source.sv", "tb/tdi_partner.sv", "tb/fec_partner.sv", "tb/dmp_partner.sv", "tb/ring_master.sv", "tb/l1d_tb.sv", "tb/models/*.v"]
 plusargs = ["+test=reader_lag", "+test=link_credits", "+test=tdi_drop_readout", "+test=set_changes", "+test=set_mark_lost",
-    "+test=set_mark_ahead", "+test=set_behind_waiting",
-    "+test=fifth_set", "+test=set_mark_token",
-    "+test=set_marks_dropped"]
+    "+test=set_mark_ahead", "+test=set_behind_waiting", "+test=fifth_set", "+test=set_mark_token", "+test=set_marks_dropped"]
 
 # SCAN
 [[inserted]]
