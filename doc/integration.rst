@@ -99,10 +99,10 @@ SRAM read path starts at the falling edge of clk_core, so a duty-cycle error at 
 comes straight off that path's slack.
 
 The clk_core tree inside the block starts at its pin under gap23, and each Liberty view gives its
-latency to the registers as the pin's clock-tree path. In both revisions' layouts of run r110
-(release 2.0) the mean register arrival is 3.69 ns at ss, 2.06 ns at tt and 1.37 ns at ff for
-clk_core, and 1.80, 1.02 and 0.69 ns for clk_ring, as the sign-off command reads them. The ss
-model gives the clk_core pin a clock-tree path of 3.41 to 4.60 ns (least to greatest, over its
+latency to the registers as the pin's clock-tree path. In both revisions' layouts of run r112
+(release 2.1) the mean register arrival is 3.56 ns at ss, 2.00 ns at tt and 1.35 ns at ff for
+clk_core, and 1.96, 1.11 and 0.75 ns for clk_ring, as the sign-off command reads them. The ss
+model gives the clk_core pin a clock-tree path of 3.29 to 4.27 ns (least to greatest, over its
 range of input slew). This is more than the
 specification's insertion aim of 3.0 ns at ss. The chip's tree must deliver each clock to the
 block's pin earlier than to the partners' registers by that latency, since the port budgets below
@@ -202,7 +202,7 @@ and shifts on the rising edge of its clock.
    * - 0 to 5
      - clk_core
      - 1,362
-     - 1,362, but 1,365 in chain 1 and 1,367 in chain 2
+     - 1,362, but 1,363 in chain 2 and 1,369 in chain 3
    * - 6
      - clk_core
      - 1,358
@@ -234,8 +234,8 @@ and shifts on the rising edge of its clock.
 
 In shift every clock gate is open and every flop takes its scan input. In capture the resets come
 from their pins, and the functional mode's timing at 12.15 ns covers every other path. A load
-takes 1,362 shift cycles in the base revision and 1,367 in the ECO revision, about 54.5 and 54.7 us
-at 40 ns (stitch reports of run r110).
+takes 1,362 shift cycles in the base revision and 1,369 in the ECO revision, about 54.5 and 54.8 us
+at 40 ns (stitch reports of run r112).
 
 Hand-off views
 --------------

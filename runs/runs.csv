@@ -108,3 +108,6 @@ r107,commit 48420f4,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.
 r108,commit dc18b16,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,,,,,,,,,,,,,,not run,,,,,"611 drivers sized; a decoder flop moved 186 um; electrical fails (1.569 ns, 4 pins)"
 r109,commit 1ba3507,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,,,,,,,,,,,,,,not run,,,,,"exact extraction, 0.8 ns, 153 drivers; the same flop moved 186 um; electrical fails (1.588 ns, 20 pins)"
 r110,commit 2842e2c,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,,49.42,,,,0.201,0.000,0.710,0.110,12351,2270,ch34 bottom,86.8,0,3.871,0.307,0.084,,"release 2.0: flops keep their size, 147 drivers sized; SIGNOFF PASS for l1d and l1d_eco; overflow, clock insertion and skew, channel mouth and utilization misses"
+r111,commit 23088ac,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,routed stage,499190,48.30,,,520184,-0.264,-1.143,,0.107,,,,,,,,,,"parser's table entries without reset; repair stage -0.96 ns on the decoder's source select, tree repair -1.169 ns, routed stage -0.264 ns on the flow's own timing; not signed off"
+r112,commit bbeffea,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,499190,48.30,,,524003,0.129,0.000,1.268,0.104,13054,2207,ch34 bottom,73.3,0,3.704,0.259,0.094,544527,"buffer trees keep 30% of each slew limit; SIGNOFF PASS for l1d and l1d_eco; overflow and clock insertion misses"
+r113,commit cf396f2,2343.24 x 1672.80,293.38,ch12 62.32 / gap23 31.50 / ch34 64.16 / gap45 33.80 / east 59.56,sign-off,499190,48.30,,,524003,0.129,0.000,1.268,0.104,13054,2207,ch34 bottom,73.3,0,3.704,0.259,0.094,544527,"release 2.1: r112's layouts with five more bench runs; SIGNOFF PASS for l1d and l1d_eco"
