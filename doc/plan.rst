@@ -768,8 +768,9 @@ clock.
 Data nets may reach a transition of 1.0 ns. The cell library is characterized to 1.5 ns, and we
 keep a third of that for extracted wire beyond the placement estimate. At ss a gate driven at
 1.0 ns is about 0.25 ns slower than one driven at 0.5 ns (buf_4 and nand2_2 at a light load), a
-fifth of a full-adder delay, and setup repair buffers the few critical nets anyway. The SRAM
-inputs keep the 0.5 ns of their view. The clock tree is built to the cell library's own pace
+fifth of a full-adder delay. The repair still builds its buffer trees to 0.7 ns, 30% of the limit
+in hand, because three buffers near 1.0 ns in a row on the decoder's store select took 2.6 ns that
+setup repair did not recover (run record r111). The SRAM inputs keep the 0.5 ns of their view. The clock tree is built to the cell library's own pace
 (about 160 ps at the leaves at ss), which keeps it within sign-off's 150 ps clock slew at tt.
 
 .. list-table::
