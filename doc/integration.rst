@@ -131,8 +131,9 @@ of each link must
   set marks of at most four set changes at once.
 
 Each ``*_peer_up`` input passes a two-flop synchronizer inside the block and may change at any
-time. A partner holds its peer-up low for at least three clk_core cycles, because the block sees
-a drop two or three cycles late and may miss one shorter than a cycle.
+time. A partner holds its peer-up low for at least four clk_core cycles. The block sees a drop
+two or three cycles late, a transfer that it makes in the third cycle reaches the partner in the
+fourth, and a drop shorter than a cycle may be missed.
 
 Port timing
 -----------

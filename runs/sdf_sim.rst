@@ -491,6 +491,100 @@ No row fell on the ring node's result data. Each ``ring_resets`` run reported th
 1 / 1 / 1 / 0 / 0 for the clearing writes 0 to 24 ns later at each corner, as on release 1.8's
 layouts.
 
+Layouts of commit bbeffea (run r112)
+------------------------------------
+
+Release 2.1 has a new netlist and layout, and its bench has 22 runs (the twelve and the ten
+further runs of the sign-off configuration). Every run was made at ss, tt and ff on both
+revisions' layouts of run r112 (base DEF ``d873fdd1``, ECO DEF ``7e8f494a``), with the bench and
+waiver list of commit ``cf396f2``. The SDFs and input lists came from ``make sdf`` and ``make
+sdf-eco`` in the same build. The inputs sat at ss at 8.602 ns (``eq_*``, ``tdi_*``), 9.802 ns
+(``fec_*``, ``dmp_*``) and 18.043 ns (``ring_in_*``), at tt at 6.963, 8.163 and 17.147 ns, and at ff
+at 1.254, 1.254 and 0.703 ns (the ECO revision within 2 ps of these). Each run went on one thread,
+six and later eleven side by side, in a folder of its own, with the netlist, SDF and input list
+named by their paths; the 132 runs took 72 minutes of wall time, beside the two sign-off runs of
+r113 for the first 40. The simulator matched every cell of the SDF (41,979 in the base, 42,052 in
+the ECO revision) and applied every timing check (162,552 and 162,688); of the interconnect delays
+it left 4 unapplied at ss and 17 at ff in the base, with none unresolved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, corner
+     - runs made
+     - bench passed
+     - target passed
+     - simulation time
+     - violations waived, failing
+     - runs failed
+   * - base, ss
+     - 22 of 22
+     - 21
+     - 19
+     - 93.3 min
+     - 139, 5
+     - ``link_credits`` (4), ``reset_core`` (1), ``tdi_drop_readout`` (bench)
+   * - ECO, ss
+     - 22 of 22
+     - 21
+     - 18
+     - 103.7 min
+     - 120, 7
+     - ``csi`` (2), ``link_credits`` (4), ``reset_core`` (1), ``tdi_drop_readout`` (bench)
+   * - base, tt
+     - 22 of 22
+     - 21
+     - 19
+     - 112.2 min
+     - 63, 15
+     - ``link_credits`` (11), ``reset_core`` (4), ``tdi_drop_readout`` (bench)
+   * - ECO, tt
+     - 22 of 22
+     - 21
+     - 18
+     - 113.8 min
+     - 63, 17
+     - ``csi`` (2), ``link_credits`` (10), ``reset_core`` (5), ``tdi_drop_readout`` (bench)
+   * - base, ff
+     - 22 of 22
+     - 21
+     - 21
+     - 90.2 min
+     - 18, 0
+     - ``tdi_drop_readout`` (bench)
+   * - ECO, ff
+     - 22 of 22
+     - 21
+     - 19
+     - 78.3 min
+     - 33, 6
+     - ``csi`` (4), ``link_credits`` (2), ``tdi_drop_readout`` (bench)
+
+The failing timing checks all fall where the bench asserts ``rst_core_n``: setup on registers
+without reset in the decoder's header fill units (``u_rm_decoder.u_l1_fill.arrive_*`` and
+``u_fh_fill.arrive_*``, 13 to 141 ps) at ss and tt, at 401.64 us in ``reset_core``, 1,291.89 us
+in ``link_credits`` (its core reset, a run that release 1.9's bench did not have) and 5,737.93 us
+in ``csi``, and, new on these layouts, setup on inputs of SRAMs 1t, 2t, 2b and 3b at ff (11 to 42
+ps) at 1,291.88 us in ``link_credits`` and 5,737.93 us in ``csi`` of the ECO revision. The second
+class is the first at the fast corner: the core reset clears the registers that drive the macros'
+inputs asynchronously, a few ps ahead of the macros' clock edge. Neither was traced further.
+
+``tdi_drop_readout`` fails its bench at every corner of both revisions, at the same place::
+
+    INFO   1502013 ns  tdi: own reset for 36.5 ns
+    ERROR  1502050 ns  tdi: tdi_out cell without a credit
+    ERROR  1502050 ns  tdi: cell of a dropped link session after the link came up again: 480f5ef6 bad 0 set 0 frame 0 symbol 0
+
+The run's first partner reset lasts 36.5 ns, three clk_core cycles. The partner drops peer-up less
+than the input delay ahead of a clock edge, so with the input delayed (1.254 ns at ff and more at
+the other corners) the first synchronizer stage takes the drop one edge later than with zero
+delay, and ``l1d`` sees it three cycles late. The cell that it sends in that third cycle reaches
+the partner at its fourth edge, after peer-up has risen again, and the partner counts it in the new
+session. The interface allows transfers for up to three cycles after the fall, so a drop of three
+cycles is too short once the inputs take time to arrive: the integration notes now ask a partner
+for at least four cycles. The run's other five resets last 42.5 to 72.9 ns and pass. The run
+itself was not changed and keeps its first reset at three cycles, which passes at zero delay.
+
 Not checked
 -----------
 
